@@ -295,8 +295,10 @@ Clocks and resets
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously and released through a
 two-flop synchroniser in their own domain. Every other flop resets
-synchronously. Each bank gets a registered ``rst_n`` from the top, held low for
-at least two cycles. After reset each bank writes all 256 T rows invalid, with
+synchronously. Each bank gets a registered ``rst_n`` from the top, ANDed with the ``rst_n``
+pin, so that it falls with the pin's assertion before any clock edge (the bank's
+assertions are then off from the first edge of a random start) and rises only
+through the register, after the synchroniser; it is low for at least two cycles. After reset each bank writes all 256 T rows invalid, with
 correct check bits, before ``req_ready`` can rise. The bank's root clock gate
 is open during reset and initialisation.
 
@@ -314,9 +316,12 @@ ports every cycle and have no reset. Wide data registers (FVB entries, images,
 line and lookup registers) have no reset: each is written before a valid flag
 that does reset lets anything read it. Each
 bank has four chains of at most 1,000 flops, each on one clock (658, 658, 658
-and 657 in the trial placement). The top's ports carry ten chains of its own,
-which its 14,603 flops (trial netlist) overfill: at least 15 are needed, and
-the ports grow at RTL freeze. Clock gates pass the clock when ``scan_en`` or ``test_mode`` is
+and 657 in the trial placement). The top's ports carry sixteen chains of its
+own (bits 32-47) for its 14,603 flops (trial netlist), at most 1,000 a chain;
+the hclk flops of the AHB block take a chain of their own. Chains are stitched
+by location after global placement and ordered again by clock leaf after the
+clock tree, latest leaf first, so that a flop's scan input comes from a flop
+clocked no earlier than itself. Clock gates pass the clock when ``scan_en`` or ``test_mode`` is
 high. SRAM chip enables are held off while ``scan_en`` is high.
 
 Floorplan

@@ -75,8 +75,9 @@ First review
      - high
      - The gate's enable register resets to 1 and stays 1 until the tag
        initialisation ends; the bank reset lasts at least two cycles.
-     - bench ``test=reset``; four-state Icarus run
-     - pass (bench); Icarus run open
+     - bench ``test=reset``; four-state Icarus run (``tests/fourstate``: rst_n
+       in mid-traffic, and on an idle slice with every root gate closed)
+     - pass (bench); pass (Icarus, no control output unknown after reset)
    * - DR-7
      - A stuck tag bit replays a request for ever.
      - high

@@ -140,16 +140,34 @@ module llc_decide (
   output logic          r2_fidx
 );
 
-  // Local copy of the slot phase, so that the phase register's fanout stays within the unit.
-  // It toggles on its own, as the original does from the same reset, so that synthesis keeps
-  // it apart from the original.
+  // Local copies of the slot phase, so that the phase register's fanout stays within the unit:
+  // one for control and routing, one for the decision registers, one for the line beat
+  // register and one for each line source's beat select. Each toggles on its own, as the
+  // original does from the same reset, so that synthesis keeps them apart.
   logic odd;
+  logic odd_q;
+  logic odd_wd;
+  logic odd_db;
+  logic odd_rk;
+  logic odd_fb;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       odd <= 1'b0;
-    else
+      odd_q <= 1'b0;
+      odd_wd <= 1'b0;
+      odd_db <= 1'b0;
+      odd_rk <= 1'b0;
+      odd_fb <= 1'b0;
+    end else begin
       odd <= !odd;
+      odd_q <= !odd_q;
+      odd_wd <= !odd_wd;
+      odd_db <= !odd_db;
+      odd_rk <= !odd_rk;
+      odd_fb <= !odd_fb;
+    end
   end
 
   localparam logic [2:0] K_READ = 3'd0;
@@ -698,7 +716,7 @@ module llc_decide (
   assign ue_b = enc8(ue_oh);
 
   always_ff @(posedge clk) begin
-    if (!odd) begin
+    if (!odd_q) begin
       q_rep <= rep;
       q_ue_any <= ue_any;
       q_tue <= !rep && !skip && p2_fix && ue_any;
@@ -874,8 +892,8 @@ module llc_decide (
 
   // ---------------------------------------------------------------- line beats down the spine
 
-  assign db_rd_beat = !odd;
-  assign rk_rd_beat = !odd;
+  assign db_rd_beat = !odd_db;
+  assign rk_rd_beat = !odd_rk;
   // One fill read port: the decided fill's beat 0, its beat 1 a cycle later, else the fill
   // response. The entry is registered, from what the registers below hold in the next cycle,
   // so that the read select is a register in front of the spine-long fill data.
@@ -885,16 +903,16 @@ module llc_decide (
     else
       fb_rd_idx <= (p2_due && p2_kind == K_FILL) ? p2_idx[0] : r1_fidx;
   end
-  assign fb_rd_beat = !odd;
+  assign fb_rd_beat = !odd_fb;
 
   always_ff @(posedge clk) begin
-    if (odd && p2_dec && (p2_kind == K_WB || p2_kind == K_FILL || p2_kind == K_MIN)) begin
+    if (odd_wd && p2_dec && (p2_kind == K_WB || p2_kind == K_FILL || p2_kind == K_MIN)) begin
       case (p2_kind)
         K_WB: wd_data <= db_rd_data;
         K_FILL: wd_data <= fb_rd_data;
         default: wd_data <= rk_rd_data;
       endcase
-    end else if (!odd && r1_wd) begin
+    end else if (!odd_wd && r1_wd) begin
       case (r1_wd_src)
         WD_DBUF: wd_data <= db_rd_data;
         WD_FILL: wd_data <= fb_rd_data;
@@ -987,5 +1005,6 @@ module llc_decide (
                                       : (!odd && r1_wd && r1_wd_src == WD_FILL) ? fb_rd_idx == r1_fidx
                                       : r2_eg != EG_FILL || fb_rd_idx == r2_fidx);
   a_phase_copy: assert property (@(posedge clk) disable iff (!rst_n) odd == odd_in);
+  a_phase_copies: assert property (@(posedge clk) disable iff (!rst_n) {odd_q, odd_wd, odd_db, odd_rk, odd_fb} == {5{odd}});
 
 endmodule

@@ -1,8 +1,8 @@
-// Egress of llc_slice: 16 beats, a 15-beat queue and the response register. Every response
-// beat written by the head has its place reserved at issue, so the head never waits; a beat
-// gives its place back when rsp_ready takes it. Answers without data (FLUSH after its
-// write-back, op 3) load the response register directly between responses. The two beats
-// of a READ stay together.
+// Egress of llc_slice: 16 beats, a 14-beat queue and a two-beat output stage whose first
+// register drives rsp. Every response beat written by the head has its place in the queue
+// reserved at issue, so the head never waits; a beat gives its place back when it enters the
+// output stage. Answers without data (FLUSH after its write-back, op 3) enter the output
+// stage directly between responses. The two beats of a READ stay together.
 module llc_egress (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,7 +37,7 @@ module llc_egress (
 );
 
   localparam int BEATS = 16;
-  localparam int DEPTH = BEATS - 1;
+  localparam int DEPTH = BEATS - 2;
 
   logic [255:0] q_data [DEPTH];
   logic [11:0]  q_id [DEPTH];
@@ -49,14 +49,10 @@ module llc_egress (
   logic [4:0]   count;
   logic [4:0]   used;
   logic         mid;
-  logic         beat_out;
   logic [1:0]   res_inc;
-  logic         e3_ok;
-  logic [4:0]   used_base;
-  logic [4:0]   used_keep;
-  logic [4:0]   used_take;
+  logic         leave;
 
-  logic         rsp_free;
+  logic         stage_free;
   logic         q_empty;
   logic         pop_f;
   logic         bypass_f;
@@ -67,21 +63,34 @@ module llc_egress (
   logic [255:0] data_f;
   logic [11:0]  id_f;
   logic         err_f;
+  logic         load;
   logic         pop;
   logic         bypass;
   logic         push;
+  logic         beat_out;
   logic [3:0]   rp_next;
   logic [3:0]   wp_next;
 
-  assign rsp_free = !rsp_valid || rsp_ready;
-  // op 3 was not issued, so its beat takes a place of its own; while it waits, the issue
-  // check counts that place as used, so an issue in the same cycle leaves it
-  assign e3_ok = e3_valid && used + {3'd0, res_inc} < 5'(BEATS);
+  // output stage: the rsp registers and the skid register behind them
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic [11:0]  skid_id;
+  logic         skid_err;
+  logic         skid_last;
+  logic [269:0] rsp_now;
+  logic [269:0] rsp_skid;
+  logic [269:0] rsp_new;
+  logic [269:0] rsp_taken;
+  logic [269:0] rsp_kept;
+
+  // The output stage takes a beat while its skid register is free at the start of the cycle,
+  // so the queue, its count and the reservations are decided from registers; rsp_ready only
+  // shifts the stage. A beat that finds the stage empty, or its first register leaving, lands
+  // in the first register at once.
+  assign stage_free = !skid_valid;
   assign q_empty = count == 5'd0;
 
-  // What the response register takes next if it is free; an answer without data only between
-  // responses. rsp_ready arrives late from the north pins, so everything is decided from
-  // registers first and rsp_ready only selects between free and kept at the end.
+  // What the output stage takes next; an answer without data only between responses
   always_comb begin
     pop_f = 1'b0;
     bypass_f = 1'b0;
@@ -92,7 +101,7 @@ module llc_egress (
       bypass_f = q_empty && sw_valid;
     end else if (ack_valid) begin
       take_ack_f = 1'b1;
-    end else if (e3_ok) begin
+    end else if (e3_valid) begin
       take_e3_f = 1'b1;
     end else if (!q_empty) begin
       pop_f = 1'b1;
@@ -107,11 +116,12 @@ module llc_egress (
   assign id_f = pop_f ? q_id[rp] : bypass_f ? sw_id : take_ack_f ? ack_id : e3_id;
   assign err_f = pop_f ? q_err[rp] : bypass_f ? sw_err : take_e3_f;
 
-  assign pop = rsp_free && pop_f;
-  assign bypass = rsp_free && bypass_f;
+  assign load = stage_free && load_f;
+  assign pop = stage_free && pop_f;
+  assign bypass = stage_free && bypass_f;
   assign push = sw_valid && !bypass;
-  assign ack_take = rsp_free && take_ack_f;
-  assign e3_take = rsp_free && take_e3_f;
+  assign ack_take = stage_free && take_ack_f;
+  assign e3_take = stage_free && take_e3_f;
 
   // Queue; the write place is kept one-hot as well, for a short write enable
   assign rp_next = (rp == 4'(DEPTH - 1)) ? 4'd0 : rp + 4'd1;
@@ -135,8 +145,7 @@ module llc_egress (
   end
 
   // A beat is written at the write place whether it goes to the queue or past it: a beat goes
-  // past only while the queue is empty, so the place is free. The write then does not wait
-  // for the response register's choice, which rsp_ready decides.
+  // past only while the queue is empty, so the place is free.
   for (genvar i = 0; i < DEPTH; i++) begin : g_q
     always_ff @(posedge clk) begin
       if (sw_valid && wp_one[i]) begin
@@ -148,59 +157,66 @@ module llc_egress (
     end
   end
 
-  // Response register
+  // Output stage
+  assign beat_out = rsp_valid && rsp_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      skid_valid <= 1'b0;
       mid <= 1'b0;
-    end else if (rsp_free) begin
-      rsp_valid <= load_f;
-      if (load_f)
+    end else begin
+      rsp_valid <= beat_out ? (skid_valid || load) : (rsp_valid || load);
+      skid_valid <= skid_valid ? !beat_out : (load && rsp_valid && !beat_out);
+      if (load)
         mid <= !last_f;
     end
   end
 
-  // the response fields if the register is free and if it keeps its beat; rsp_ready is the
-  // last select, one level in front of the wide register
-  logic [269:0] rsp_now;
-  logic [269:0] rsp_taken;
-  logic [269:0] rsp_kept;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      skid_data <= data_f;
+      skid_id <= id_f;
+      skid_err <= err_f;
+      skid_last <= last_f;
+    end
+  end
 
+  // the response fields if the register is taken and if it keeps its beat; rsp_ready is the
+  // last select, one level in front of the wide register
   assign rsp_now = {rsp_data, rsp_id, rsp_err, rsp_last};
-  assign rsp_taken = load_f ? {data_f, id_f, err_f, last_f} : rsp_now;
-  assign rsp_kept = rsp_valid ? rsp_now : rsp_taken;
+  assign rsp_skid = {skid_data, skid_id, skid_err, skid_last};
+  assign rsp_new = load ? {data_f, id_f, err_f, last_f} : rsp_now;
+  assign rsp_taken = skid_valid ? rsp_skid : rsp_new;
+  assign rsp_kept = rsp_valid ? rsp_now : rsp_new;
 
   always_ff @(posedge clk) begin
     {rsp_data, rsp_id, rsp_err, rsp_last} <= rsp_ready ? rsp_taken : rsp_kept;
   end
 
-  // Places reserved, queued or in the response register
-  assign beat_out = rsp_valid && rsp_ready;
+  // Queue places reserved or holding a beat. A response beat gives its place back as it
+  // enters the output stage, a FLUSH answer its issue's place as it enters; op 3 was not
+  // issued and never takes a queue place. An issue's reservation counts from the next (even)
+  // cycle, which keeps the issue logic off the counter; the next issue is two cycles later.
+  assign leave = pop || bypass || ack_take;
 
-  // An issue's reservation counts from the next (even) cycle, which keeps the issue logic off
-  // the counter; the next issue is two cycles later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_inc <= 2'd0;
       used <= 5'd0;
     end else begin
       res_inc <= iss_fire ? eg_need : 2'd0;
-      used <= beat_out ? used_take : used_keep;
+      used <= used + {3'd0, res_inc} - {3'd0, eg_release} - {4'd0, leave};
     end
   end
 
   // room for one and for two beats, decoded from the count for a short issue check
-  // The count with and without a beat taken by rsp_ready, so that rsp_ready only selects.
-  // With a beat taken the register is free, so op 3's beat goes in when it may.
-  assign used_base = used + {3'd0, res_inc} - {3'd0, eg_release};
-  assign used_keep = used_base + {4'd0, take_e3_f && !rsp_valid};
-  assign used_take = used_base + {4'd0, !mid && !ack_valid && e3_ok} - 5'd1;
-
-  assign eg_room = {used + {4'd0, e3_valid} <= 5'(BEATS - 2), used + {4'd0, e3_valid} <= 5'(BEATS - 1)};
+  assign eg_room = {used <= 5'(DEPTH - 2), used <= 5'(DEPTH - 1)};
 
   a_queue_room: assert property (@(posedge clk) disable iff (!rst_n) !push || (count < 5'(DEPTH)));
   a_write_place: assert property (@(posedge clk) disable iff (!rst_n) wp_one == DEPTH'(1) << wp);
-  a_reserved: assert property (@(posedge clk) disable iff (!rst_n) used + {3'd0, res_inc} <= 5'(BEATS));
-  a_held_reserved: assert property (@(posedge clk) disable iff (!rst_n) count + {4'd0, rsp_valid} <= used);
+  a_reserved: assert property (@(posedge clk) disable iff (!rst_n) used + {3'd0, res_inc} <= 5'(DEPTH));
+  a_held_reserved: assert property (@(posedge clk) disable iff (!rst_n) count <= used);
+  a_skid_behind: assert property (@(posedge clk) disable iff (!rst_n) !skid_valid || rsp_valid);
 
 endmodule

@@ -2,7 +2,8 @@
 // retires, and for a READ miss until its fill has been processed. It holds the request's
 // line, domain and ID, the state of its two probes while rekeying, pending replays and
 // pending memory requests. One comparator compares all entries with the request register
-// in odd cycles (same-line rule) and with the decision stage's fill in even cycles. The
+// in odd cycles (same-line rule); a second one compares them in odd cycles with the operation
+// that enters the decision stage at the next edge, for the fill match of the even cycle. The
 // entry is written a cycle after acceptance and counts as taken in that cycle already.
 module llc_inflight (
   input  logic         clk,
@@ -25,9 +26,10 @@ module llc_inflight (
   input  logic         ent_dual,
   input  logic         ent_rep,
 
-  // comparator
-  input  logic [33:0]  cmp_la,
-  input  logic [3:0]   cmp_dom,
+  // comparators
+  input  logic [33:0]  act_la,
+  input  logic [33:0]  nx_la,
+  input  logic [3:0]   nx_dom,
   output logic         act_hit,
   output logic [15:0]  fm_vec,
   output logic         fm_hit,
@@ -98,10 +100,14 @@ module llc_inflight (
   logic [11:0]   id [N];
 
   logic [N-1:0]  la_eq;
-  logic [N-1:0]  dom_eq;
+  logic [N-1:0]  nx_eq;
+  logic [N-1:0]  fm_eq;
   logic [N-1:0]  fm_now;
   logic [N-1:0]  rep_any;
+  logic [N-1:0]  rep_cand;
   logic [N-1:0]  rep_oh;
+  logic [N-1:0]  tok_q;
+  logic          tok_p2_q;
   logic [N-1:0]  mq_oh;
   logic [N-1:0]  port_oh;
   logic [N-1:0]  free_oh;
@@ -128,16 +134,23 @@ module llc_inflight (
     return index;
   endfunction
 
-  // Comparator
+  // Comparators
   for (genvar i = 0; i < N; i++) begin : g_cmp
-    assign la_eq[i] = la[i] == cmp_la;
-    assign dom_eq[i] = dom[i] == cmp_dom;
+    assign la_eq[i] = la[i] == act_la;
+    assign nx_eq[i] = la[i] == nx_la && dom[i] == nx_dom;
   end
 
   assign act_hit = |(v & act & la_eq);
 
-  // READ-miss entries of the fill at the decision (even cycles)
-  assign fm_now = v & miss & la_eq & dom_eq;
+  // READ-miss entries of the fill at the decision (even cycles). The line and domain compare
+  // is taken in the odd cycle before; an entry written at that edge has no miss flag yet, so
+  // its stale compare is never read.
+  always_ff @(posedge clk) begin
+    if (odd)
+      fm_eq <= nx_eq;
+  end
+
+  assign fm_now = v & miss & fm_eq;
   assign fm_hit = |fm_now;
 
   always_ff @(posedge clk) begin
@@ -153,12 +166,34 @@ module llc_inflight (
   assign free_any = |(~taken);
   assign free_idx = encode(free_oh);
 
-  // Replay token: lowest entry, first probe first
+  // Replay token: lowest entry, first probe first. The lowest entry is registered, so the even
+  // cycle's read needs no priority chain; replay flags change only at odd edges, so in odd
+  // cycles the register is exact. In an even cycle it misses what the last edge changed: a
+  // replay flagged there waits a slot, and a token that just entered with no flag left reads
+  // as none.
   assign rep_any = rep1 | rep2;
-  assign rep_oh = lowest(rep_any);
-  assign rep_valid = |rep_any;
+  assign rep_oh = rep_cand & rep_any;
+  assign rep_valid = |rep_oh;
   assign rep_idx = encode(rep_oh);
   assign rep_p2 = ~|(rep_oh & rep1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rep_cand <= '0;
+    else
+      rep_cand <= lowest(rep_any);
+  end
+
+  // the token read in the even cycle, cleared when it enters in the odd cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tok_q <= '0;
+      tok_p2_q <= 1'b0;
+    end else if (!odd) begin
+      tok_q <= rep_oh;
+      tok_p2_q <= rep_p2;
+    end
+  end
 
   // Memory request candidate
   assign mq_oh = lowest(v & rqp);
@@ -239,8 +274,8 @@ module llc_inflight (
           act[i] <= 1'b1;
           dual[i] <= ent_dual;
         end
-        if (ent_rep && rep_oh[i]) begin
-          if (rep_p2)
+        if (ent_rep && tok_q[i]) begin
+          if (tok_p2_q)
             rep2[i] <= 1'b0;
           else
             rep1[i] <= 1'b0;
@@ -300,6 +335,7 @@ module llc_inflight (
   end
 
   a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n) !al_valid || !v[al_idx]);
+  a_token_pending: assert property (@(posedge clk) disable iff (!rst_n) !ent_rep || |(tok_q & (tok_p2_q ? rep2 : rep1)));
   a_dec_valid: assert property (@(posedge clk) disable iff (!rst_n) !dt_valid || v[dt_idx]);
   a_phase_copy: assert property (@(posedge clk) disable iff (!rst_n) odd == odd_in);
 

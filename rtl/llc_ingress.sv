@@ -3,8 +3,8 @@
 // the op-3 register have room. The request register (RQ) holds the request until it enters
 // the cipher. The permission takes the request in RQ as leaving in that odd cycle; when it
 // stays, the new request waits in a second register (RS) and follows it. Every channel input
-// is registered at the pins and the taken beat is decoded a cycle later, so the in-flight
-// table allocates the request's entry from these registers a cycle after acceptance.
+// is registered at the pins, beside a flag of the beat taken, so the in-flight table
+// allocates the request's entry from these registers a cycle after acceptance.
 // WRITEBACK data waits in the line buffer until its beats go down the spine.
 module llc_ingress (
   input  logic         clk,
@@ -91,7 +91,8 @@ module llc_ingress (
   logic [255:0] in_data;
 
   logic         first_q;
-  logic         first_even;
+  logic         acc1_q;
+  logic         rq_load_q;
   logic         b1_pend;
   logic         b1_was;
   logic [3:0]   idx_q;
@@ -143,17 +144,22 @@ module llc_ingress (
   end
 
   // A registered ready must know whether the beat of this cycle is taken, so the handshake
-  // registers alone (first_q, b1_pend, req_ready) see req_valid and req_op directly.
+  // registers alone (first_q, b1_pend, req_ready and the flags of the beat taken) see
+  // req_valid and req_op directly.
   assign accept = !odd && req_valid && first_q;
   assign take_b1 = req_valid && b1_pend;
 
-  // What the last edge took, decoded from the pin registers
+  // What the last edge took: a first beat, and whether it loads RQ. Both are registers, so
+  // that the same-line compares of RQ start from a register select. RQ changes only at odd
+  // edges, so its valid flag at the even edge is the one of the odd cycle that decodes the beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_even <= 1'b0;
+      acc1_q <= 1'b0;
+      rq_load_q <= 1'b0;
       b1_was <= 1'b0;
     end else begin
-      first_even <= !odd && first_q;
+      acc1_q <= accept;
+      rq_load_q <= accept && !rq_valid_q;
       b1_was <= b1_pend;
     end
   end
@@ -162,7 +168,7 @@ module llc_ingress (
     idx_q <= tab_free_idx;
   end
 
-  assign acc1 = in_valid && first_even;
+  assign acc1 = acc1_q;
   assign acc1_valid = acc1 && in_op != OP_RESERVED;
   assign b1_taken = in_valid && b1_was;
 
@@ -186,7 +192,7 @@ module llc_ingress (
   // Request register and the second register behind it. The request taken at the last edge
   // is in them from this cycle on, through the bypass below, and in the registers from the
   // next edge.
-  assign rq_load = acc1 && !rq_valid_q;
+  assign rq_load = rq_load_q;
   assign rs_load = acc1 && rq_valid_q;
   assign rq_valid = rq_load ? acc1_valid : rq_valid_q;
   assign rq_p2 = rq_load ? 1'b0 : rq_p2_q;
@@ -265,8 +271,7 @@ module llc_ingress (
   assign b1_next = (accept && req_op == OP_WRITEBACK) || (b1_pend && !take_b1);
   assign rq_free_next = !rs_valid_now && (!rq_valid || rq_leaves);
   assign ok_base = odd && first_ok && rq_free_next;
-  // the op-3 register must be empty already: its answer leaves by rsp_ready, an input too
-  // late for req_ready
+  // the op-3 register must be empty already, so that req_ready waits on no egress decision
   assign ok_any = tab_free && !db_busy_now && !e3_valid;
   assign ok_op = {!e3_valid, tab_free, tab_free && !db_busy_now, tab_free};
   // in an odd cycle no first beat is taken, so only a pending beat 1 holds the next one off
@@ -324,6 +329,7 @@ module llc_ingress (
   a_no_first_beat_with_b1: assert property (@(posedge clk) disable iff (!rst_n) !(first_q && b1_pend));
   a_beat1_last: assert property (@(posedge clk) disable iff (!rst_n) !take_b1 || req_last);
   a_second_register_room: assert property (@(posedge clk) disable iff (!rst_n) !(acc1_valid && rs_valid));
+  a_load_copy: assert property (@(posedge clk) disable iff (!rst_n) rq_load == (acc1 && !rq_valid_q));
   a_phase_copy: assert property (@(posedge clk) disable iff (!rst_n) odd == odd_in);
 
 endmodule

@@ -132,7 +132,11 @@ module llc_issue #(
   output logic [7:0]    p2_bmask,
   output logic [3:0]    p2_r,
   output logic [1:0]    p2_img,
-  output logic          p2_inplace
+  output logic          p2_inplace,
+
+  // line and domain of the operation in the last stage after the next odd edge
+  output logic [33:0]   nx_la,
+  output logic [3:0]    nx_dom
 );
 
   localparam logic [2:0] K_READ = 3'd0;
@@ -196,6 +200,7 @@ module llc_issue #(
   logic          p1_v;
   logic          p2_v;
   logic          p2_ext;
+  logic          p2_load;
   logic [DW-1:0] p0;
   logic [DW-1:0] p1;
   logic [DW-1:0] p2;
@@ -385,14 +390,19 @@ module llc_issue #(
 
   // p0 loads in every odd cycle: its previous content moves on to p1 at the same edge, and
   // only p0_v needs the issue decision
+  assign p2_load = p1_v && !(p2_v && p2[D_FIX] && !p2_ext);
+
   always_ff @(posedge clk) begin
     if (odd)
       p0 <= n_desc;
     if (odd && p0_v)
       p1 <= p0;
-    if (odd && p1_v && !(p2_v && p2[D_FIX] && !p2_ext))
+    if (odd && p2_load)
       p2 <= p1;
   end
+
+  assign nx_la = p2_load ? p1[DW-4 -: 34] : p2[DW-4 -: 34];
+  assign nx_dom = p2_load ? p1[DW-38 -: 4] : p2[DW-38 -: 4];
 
   // the operation in the last stage is decided in the next odd cycle (read in even cycles)
   assign p2_due = p2_v && (!p2_fix || p2_ext);

@@ -1,6 +1,6 @@
 // Memory port of llc_slice at the spine foot. The write-back queue holds four lines (victims,
 // flushed dirty lines, lines a move displaces) from their decision until mem_wb takes their
-// second beat; each entry is reserved at issue, and mem_wb is driven from an output register.
+// second beat; each entry is reserved at issue, and mem_wb is driven from a two-beat output stage.
 // The fill buffer takes two fills from mem_fill and offers them to the cipher; a fill leaves
 // once its response and its line have been read.
 module llc_memport (
@@ -95,21 +95,38 @@ module llc_memport (
   logic [1:0]   head;
   logic [1:0]   rd;
   logic         rd_beat;
-  logic         out_ack;
   logic [2:0]   wq_used;
   logic         wq_inc;
-  logic         ack_room;
+  logic         ack_busy;
   logic         load;
   logic         wb_take;
-  logic         wb_done;
+  logic         done_q;
+  logic         done_ack_q;
 
-  // Output register: every mem_wb output comes from a flop. The queue entry at rd loads its two
-  // beats into it in turn; the entry at head stays valid, for the same-line checks, until mem_wb
-  // takes its beat 1. A FLUSH's line starts only when the answer register will be free for it.
-  assign ack_room = !ack_valid && !(mem_wb_valid && out_ack);
-  assign load = wq_v[rd] && wq_full[rd] && (rd_beat || !wq_ack[rd] || ack_room) && (!mem_wb_valid || mem_wb_ready);
+  // output stage: the mem_wb registers and the skid register behind them
+  logic         out_ack;
+  logic         skid_valid;
+  logic [33:0]  skid_addr;
+  logic [255:0] skid_data;
+  logic         skid_last;
+  logic         skid_poison;
+  logic         skid_ack;
+  logic [33:0]  new_addr;
+  logic [255:0] new_data;
+  logic [292:0] out_now;
+  logic [292:0] out_skid;
+  logic [292:0] out_new;
+  logic [292:0] out_taken;
+  logic [292:0] out_kept;
+
+  // The queue entry at rd moves its two beats in turn into a two-beat output stage, whose
+  // first register drives mem_wb. A beat moves only while the skid register is free at the
+  // start of the cycle, so the move and everything behind it are decided from registers;
+  // mem_wb_ready only shifts the stage. The entry at head stays valid, for the same-line
+  // checks, until the cycle after mem_wb takes its beat 1. A FLUSH's line starts only when
+  // the answer register will be free for it.
+  assign load = wq_v[rd] && wq_full[rd] && (rd_beat || !wq_ack[rd] || !ack_busy) && !skid_valid;
   assign wb_take = mem_wb_valid && mem_wb_ready;
-  assign wb_done = wb_take && mem_wb_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,10 +136,7 @@ module llc_memport (
       head <= 2'd0;
       rd <= 2'd0;
       rd_beat <= 1'b0;
-      mem_wb_valid <= 1'b0;
-      mem_wb_last <= 1'b0;
-      mem_wb_poison <= 1'b0;
-      out_ack <= 1'b0;
+      ack_busy <= 1'b0;
     end else begin
       if (wbq_alloc) begin
         wq_v[wbq_tail] <= 1'b1;
@@ -132,28 +146,59 @@ module llc_memport (
       if (wbq_we && wbq_wbeat)
         wq_full[wbq_widx] <= 1'b1;
       if (load) begin
-        mem_wb_valid <= 1'b1;
-        mem_wb_last <= rd_beat;
-        mem_wb_poison <= wq_poison[rd];
-        out_ack <= wq_ack[rd];
         rd_beat <= !rd_beat;
         if (rd_beat)
           rd <= rd + 2'd1;
-      end else if (mem_wb_ready) begin
-        mem_wb_valid <= 1'b0;
       end
-      if (wb_done) begin
+      if (done_q) begin
         wq_v[head] <= 1'b0;
         head <= head + 2'd1;
       end
+      if (load && !rd_beat && wq_ack[rd])
+        ack_busy <= 1'b1;
+      else if (ack_take)
+        ack_busy <= 1'b0;
     end
   end
 
+  // output stage valid flags and the line's end, a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_wb_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      done_q <= 1'b0;
+      done_ack_q <= 1'b0;
+    end else begin
+      mem_wb_valid <= wb_take ? (skid_valid || load) : (mem_wb_valid || load);
+      skid_valid <= skid_valid ? !wb_take : (load && mem_wb_valid && !wb_take);
+      done_q <= wb_take && mem_wb_last;
+      done_ack_q <= wb_take && mem_wb_last && out_ack;
+    end
+  end
+
+  assign new_addr = wq_la[rd];
+  assign new_data = rd_beat ? wq_data[rd][511:256] : wq_data[rd][255:0];
+
   always_ff @(posedge clk) begin
     if (load) begin
-      mem_wb_addr <= wq_la[rd];
-      mem_wb_data <= rd_beat ? wq_data[rd][511:256] : wq_data[rd][255:0];
+      skid_addr <= new_addr;
+      skid_data <= new_data;
+      skid_last <= rd_beat;
+      skid_poison <= wq_poison[rd];
+      skid_ack <= wq_ack[rd];
     end
+  end
+
+  // the mem_wb fields if the register is taken and if it keeps its beat; mem_wb_ready is the
+  // last select, one level in front of the wide register
+  assign out_now = {mem_wb_addr, mem_wb_data, mem_wb_last, mem_wb_poison, out_ack};
+  assign out_skid = {skid_addr, skid_data, skid_last, skid_poison, skid_ack};
+  assign out_new = load ? {new_addr, new_data, rd_beat, wq_poison[rd], wq_ack[rd]} : out_now;
+  assign out_taken = skid_valid ? out_skid : out_new;
+  assign out_kept = mem_wb_valid ? out_now : out_new;
+
+  always_ff @(posedge clk) begin
+    {mem_wb_addr, mem_wb_data, mem_wb_last, mem_wb_poison, out_ack} <= mem_wb_ready ? out_taken : out_kept;
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_wq
@@ -183,7 +228,7 @@ module llc_memport (
       wq_used <= 3'd0;
     end else begin
       wq_inc <= iss_fire && wbq_need;
-      wq_used <= wq_used + {2'd0, wq_inc} - {2'd0, wbq_release} - {2'd0, wb_done};
+      wq_used <= wq_used + {2'd0, wq_inc} - {2'd0, wbq_release} - {2'd0, done_q};
     end
   end
 
@@ -202,14 +247,14 @@ module llc_memport (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_valid <= 1'b0;
-    end else if (wb_done && out_ack) begin
+    end else if (done_ack_q) begin
       ack_valid <= 1'b1;
     end else if (ack_take) begin
       ack_valid <= 1'b0;
     end
   end
 
-  // the answer register follows the head entry while free, so that mem_wb_ready only sets it
+  // the answer register follows the head entry while free
   always_ff @(posedge clk) begin
     if (!ack_valid)
       ack_id <= wq_id[head];
@@ -331,7 +376,8 @@ module llc_memport (
 
   a_wbq_room: assert property (@(posedge clk) disable iff (!rst_n) !wbq_alloc || !wq_v[wbq_tail]);
   a_wbq_reserved: assert property (@(posedge clk) disable iff (!rst_n) wq_used + {2'd0, wq_inc} <= 3'd4);
-  a_wb_head: assert property (@(posedge clk) disable iff (!rst_n) !wb_done || wq_v[head]);
+  a_wb_head: assert property (@(posedge clk) disable iff (!rst_n) !done_q || wq_v[head]);
+  a_ack_free: assert property (@(posedge clk) disable iff (!rst_n) !done_ack_q || !ack_valid);
   a_fill_apart: assert property (@(posedge clk) disable iff (!rst_n) !fill_take || (recv ? f_recv[recv_idx] : f_free[new_idx]));
   a_fill_go_ready: assert property (@(posedge clk) disable iff (!rst_n) !fill_go || f_ready[fill_go_idx]);
 

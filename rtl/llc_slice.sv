@@ -10,11 +10,11 @@ module llc_slice (
   input  logic         hresetn,
   input  logic         scan_en,
   input  logic         test_mode,
-  // Top chains 32-41 are stitched after synthesis, so their scan_in bits have no load here
+  // Top chains 32-47 are stitched after synthesis, so their scan_in bits have no load here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [41:0]  scan_in,
+  input  logic [47:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [41:0]  scan_out,
+  output logic [47:0]  scan_out,
 
   input  logic         req_valid,
   output logic         req_ready,
@@ -71,6 +71,8 @@ module llc_slice (
   // resets
   logic          rst_n_s;
   logic          hrst_n_s;
+  logic          rst_n_ahb;
+  logic [7:0]    bank_rst_q;
   logic [7:0]    bank_rst_n;
 
   // register block
@@ -181,7 +183,8 @@ module llc_slice (
   logic          db_rd_beat;
   logic [255:0]  db_rd_data;
   logic          db_free;
-  logic [33:0]   cmp_la;
+  logic [33:0]   nx_la;
+  logic [3:0]    nx_dom;
   logic          act_hit;
   logic [15:0]   fm_vec;
   logic          fm_hit;
@@ -338,13 +341,32 @@ module llc_slice (
     .rst_n  (hrst_n_s)
   );
 
-  // one register per bank, low for at least two cycles after the synchronised reset
+  // A copy of the synchronised reset for the register block, placed with it, so that its
+  // reset net does not cross the spine head. The register block has no assertions, so a copy
+  // that starts at any value for one edge checks nothing wrongly. Keep stops synthesis from
+  // merging it with the banks' registers.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n_s)
-      bank_rst_n <= 8'h00;
+      rst_n_ahb <= 1'b0;
     else
-      bank_rst_n <= 8'hFF;
+      rst_n_ahb <= 1'b1;
   end
+
+  // one register per bank, low for at least two cycles after the synchronised reset
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n_s)
+      bank_rst_q <= 8'h00;
+    else
+      bank_rst_q <= 8'hFF;
+  end
+
+  // The pin gates each bank's reset, so that the bank's port is low from the pin's assertion,
+  // before any clock edge: the bank's assertions, which hold off while its port reset is low,
+  // then stay off from any register start until the bank's own reset has acted. Release
+  // stays registered.
+  assign bank_rst_n = bank_rst_q & {8{rst_n}};
 
   assign init_done = &bank_init_done;
 
@@ -354,7 +376,7 @@ module llc_slice (
     .hclk            (hclk),
     .hrst_n          (hrst_n_s),
     .clk             (clk),
-    .rst_n           (rst_n_s),
+    .rst_n           (rst_n_ahb),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -456,9 +478,6 @@ module llc_slice (
     .db_free       (db_free)
   );
 
-  // one comparator: the request register in odd cycles, the decided fill in even cycles
-  assign cmp_la = odd ? rq_la : p2_la;
-
   llc_inflight u_inflight (
     .clk            (clk),
     .rst_n          (rst_n_s),
@@ -475,8 +494,9 @@ module llc_slice (
     .ent_idx        (rq_idx),
     .ent_dual       (rq_go_dual),
     .ent_rep        (rep_go),
-    .cmp_la         (cmp_la),
-    .cmp_dom        (p2_dom),
+    .act_la         (rq_la),
+    .nx_la          (nx_la),
+    .nx_dom         (nx_dom),
     .act_hit        (act_hit),
     .fm_vec         (fm_vec),
     .fm_hit         (fm_hit),
@@ -636,7 +656,9 @@ module llc_slice (
     .p2_bmask      (p2_bmask),
     .p2_r          (p2_r),
     .p2_img        (p2_img),
-    .p2_inplace    (p2_inplace)
+    .p2_inplace    (p2_inplace),
+    .nx_la         (nx_la),
+    .nx_dom        (nx_dom)
   );
 
   // ---------------------------------------------------------------- head
@@ -1320,6 +1342,6 @@ module llc_slice (
   );
 
   // the top's own chains are stitched after synthesis
-  assign scan_out[41:32] = 10'd0;
+  assign scan_out[47:32] = 16'd0;
 
 endmodule

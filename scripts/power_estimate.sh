@@ -5,16 +5,9 @@ cd "$(dirname "$0")/.."
 out=build/power
 mkdir -p "$out"
 
-# Placed databases: the slice's own unless the top's RTL is newer, then the newest trial placement
+# Placed databases of both levels; TOP_ODB names another top database
 bank_odb=build/llc_bank/3_3_place.odb
-top_odb=${TOP_ODB:-}
-if [ -z "$top_odb" ]; then
-  top_odb=build/llc_slice/3_place.odb
-  newest_rtl=$(ls -t rtl/llc_*.sv | head -1)
-  if [ ! -f "$top_odb" ] || [ "$newest_rtl" -nt "$top_odb" ]; then
-    top_odb=$(ls -t build/llc_slice/3_place.odb build/h_top3/*/3_place.odb build/h_top2/s5/3_place.odb 2>/dev/null | head -1)
-  fi
-fi
+top_odb=${TOP_ODB:-build/llc_slice/3_place.odb}
 for odb in "$bank_odb" "$top_odb"; do
   [ -f "$odb" ] || { echo "missing placed database $odb"; exit 1; }
 done

@@ -46,3 +46,12 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 5.0]
+
+# The bank driven on its own ports: the slice never closes the root gate under a command, raises
+# scan_en, or poisons one beat of a line, so the slice bench cannot show those behaviours.
+# Counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "llc_bank_tb"
+files = ["tb/bank/llc_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=directed", "+test=gate", "+test=random +seed=1", "+test=random +seed=2"]

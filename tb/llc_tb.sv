@@ -41,8 +41,8 @@ module llc_tb;
   // Design ports
   logic          scan_en = 1'b0;
   logic          test_mode = 1'b0;
-  logic [41:0]   scan_in = '0;
-  logic [41:0]   scan_out;
+  logic [47:0]   scan_in = '0;
+  logic [47:0]   scan_out;
   logic          req_valid;
   logic          req_ready;
   logic [1:0]    req_op;
@@ -1544,8 +1544,9 @@ module llc_tb;
     if (!result.hit)
       fail("bench: the model misses the filled line");
 
-    // The same with up to seven other misses in flight ahead of it, so that it takes other entries of the in-flight table
-    for (int others = 1; others < 8; others++) begin
+    // The same with up to fifteen other misses in flight ahead of it, so that it takes every other entry of the in-flight
+    // table and each entry's same-line compare holds the WRITEBACK once
+    for (int others = 1; others < 16; others++) begin
       la_t ahead [$];
       set_seed(SEED_R0);
       u_mem.clear_logs();

@@ -40,10 +40,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   set_io_pin_constraint -pin_names $names -region $edge:$bottom-$top
 }
 
-# top chains 32-41 and the test controls
+# the top's own chains (scan_in bits from 32 up, as many as the port has) and the test controls
 set west {scan_en test_mode}
 set east {}
-for {set chain 32} {$chain < 42} {incr chain} {
+set chains [llength [get_ports scan_in*]]
+for {set chain 32} {$chain < $chains} {incr chain} {
   if {$chain % 2 == 0} {
     lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
   } else {

@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/h_top
+out=$root/build/top_smoke
 cd "$root" || exit 1
 mkdir -p "$out"
 
