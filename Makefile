@@ -70,13 +70,16 @@ define bank_session
 	@echo "  $$(cat $(BANK)/logs/$(1).time)"
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-groute bank-abstract bank-check bank-early
+.PHONY: bank-abstract-early bank-abstract-cts bank-synth bank-floorplan bank-place bank-cts bank-groute bank-route bank-final bank-abstract bank-check bank-early
 
 bank-synth: $(BANK)/1_synth.odb
 bank-floorplan: $(BANK)/2_3_scan.odb
 bank-place: $(BANK)/3_3_place.odb $(BANK)/reports/place_func.txt $(BANK)/reports/place_shift.txt
-bank-groute: $(BANK)/4_2_repair.odb
-bank-abstract: $(BANK)/llc_bank.lef $(BANK)/llc_bank_SS.lib $(BANK)/llc_bank_TT.lib $(BANK)/llc_bank_FF.lib
+bank-cts: $(BANK)/4_1_cts.odb
+bank-groute: $(BANK)/5_2_repair.odb
+bank-route: $(BANK)/5_3_route.odb
+bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds
+bank-abstract: $(BANK)/llc_bank.lef $(BANK)/llc_bank_SS.lib $(BANK)/llc_bank_TT.lib $(BANK)/llc_bank_FF.lib $(BANK)/6_final.gds
 
 $(HASH)/bank-synth.settings: FORCE
 	$(call settings,$(BANK_RTL) | $(BANK_DONT_USE) | $(BANK_THREADS))
@@ -130,27 +133,84 @@ $(BANK)/reports/place_%.txt: $(call hashes,$(BANK)/3_3_place.odb $(BANK_FLOW)/re
 	$(call bank_session,report_place_$*,$(BANK_FLOW)/report.tcl,STAGE_IN=$(BANK)/3_3_place.odb STAGE_SDC=$(BANK_FLOW)/$*.sdc STAGE_REPORT=$(BANK)/reports/place_$*)
 	@cat $@
 
+# Clock tree below the root gate with the SRAMs' own branch, setup and hold repair at SS and FF
+$(BANK)/4_1_cts.odb $(BANK)/scan_chains_cts.txt &: $(call hashes,$(BANK)/3_3_place.odb $(BANK)/scan_chains.txt $(BANK_FLOW)/cts.tcl flow/common/cts.tcl flow/common/scan.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
+	$(call bank_session,4_1_cts,$(BANK_FLOW)/cts.tcl,STAGE_IN=$(BANK)/3_3_place.odb STAGE_OUT=$(BANK)/4_1_cts.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/cts STAGE_CHAINS=$(BANK)/scan_chains.txt STAGE_CHAINS_OUT=$(BANK)/scan_chains_cts.txt)
+	@cat $(BANK)/reports/cts.clock.txt $(BANK)/reports/cts.ss.txt $(BANK)/reports/cts.ff.txt
+
 # Global route on M2-M5, with its overflow and timing
 BANK_GROUTE := $(BANK_FLOW)/groute_report.tcl flow/common/picture.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON)
-$(BANK)/4_1_groute.odb: $(call hashes,$(BANK)/3_3_place.odb $(BANK_FLOW)/groute.tcl $(BANK_GROUTE))
-	$(call bank_session,4_1_groute,$(BANK_FLOW)/groute.tcl,STAGE_IN=$(BANK)/3_3_place.odb STAGE_OUT=$@ STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/groute)
+$(BANK)/5_1_groute.odb: $(call hashes,$(BANK)/4_1_cts.odb $(BANK_FLOW)/groute.tcl $(BANK_GROUTE))
+	$(call bank_session,5_1_groute,$(BANK_FLOW)/groute.tcl,STAGE_IN=$(BANK)/4_1_cts.odb STAGE_OUT=$@ STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/groute)
 	@cat $(BANK)/reports/groute.txt
 
 # Repair on global-route parasitics and global route again, with the congestion map and a picture
 # of the layout; small copies for runs/
 BANK_PICTURES := $(BANK)/groute_congestion.png $(BANK)/groute_layout.png runs/llc_bank_congestion.png runs/llc_bank_layout.png
-$(BANK)/4_2_repair.odb $(BANK_PICTURES) &: $(call hashes,$(BANK)/4_1_groute.odb $(BANK_FLOW)/groute_repair.tcl $(BANK_GROUTE))
-	$(call bank_session,4_2_repair,$(BANK_FLOW)/groute_repair.tcl,STAGE_IN=$(BANK)/4_1_groute.odb STAGE_OUT=$(BANK)/4_2_repair.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/groute_repair STAGE_PICTURES=$(BANK)/groute)
+$(BANK)/5_2_repair.odb $(BANK_PICTURES) &: $(call hashes,$(BANK)/5_1_groute.odb $(BANK_FLOW)/groute_repair.tcl $(BANK_GROUTE))
+	$(call bank_session,5_2_repair,$(BANK_FLOW)/groute_repair.tcl,STAGE_IN=$(BANK)/5_1_groute.odb STAGE_OUT=$(BANK)/5_2_repair.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/groute_repair STAGE_PICTURES=$(BANK)/groute)
 	@convert $(BANK)/groute_congestion.png -resize 880x runs/llc_bank_congestion.png
 	@convert $(BANK)/groute_layout.png -resize 880x runs/llc_bank_layout.png
 	@cat $(BANK)/reports/groute_repair.txt
 
-# Abstract of the placed and globally routed bank: the LEF, and Liberty at each corner in a session of its own
-$(BANK)/llc_bank.lef: $(call hashes,$(BANK)/4_2_repair.odb $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
-	$(call bank_session,5_abstract_lef,$(BANK_FLOW)/abstract.tcl,STAGE_IN=$(BANK)/4_2_repair.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_CORNER=ss STAGE_LEF=$@)
+# Detailed route from the repaired global route
+$(BANK)/5_3_route.odb: $(call hashes,$(BANK)/5_2_repair.odb $(BANK_FLOW)/route.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
+	$(call bank_session,5_3_route,$(BANK_FLOW)/route.tcl,STAGE_IN=$(BANK)/5_2_repair.odb STAGE_OUT=$@ STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/route)
+	@cat $(BANK)/reports/route.txt
 
-$(BANK)/llc_bank_%.lib: $(call hashes,$(BANK)/4_2_repair.odb $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
-	$(call bank_session,5_abstract_$*,$(BANK_FLOW)/abstract.tcl,STAGE_IN=$(BANK)/4_2_repair.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_CORNER=$* STAGE_LIB=$@)
+# Filler cells, the DEF and netlist, extraction and the timing of both corners on it
+BANK_FINAL_FILES := $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef
+$(BANK)/6_final.odb $(BANK_FINAL_FILES) &: $(call hashes,$(BANK)/5_3_route.odb $(BANK_FLOW)/final.tcl flow/common/cts.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON)) $(BANK)/kit_final.tcl
+	$(call bank_session,6_final,$(BANK_FLOW)/final.tcl,STAGE_IN=$(BANK)/5_3_route.odb STAGE_OUT=$(BANK)/6_final.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/final STAGE_DEF=$(BANK)/6_final.def STAGE_NETLIST=$(BANK)/6_final.v STAGE_SPEF=$(BANK)/6_final.spef KIT_FINAL_TCL=$(BANK)/kit_final.tcl)
+	@cat $(BANK)/reports/final.ss.txt $(BANK)/reports/final.ff.txt
+
+# The platform's filler cells and extraction rules, apart from kit.tcl so that earlier stages don't depend on them
+$(BANK)/kit_final.tcl: $(call hashes,$(BANK_FLOW)/config.mk) $(HASH)/bank-synth.settings
+	$(BANK_NEED_ORFS)
+	@mkdir -p $(@D)
+	@$(BANK_ORFS) print-FILL_CELLS print-RCX_RULES \
+		| sed -nE 's/^([A-Z_]+): *(.*[^ ]) *$$/set kit(\1) {\2}/p' > $@
+
+# GDS: the flow's KLayout merge of the final DEF with the cells' and the SRAMs' layouts
+$(BANK)/6_final.gds: $(call hashes,$(BANK)/6_final.def)
+	$(BANK_NEED_ORFS)
+	@mkdir -p $(BANK_ORFS_RESULTS)
+	@cp $(BANK)/6_final.def $(BANK_ORFS_RESULTS)/6_final.def
+	@echo "llc_bank gds"
+	@$(BANK_ORFS) do-gds > $(BANK)/logs/6_gds.log 2>&1 || { tail -25 $(BANK)/logs/6_gds.log; exit 1; }
+	@cp $(BANK_ORFS_RESULTS)/6_final.gds $@
+
+# Abstract of the final bank: the LEF, and Liberty at each corner in a session of its own, on the
+# extracted parasitics with the built clock tree
+$(BANK)/llc_bank.lef: $(call hashes,$(BANK)/6_final.odb $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
+	$(call bank_session,7_abstract_lef,$(BANK_FLOW)/abstract.tcl,STAGE_IN=$(BANK)/6_final.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_CORNER=ss STAGE_LEF=$@)
+
+$(BANK)/llc_bank_%.lib $(BANK)/llc_bank_%.insertion: $(call hashes,$(BANK)/6_final.odb $(BANK)/6_final.spef $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
+	$(call bank_session,7_abstract_$*,$(BANK_FLOW)/abstract.tcl,STAGE_IN=$(BANK)/6_final.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_CORNER=$* STAGE_LIB=$@ STAGE_SPEF=$(BANK)/6_final.spef)
+
+# An abstract of the bank after its clock tree (propagated clock, placement parasitics), from
+# which the slice's clock tree and routing can start while the bank is routed
+BANK_CTS_VIEWS := $(BANK)/cts_views
+bank-abstract-cts: $(BANK_CTS_VIEWS)/llc_bank.lef $(BANK_CTS_VIEWS)/llc_bank_SS.lib $(BANK_CTS_VIEWS)/llc_bank_TT.lib $(BANK_CTS_VIEWS)/llc_bank_FF.lib
+$(BANK_CTS_VIEWS)/llc_bank.lef: $(call hashes,$(BANK)/4_1_cts.odb $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
+	@mkdir -p $(@D)
+	$(call bank_session,cts_abstract_lef,$(BANK_FLOW)/abstract.tcl,STAGE_IN=$(BANK)/4_1_cts.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_CORNER=ss STAGE_LEF=$@)
+
+$(BANK_CTS_VIEWS)/llc_bank_%.lib $(BANK_CTS_VIEWS)/llc_bank_%.insertion: $(call hashes,$(BANK)/4_1_cts.odb $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
+	@mkdir -p $(@D)
+	$(call bank_session,cts_abstract_$*,$(BANK_FLOW)/abstract.tcl,STAGE_IN=$(BANK)/4_1_cts.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_CORNER=$* STAGE_LIB=$(BANK_CTS_VIEWS)/llc_bank_$*.lib STAGE_PROPAGATED=1)
+
+# An early abstract of the placed bank (ideal clock, placement parasitics): enough for the slice's
+# synthesis and early sign-off in CI, which stops the bank at placement
+BANK_EARLY := $(BANK)/early
+bank-abstract-early: $(BANK_EARLY)/llc_bank.lef $(BANK_EARLY)/llc_bank_SS.lib $(BANK_EARLY)/llc_bank_TT.lib $(BANK_EARLY)/llc_bank_FF.lib
+$(BANK_EARLY)/llc_bank.lef: $(call hashes,$(BANK)/3_3_place.odb $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
+	@mkdir -p $(@D)
+	$(call bank_session,early_abstract_lef,$(BANK_FLOW)/abstract.tcl,STAGE_IN=$(BANK)/3_3_place.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_CORNER=ss STAGE_LEF=$@)
+
+$(BANK_EARLY)/llc_bank_%.lib: $(call hashes,$(BANK)/3_3_place.odb $(BANK_FLOW)/abstract.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
+	@mkdir -p $(@D)
+	$(call bank_session,early_abstract_$*,$(BANK_FLOW)/abstract.tcl,STAGE_IN=$(BANK)/3_3_place.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_CORNER=$* STAGE_LIB=$@)
 
 # Floorplan rules on the placed bank
 bank-check: $(BANK)/3_3_place.odb $(BANK)/scan_chains.txt
@@ -177,9 +237,9 @@ slice-%:
 .PHONY: help test ci bench signoff
 
 help:
-	@echo "make bank-synth | bank-floorplan | bank-place | bank-groute | bank-abstract | bank-check | bank-early"
+	@echo "make bank-synth | bank-floorplan | bank-place | bank-cts | bank-groute | bank-route | bank-final | bank-abstract | bank-check | bank-early"
 	@echo "make slice-*    (flow/llc_slice/stages.mk)"
-	@echo "make test | bench | signoff"
+	@echo "make test | bench | flat-sta | signoff (signoff-bank, signoff-slice)"
 
 # Every tests/run_*.sh and tests/*/run.sh; all of them run, and the target fails if one did
 test:
@@ -229,8 +289,24 @@ bank-gate-bad: $(BANK)/3_3_place.odb
 	@grep -q "unconstrained in every mode" $(BANK)/gate/bad.log || { echo "bank-gate-bad: unconstrained endpoints not reported"; exit 1; }
 	@echo "bank-gate-bad: the gate failed on broken constraints, as it must"
 
-slice-early-synth: bank-abstract build/llc_slice/1_synth.v
-	signoff run signoff/llc_slice.toml --early build/llc_slice/1_synth.v --out build/signoff_early_slice
+slice-early-synth: bank-abstract-early
+	$(MAKE) --no-print-directory build/llc_slice_early/1_synth.v SLICE_BUILD=build/llc_slice_early SLICE_BANK_DIR=$(BANK_EARLY)
+	signoff run signoff/llc_slice.toml --early build/llc_slice_early/1_synth.v -D bank=$(BANK_EARLY) --out build/signoff_early_slice
+
+# Flat timing across both levels, one corner a session (scripts/flat_sta.tcl)
+.PHONY: flat-sta
+FLAT := build/flat
+flat-sta: $(FLAT)/flat_ss.txt $(FLAT)/flat_ff.txt
+	@cat $^
+$(FLAT)/flat_%.txt: scripts/flat_sta.tcl build/llc_slice/6_final.v build/llc_slice/6_final.spef \
+		$(BANK)/6_final.v $(BANK)/6_final.spef flow/llc_slice/func.sdc
+	@mkdir -p $(FLAT)
+	env FLAT_CORNER=$* FLAT_VT="RVT LVT SLVT" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		FLAT_SLICE_NETLIST=build/llc_slice/6_final.v FLAT_SLICE_SPEF=build/llc_slice/6_final.spef \
+		FLAT_BANK_NETLIST=$(BANK)/6_final.v FLAT_BANK_SPEF=$(BANK)/6_final.spef \
+		FLAT_SDC=flow/llc_slice/func.sdc FLAT_OUT=$(FLAT)/flat_$* \
+		openroad -no_init -no_splash -exit scripts/flat_sta.tcl > $(FLAT)/flat_$*.log 2>&1 \
+		|| { tail -25 $(FLAT)/flat_$*.log; exit 1; }
 
 # The benches of each level, as sign-off runs them
 bench:
@@ -238,9 +314,11 @@ bench:
 	signoff run signoff/llc_slice.toml --only design,bench
 
 # Every level built, then sign-off of each, the bank first, since the slice uses its views
-SIGNOFF_LEVELS ?= bank-abstract slice-place
-signoff: $(SIGNOFF_LEVELS)
+.PHONY: signoff-bank signoff-slice
+signoff: signoff-bank signoff-slice
+signoff-bank: bank-abstract
 	signoff run signoff/llc_bank.toml
+signoff-slice: slice-final
 	signoff run signoff/llc_slice.toml
 
 # Murphi models of the message ordering and the slot pipeline (outside CI; Debian package rumur)

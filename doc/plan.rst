@@ -330,8 +330,9 @@ Floorplan
 llc_bank
 --------
 
-The bank is hardened once and placed eight times. Its die is 251.1 x 127.98
-um and its core 250.02 x 126.924 um. The core height puts the macros' M4 pins
+The bank is hardened once and placed eight times. Its die is 251.1 x 125.82
+um and its core 250.02 x 124.764 um (the outline fixed at RTL freeze, below).
+The core height puts the macros' M4 pins
 on M4 tracks once they are placed MX. The ten macros stand in one row flush with the north
 edge of the core, each 16.72 x 84 um, with an 8 um pin-access gap to the west
 of each. From west to east: T, C, then D(0,q) and D(1,q) side by side for q = 0
@@ -344,7 +345,7 @@ A macro's 267 signal pins leave on M4 and turn south on M3 or M5 inside its
 gap. An 8 um gap holds about 290 usable vertical tracks on M3 and M5
 together, against 145 for a 4 um gap, which could not carry the pins (DR-10).
 
-The logic band is the south 40.8 um of the core (151 rows). The input
+The logic band is the south 38.6 um of the core (143 rows). The input
 registers and control sit at its west end, the tag compare beside T, and the
 FVB and correction logic under the data macros. Placement blockages cover the
 pin-access gaps above the band.
@@ -355,14 +356,17 @@ band's middle. One LEF (SYMMETRY X Y) serves the east column in R0 and the west
 column in MY.
 
 Utilization is (standard cells with taps + macros) / core area, the figure that
-signoff reports as utilisation_pct. The macros take 14,045 um2 of the 31,728
-um2 core (44.3%), so the target of 52% leaves about 2,450 um2 for standard
-cells. The trial placement used 51.2% (``runs/llc_bank_place.rst``).
+signoff reports as utilisation_pct. At RTL freeze the placed bank held 2,164 um2
+of standard cells and taps and 14,045 um2 of macros, 51.1% of the trial core of
+250.02 x 126.924 um (``make bank-check``). The outline for 52% keeps the width,
+which the macro row sets, and takes 2.16 um off the height: eight rows and 45
+M4 tracks, so the macros' pins stay on tracks and the bank stays on the slice's
+2.16 um grid. The core is then 31,193 um2 and utilization 52.0% at placement.
 
 llc_slice
 ---------
 
-The slice's die is 565.8 x 555.18 um. Two columns of four banks face a
+The slice's die is 565.8 x 546.54 um. Two columns of four banks face a
 vertical spine of 50.0 um. Bank b sits in row b/2 (row 0 north) and column
 b%2; the west column is placed MY and the east column R0, so every bank's pins
 face the spine. Banks sit on the 2.16 um row and track grid, so the channels
@@ -374,8 +378,8 @@ Dimension         Derivation
 ================  ============================================================
 Width             6.804 (west edge) + 2 x 251.1 (banks) + 50.0 (spine) + 6.8
                   (east edge) = 565.8 um
-Height            4 x 127.98 (banks) + 3 x 10.26 (channels) + 6.48 + 6.0
-                  (edges) = 555.18 um
+Height            4 x 125.82 (banks) + 3 x 10.26 (channels) + 6.48 + 6.0
+                  (edges) = 546.54 um
 ================  ============================================================
 
 The spine head (north) holds the ingress, cipher, issue and decision logic,
@@ -416,5 +420,9 @@ register at the head, about 500 um away for row 3, so the path outside the
 bank is given 60% of the period (565 ps) and the bank keeps 376 ps, enough for
 an input buffer into its input register. Its outputs go to the midpoint
 register (rows 2 and 3) or the head register (rows 0 and 1), so the path
-outside is given 50% (470 ps). Both figures are in the bank's SDC and
-sign-off configuration.
+outside is given 50% (470 ps). The shortest path outside is 30 ps both ways: a
+register of the slice (clock-to-output of SDFHx1 about 30 ps at FF) and at least
+one repeater stand between a bank pin and any register of the slice. With 0 ps,
+hold repair at FF strung up to six buffers on an input (about 300 ps at SS) and
+broke its setup (clock-tree stage, bank at the 52% outline). All figures are in
+the bank's SDC and sign-off configuration.

@@ -2,6 +2,10 @@ include = ["signoff/llc_slice.limits.toml", "signoff/llc_slice.power.toml"]
 design = "design.json"
 patience = 4
 
+# The bank's views; CI's early check reads the early abstract of the placed bank (-D bank=build/llc_bank/early)
+[vars]
+bank = "build/llc_bank"
+
 [files]
 synth = "build/llc_slice/1_synth.v"
 odb = "build/llc_slice/6_final.odb"
@@ -9,9 +13,9 @@ gds = "build/llc_slice/6_final.gds"
 
 [[macro]]
 name = "llc_bank"
-lef = "build/llc_bank/llc_bank.lef"
+lef = "$bank/llc_bank.lef"
 gds = "build/llc_bank/6_final.gds"
-lib = { slow = "build/llc_bank/llc_bank_SS.lib", typical = "build/llc_bank/llc_bank_TT.lib", fast = "build/llc_bank/llc_bank_FF.lib" }
+lib = { slow = "$bank/llc_bank_SS.lib", typical = "$bank/llc_bank_TT.lib", fast = "$bank/llc_bank_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -108,47 +108,74 @@ proc scan_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Chains by location: the scan flops split into horizontal bands of equal count, south to north,
-# one chain a band. A chain runs east along the lower half of its band and back west along the
-# upper half, so that both its ends lie at the west edge, by the scan ports.
-proc scan_stitch {chains max_flops in_port out_port exclude_last list_file} {
+# Chains by location, one clock a chain: the scan flops group by the port that clocks them, each
+# group gets chains in proportion to its count (at least enough for max_flops a chain), and its
+# flops split into horizontal bands of equal count, south to north, one chain a band. A chain runs
+# east along the lower half of its band and back west along the upper half, so that both its ends
+# lie at the west edge. Chain k uses port bits first + k.
+proc scan_stitch {chains max_flops in_port out_port exclude_last list_file {first 0}} {
   set block [ord::get_db_block]
-  set flops {}
+  set groups {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [scan_center $inst] x y
-      lappend flops [list $inst $x $y]
+      dict lappend groups [scan_clock_root [$inst findITerm CLK]] [list $inst $x $y]
     }
   }
-  set count [llength $flops]
-  set size [expr {($count + $chains - 1) / $chains}]
-  if {$size > $max_flops} {
-    utl::error FLW 205 "$count scan flops need chains of $size, over $max_flops"
+  set roots [lsort [dict keys $groups]]
+
+  # Chains for each clock: enough for max_flops, then one more at a time where chains are longest
+  set given {}
+  set total 0
+  foreach root $roots {
+    set count [llength [dict get $groups $root]]
+    dict set given $root [expr {max(1, ($count + $max_flops - 1) / $max_flops)}]
+    incr total [dict get $given $root]
   }
-  set by_y [lsort -integer -index 2 $flops]
+  if {$total > $chains} {
+    utl::error FLW 205 "the scan flops need $total chains of at most $max_flops, over $chains"
+  }
+  while {$total < $chains} {
+    set longest [lindex $roots 0]
+    foreach root $roots {
+      set length [expr {double([llength [dict get $groups $root]]) / [dict get $given $root]}]
+      set best [expr {double([llength [dict get $groups $longest]]) / [dict get $given $longest]}]
+      if {$length > $best} {
+        set longest $root
+      }
+    }
+    dict incr given $longest
+    incr total
+  }
+
   set out [open $list_file w]
   puts $out "# chain, scan input, scan output, flops; then the flops from input to output."
   puts $out "# SDFH has only QN, so every stage inverts."
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set band [lrange $by_y [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-    set half [expr {[llength $band] / 2}]
-    set east [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-    set order {}
-    foreach flop [concat $east $west] {
-      lappend order [lindex $flop 0]
+  set chain 0
+  foreach root $roots {
+    set flops [dict get $groups $root]
+    set count [dict get $given $root]
+    set size [expr {([llength $flops] + $count - 1) / $count}]
+    set by_y [lsort -integer -index 2 $flops]
+    for {set band 0} {$band < $count} {incr band} {
+      set members [lrange $by_y [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+      set half [expr {[llength $members] / 2}]
+      set east [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
+      set west [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+      set order {}
+      foreach flop [concat $east $west] {
+        lappend order [lindex $flop 0]
+      }
+      set order [scan_chain_end $order $exclude_last]
+      set bit [expr {$first + $chain}]
+      scan_connect $block $order "$in_port\[$bit\]" "$out_port\[$bit\]"
+      puts $out "chain $bit $in_port\[$bit\] $out_port\[$bit\] [llength $order]"
+      foreach inst $order {
+        puts $out [$inst getName]
+      }
+      utl::info FLW 207 "chain $bit: [llength $order] flops on $root"
+      incr chain
     }
-    set order [scan_chain_end $order $exclude_last]
-    scan_connect $block $order "$in_port\[$chain\]" "$out_port\[$chain\]"
-    set roots [lsort -unique [lmap inst $order { scan_clock_root [$inst findITerm CLK] }]]
-    if {[llength $roots] != 1} {
-      utl::error FLW 206 "chain $chain mixes clocks: $roots"
-    }
-    puts $out "chain $chain $in_port\[$chain\] $out_port\[$chain\] [llength $order]"
-    foreach inst $order {
-      puts $out [$inst getName]
-    }
-    utl::info FLW 207 "chain $chain: [llength $order] flops on [lindex $roots 0]"
   }
   close $out
   scan_drop_idle_ties $block
@@ -182,8 +209,14 @@ proc scan_connect {block order in_name out_name} {
     }
     set previous [$qn getNet]
   }
-  # The RTL ties the scan output low: the tie lets go and the chain's last QN drives the port
+  # The RTL ties the scan output low: the tie lets go and the chain's last QN drives the port.
+  # The tie's net keeps other loads under the port's name, which write_verilog would then write
+  # as a second driver of the port: it takes a name of its own.
+  set tie_net [$out_term getNet]
   $out_term disconnect
+  if {$tie_net ne "NULL" && [$tie_net getName] eq $out_name} {
+    $tie_net rename "[string map {[ _ ] {}} $out_name]_tie"
+  }
   $out_term connect $previous
 }
 
@@ -263,10 +296,137 @@ proc scan_enable_tree {port size cell} {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
       # insert_buffer appends a number to the names
-      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name ${port}_tree${level}_ \
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name ${port}_buffer${level}_ \
         -net_name ${port}_tree${level}_ -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr index
     }
     utl::info FLW 209 "$port tree level $level: $index buffers"
+  }
+}
+
+# After the clock tree: each chain keeps its flops and its last flop, and is ordered again so that
+# the flops of one clock leaf follow each other: they see the clock together, so the shift links
+# between them need no hold buffer. Leaves follow each other by nearest centroid, from the leaf of
+# the chain's first flop, and the flops of a leaf by nearest neighbour, which keeps the scan wires
+# short on the functional QN nets. The new chain list goes to out_file.
+proc scan_reorder_by_clock {in_file out_file} {
+  set block [ord::get_db_block]
+  set file [open $in_file r]
+  set lines [split [read $file] "\n"]
+  close $file
+  set chains {}
+  set header {}
+  foreach line $lines {
+    if {[string match "#*" $line]} {
+      lappend header $line
+    } elseif {[regexp {^chain (\d+) (\S+) (\S+) \d+$} $line -> bit in_name out_name]} {
+      set current $bit
+      dict set chains $bit ports [list $in_name $out_name]
+      dict set chains $bit flops {}
+    } elseif {$line ne ""} {
+      dict with chains $current {
+        lappend flops $line
+      }
+    }
+  }
+
+  set out [open $out_file w]
+  foreach line $header {
+    puts $out $line
+  }
+  dict for {bit chain} $chains {
+    lassign [dict get $chain ports] in_name out_name
+    set names [dict get $chain flops]
+    # The last flop stays last: it was chosen to drive the scan output
+    set last [lindex $names end]
+    set leaves {}
+    foreach name [lrange $names 0 end-1] {
+      set inst [$block findInst $name]
+      lassign [scan_center $inst] x y
+      dict lappend leaves [[$inst findITerm CLK] getNet] [list $inst $x $y]
+    }
+    set groups [dict values $leaves]
+    lassign [scan_center [$block findInst [lindex $names 0]]] at_x at_y
+    set order {}
+    while {[llength $groups]} {
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach group $groups {
+        lassign [scan_centroid $group] x y
+        set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set members [lindex $groups $best]
+      set groups [lreplace $groups $best $best]
+      while {[llength $members]} {
+        set near 0
+        set near_distance 1e18
+        set index 0
+        foreach member $members {
+          lassign $member inst x y
+          set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+          if {$distance < $near_distance} {
+            set near $index
+            set near_distance $distance
+          }
+          incr index
+        }
+        lassign [lindex $members $near] inst at_x at_y
+        lappend order $inst
+        set members [lreplace $members $near $near]
+      }
+    }
+    lappend order [$block findInst $last]
+    set in_net [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] disconnect
+    }
+    scan_link $order $in_net
+    puts $out "chain $bit $in_name $out_name [llength $order]"
+    foreach inst $order {
+      puts $out [$inst getName]
+    }
+  }
+  close $out
+}
+
+proc scan_centroid {members} {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 1]}]
+    set sum_y [expr {$sum_y + [lindex $member 2]}]
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+# Links a chain: the first flop's scan input on in_net, each other's on the previous flop's QN net.
+# The last flop keeps its link to the scan output. Buffers left with no load go.
+proc scan_link {order in_net} {
+  set previous $in_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+      }
+    }
   }
 }

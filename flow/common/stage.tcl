@@ -33,6 +33,34 @@ proc stage_load {threads odb sdc {corner ss} {test_free 1}} {
   set_dont_use $::kit(DONT_USE_CELLS)
 }
 
+# Slow and fast corners in one session, for hold repair after the clock tree and for the final
+# reports. Views are never written from such a session: each view has one corner of its own.
+proc stage_load_corners {threads odb sdc {test_free 1}} {
+  stage_start $threads
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib $::kit(libs,$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $odb
+  if {$test_free} {
+    set ::flow_test_free 1
+  }
+  read_sdc $sdc
+  source $::kit(SET_RC_TCL)
+  set_wire_rc -clock -layer M5
+  set_dont_use $::kit(DONT_USE_CELLS)
+}
+
+# After the clock tree: propagated clocks, and the SDC again so that port budgets count from the
+# mean clock arrival at the registers (signoff's at_mean_arrival)
+proc stage_tree_built {sdc} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_sdc $sdc
+}
+
 # The loaded SDC again as sign-off reads it: test inputs held, so that repair and reports see only the mode's paths
 proc stage_signoff_sdc {sdc} {
   unset -nocomplain ::flow_test_free
@@ -55,7 +83,9 @@ proc stage_report_timing {report} {
     "wns_ps [format %.1f [worst_slack -max]]" \
     "tns_ps [format %.1f [total_negative_slack -max]]" \
     "hold_wns_ps [format %.1f [worst_slack -min]]" \
-    "setup_violations [sta::endpoint_violation_count max]"] {
+    "hold_tns_ps [format %.1f [total_negative_slack -min]]" \
+    "setup_violations [sta::endpoint_violation_count max]" \
+    "hold_violations [sta::endpoint_violation_count min]"] {
     puts $line
     puts $out $line
   }

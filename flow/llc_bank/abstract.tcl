@@ -1,4 +1,4 @@
-# llc_bank abstract of the placed bank: its LEF (STAGE_LEF), or its Liberty model at one corner (STAGE_LIB).
+# llc_bank abstract: its LEF (STAGE_LEF), or its Liberty model at one corner (STAGE_LIB).
 # One corner a session: with several loaded, every view would get the slow clock-to-output.
 set here [file dirname [file normalize [info script]]]
 source $here/settings.tcl
@@ -23,6 +23,18 @@ if {[info exists ::env(STAGE_LEF)]} {
 }
 
 if {[info exists ::env(STAGE_LIB)]} {
-  estimate_parasitics -placement
+  if {[info exists ::env(STAGE_SPEF)]} {
+    stage_tree_built $::env(STAGE_SDC)
+    read_spef $::env(STAGE_SPEF)
+  } elseif {[info exists ::env(STAGE_PROPAGATED)]} {
+    stage_tree_built $::env(STAGE_SDC)
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -placement
+  }
+  # The registers' mean clock arrival from the clock pin, which the slice's tree allows for
+  set file [open [file rootname $::env(STAGE_LIB)].insertion w]
+  puts $file "insertion_ps [format %.1f [mean_clock_arrival clk]]"
+  close $file
   write_timing_model -library_name [file rootname [file tail $::env(STAGE_LIB)]] -cell_name llc_bank $::env(STAGE_LIB)
 }

@@ -1,15 +1,17 @@
 # llc_bank, mode func; times in ps, loads in fF
 # Port budgets, clk 941 ps, counted from the mean clock arrival at the registers:
-#   inputs come from the slice's issue register at the head, across the spine: 60% outside, 565 ps max, 0 min
-#   outputs go to the register at the spine midpoint: 50% outside, 470 ps max, 0 min
+#   inputs come from the slice's issue register at the head, across the spine: 60% outside, 565 ps max
+#   outputs go to the register at the spine midpoint: 50% outside, 470 ps max
+#   30 ps min both ways: the slice's register and at least one repeater on the spine stand
+#   between the bank and any register of the slice (clock-to-output of SDFHx1 about 30 ps at FF)
 
 create_clock -name clk -period 941 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # The flow reads this file with ::flow_test_free set: repair then buffers the scan enable net,
-# which is constant here, and shift paths get hold repair. test_mode stays free, so that the
-# clock gates' test enable is timed.
+# which is constant here, and shift paths get hold repair. test_mode stays free, so that both of
+# its values are timed.
 if {![info exists ::flow_test_free]} {
   # Functional mode: scan shift off
   set_case_analysis 0 [get_ports scan_en]
@@ -34,7 +36,21 @@ set_load 10 [all_outputs]
 # Port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 565 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "test_mode"} {
+    lappend data_inputs $port
+  }
+}
+set_input_delay {*}$outside -max 565 $data_inputs
+set_input_delay {*}$outside -min 30 $data_inputs
 set_output_delay {*}$outside -max 470 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min 30 [all_outputs]
+
+# test_mode changes only while the tester holds the clocks, so it is static to clk, as at the
+# slice: one clk period from the pin to the clock gates' test enables, with no hold check. The
+# clock gates sit early in the tree, so the port budget would leave their enables 120 to 175 ps
+# short at SS after the tree (run of the clock-tree stage, test_mode with the 565 ps budget).
+set_input_delay {*}$outside 0 [get_ports test_mode]
+set_max_delay 941 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]

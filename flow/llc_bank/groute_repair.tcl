@@ -4,7 +4,8 @@ source $here/settings.tcl
 source $here/../common/stage.tcl
 source $here/../common/picture.tcl
 source $here/groute_report.tcl
-stage_load $bank::threads $::env(STAGE_IN) $::env(STAGE_SDC)
+stage_load_corners $bank::threads $::env(STAGE_IN) $::env(STAGE_SDC)
+stage_tree_built $::env(STAGE_SDC)
 
 # The routes come back from the database's guides; the layers and derating as in global route
 set range $bank::min_routing_layer-$bank::max_routing_layer
@@ -12,19 +13,23 @@ set_routing_layers -signal $range -clock $range
 set_global_routing_layer_adjustment $range $bank::groute_adjustment
 estimate_parasitics -global_routing
 
-# Slew and load with the scan enable free, then setup on the functional paths only; no hold before the clock tree.
-# The resizer reroutes the nets that it changes as it goes.
+# Slew and load with the scan enable free, setup on the functional paths, then hold at SS and FF
+# with the scan enable free again. The resizer reroutes the nets that it changes as it goes.
 repair_design
 stage_signoff_sdc $::env(STAGE_SDC)
 repair_timing -setup -setup_margin $bank::setup_margin
+unset_case_analysis [get_ports $bank::scan_enable]
+repair_timing -hold -hold_margin $bank::hold_margin
 detailed_placement
 check_placement -verbose
 
 # A whole global route, not an incremental one: in a new session the incremental route counts only the nets
 # it reroutes (9% of the capacity in use, against 32%), so its overflow means nothing. In the global-route
 # session instead, repair_timing rerouting with the full usage had not ended after 19 minutes.
-global_route -allow_congestion -verbose
+global_route -allow_congestion -congestion_iterations 15 -verbose \
+  -congestion_report_file $::env(STAGE_REPORT).congestion.rpt
 stage_save $::env(STAGE_OUT)
+stage_signoff_sdc $::env(STAGE_SDC)
 set congestion [groute_report $::env(STAGE_REPORT) $::env(STAGE_SDC)]
 
 # Pictures: the congestion map, and the layout without the supply wiring (dropped here only, after saving)

@@ -4,15 +4,18 @@ namespace eval bank {
   # Runs repeat exactly on a fixed thread count
   variable threads 8
 
-  # Outline, um: 4630 sites wide, die 127.98 high (474 rows). The margin is two rows, ten sites,
+  # Outline, um: 4630 sites wide, die 125.82 high (466 rows). The margin is two rows, ten sites,
   # on the west, east and south; the north margin is what the die's height leaves.
   # In MX an SRAM's M4 pins lie 0.06 + 0.288 k below its north edge, so the core's top edge
-  # (127.464) sits 0.024 off the M4 track grid (0.012 + 0.048 k) and puts them on tracks;
-  # at 127.44 they would fall between two tracks. Rows exist only in the logic band.
+  # (125.304) sits 0.024 off the M4 track grid (0.012 + 0.048 k) and puts them on tracks;
+  # 0.024 higher or lower they would fall between two tracks. Rows exist only in the logic band.
+  # The height is the RTL-freeze outline for 52% utilization: the placed bank held 2,164 um2 of
+  # cells and taps and 14,045 um2 of macros in a 250.02 x 126.924 core (51.1%); 2.16 um less
+  # (eight rows, 45 M4 tracks, the slice's bank grid) gives 31,193 um2 and 52.0%.
   variable core_margin 0.54
   variable core_width 250.02
-  variable core_height 126.924
-  variable die_height 127.98
+  variable core_height 124.764
+  variable die_height 125.82
 
   # SRAM row along the north edge: T, C, then D(0,q) and D(1,q) for q = 0..3 eastward
   variable macro_master fakeram_256x128
@@ -76,6 +79,18 @@ namespace eval bank {
   # Setup repair after placement and after global route, in ps: a margin for the wires that
   # global route lengthens and the clock tree's skew. Hold repair waits for the clock tree.
   variable setup_margin 20
+
+  # Clock tree: RVT buffers, as the flops; the SRAMs on a branch of their own that leads the
+  # registers' mean arrival by cts_sram_lead ps at SS (hold at the SRAM inputs is 50 ps)
+  variable cts_root_buffer BUFx16f_ASAP7_75t_R
+  variable cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  variable cts_sram_trunk BUFx12f_ASAP7_75t_R
+  variable cts_sram_leaf BUFx4f_ASAP7_75t_R
+  variable cts_sram_delay BUFx2_ASAP7_75t_R
+  variable cts_sram_lead 35
+
+  # Hold repair margin, ps: flat timing across the levels reads hold inside a block a few ps worse
+  variable hold_margin 10
 
   # Global-route capacity derating on M2-M5, the platform's figure
   variable groute_adjustment 0.25

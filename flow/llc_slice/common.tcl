@@ -34,12 +34,42 @@ proc slice_read_libs {} {
   read_liberty $::env(SLICE_BANK_LIB)
 }
 
+# Liberty at SS and FF in one session, for hold repair after the clock tree and the final reports;
+# the bank's views of each corner lie beside its SS view
+proc slice_read_libs_corners {} {
+  set platform $::env(PLATFORM_DIR)
+  define_corners ss ff
+  foreach corner {ss ff} corner_tag {SS FF} {
+    foreach vt [lsort -unique [concat $::env(SLICE_VT) SLVT]] {
+      set tag [string map {VT ""} $vt]
+      foreach group {AO_ INVBUF_ OA_ SIMPLE_} date {211120 220122 211120 211120} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}${tag}VT_${corner_tag}_nldm_${date}.lib.gz
+      }
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_${corner_tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner [string map [list _SS. _${corner_tag}.] $::env(SLICE_BANK_LIB)]
+  }
+}
+
+# The bank's registers' mean clock arrival from its clock pin at SS, written with its views
+proc slice_bank_insertion {} {
+  set file [open [file rootname $::env(SLICE_BANK_LIB)].insertion r]
+  set text [read $file]
+  close $file
+  if {![regexp {insertion_ps ([0-9.]+)} $text -> insertion]} {
+    utl::error FLW 320 "no insertion_ps in the bank's insertion file"
+  }
+  return $insertion
+}
+
 proc slice_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021):
   # the extraction rules' values.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  # The platform estimates clock wires at 51 ohm/um; the top's trees run on M6 and M7 (12 ohm/um)
+  set_wire_rc -clock -layer M6
 
   # Top signals on M2-M7 (M8 and M9 carry power); clocks from M4 up.
   set_routing_layers -signal M2-M7 -clock M4-M7

@@ -14,6 +14,8 @@ export SDC_FILE = $(SLICE_ROOT)/flow/llc_slice/func.sdc
 # so the bank's RTL among the sources is ignored. The SRAMs stay inside the bank.
 export ADDITIONAL_LEFS = $(SLICE_BANK_LEF)
 export ADDITIONAL_LIBS = $(SLICE_BANK_LIB)
+# The bank's layout, merged into the slice's GDS
+export ADDITIONAL_GDS = $(SLICE_BANK_GDS)
 
 # Map at the slow corner, where the targets stand; RVT first gives the flops and
 # the clock buffers, LVT serves the paths that RVT misses.

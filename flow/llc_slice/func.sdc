@@ -52,11 +52,30 @@ set_input_delay {*}$outside_ahb -min 0 [get_ports -filter "direction == input" a
 set_output_delay {*}$outside_ahb -max 1250 [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$outside_ahb -min 0 [get_ports -filter "direction == output" ahb_*]
 
-# Scan ports carry no data in this mode but still reach the banks' pins: half a clk period outside.
-set_input_delay {*}$outside -max 470 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 470 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Scan ports carry no data in this mode but still reach the banks' pins and the ends of the top's
+# chains: half a clk period outside. The top's last chain holds the hclk flops of the AHB block
+# (the stitch gives the hclk group the last port bit), so its two ports count from hclk.
+set hclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set clk_scan_in {}
+set clk_scan_out {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[$hclk_chain\]"} {
+    lappend clk_scan_in $port
+  }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[$hclk_chain\]"} {
+    lappend clk_scan_out $port
+  }
+}
+set_input_delay {*}$outside -max 470 $clk_scan_in
+set_input_delay {*}$outside -min 0 $clk_scan_in
+set_output_delay {*}$outside -max 470 $clk_scan_out
+set_output_delay {*}$outside -min 0 $clk_scan_out
+set_input_delay {*}$outside_ahb -max 470 [get_ports "scan_in\[$hclk_chain\]"]
+set_input_delay {*}$outside_ahb -min 0 [get_ports "scan_in\[$hclk_chain\]"]
+set_output_delay {*}$outside_ahb -max 470 [get_ports "scan_out\[$hclk_chain\]"]
+set_output_delay {*}$outside_ahb -min 0 [get_ports "scan_out\[$hclk_chain\]"]
 
 # The AHB transfer crosses by a request and acknowledge through two-flop synchronisers, and its
 # payload is held until the acknowledge returns: one clk period bounds the skew between payload

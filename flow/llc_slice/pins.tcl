@@ -40,11 +40,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   set_io_pin_constraint -pin_names $names -region $edge:$bottom-$top
 }
 
-# the top's own chains (scan_in bits from 32 up, as many as the port has) and the test controls
+# the top's own chains (scan_in bits from 32 up, as many as the port has) and the test controls.
+# The stitch gives the last chain to the hclk flops of the AHB block by the north edge: its
+# pins go north with the ahb_ pins, since in func the path from its last flop to scan_out is
+# timed against clk (the middle of the west edge was 146 ps short, trial placement).
 set west {scan_en test_mode}
 set east {}
 set chains [llength [get_ports scan_in*]]
-for {set chain 32} {$chain < $chains} {incr chain} {
+set last [expr {$chains - 1}]
+set_io_pin_constraint -pin_names [list "scan_in\[$last\]" "scan_out\[$last\]"] -region top:[expr {$centre_x - 130}]-[expr {$centre_x + 130}]
+for {set chain 32} {$chain < $last} {incr chain} {
   if {$chain % 2 == 0} {
     lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
   } else {

@@ -19,6 +19,13 @@ buffer_ports
 global_placement -skip_io -density 0.6
 source $flow_dir/pins.tcl
 global_placement -timing_driven -density 0.6
+
+# Scan chains by location on the top's own chain ports, above the banks' 32; the two clocks
+# get chains of their own, and no chain ends on a synchroniser's first stage
+source $flow_dir/../common/scan.tcl
+set chain_ports [expr {[llength [get_ports scan_in*]] - 32}]
+scan_stitch $chain_ports 1000 scan_in scan_out {*_sync.meta_reg*} $build_dir/scan_chains.txt 32
+
 estimate_parasitics -placement
 slice_save 3_1_global_place
 

@@ -34,10 +34,29 @@ set outside [at_mean_arrival clk]
 set outside_ahb [at_mean_arrival hclk]
 
 # Scan ports: 3 ns of the 10 ns outside the slice, both ways, for the tester's pads and wires.
-set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The top's last chain holds the hclk flops (the stitch gives the hclk group the last port bit),
+# so its two ports count from hclk.
+set hclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set clk_scan_in {}
+set clk_scan_out {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[$hclk_chain\]"} {
+    lappend clk_scan_in $port
+  }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[$hclk_chain\]"} {
+    lappend clk_scan_out $port
+  }
+}
+set_input_delay {*}$outside -max 3000 $clk_scan_in
+set_input_delay {*}$outside -min 0 $clk_scan_in
+set_output_delay {*}$outside -max 3000 $clk_scan_out
+set_output_delay {*}$outside -min 0 $clk_scan_out
+set_input_delay {*}$outside_ahb -max 3000 [get_ports "scan_in\[$hclk_chain\]"]
+set_input_delay {*}$outside_ahb -min 0 [get_ports "scan_in\[$hclk_chain\]"]
+set_output_delay {*}$outside_ahb -max 3000 [get_ports "scan_out\[$hclk_chain\]"]
+set_output_delay {*}$outside_ahb -min 0 [get_ports "scan_out\[$hclk_chain\]"]
 
 # Functional ports carry nothing while shifting; the same 3 ns keeps every path they start constrained.
 set functional_inputs [get_ports -filter "direction == input" {req_* rsp_* mem_*}]

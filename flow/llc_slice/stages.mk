@@ -74,4 +74,58 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_COMMON) \
 		|| { tail -25 $(SLICE_BUILD)/logs/place.log; exit 1; }
 	cat $(SLICE_BUILD)/logs/place.time
 
+.PHONY: slice-cts slice-groute slice-route slice-final
+slice-cts: $(SLICE_BUILD)/4_cts.odb
+slice-groute: $(SLICE_BUILD)/5_1_groute.odb
+slice-route: $(SLICE_BUILD)/5_2_route.odb
+slice-final: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
+
+# The bank's views at each corner and its insertion delay, which the clock tree balances
+SLICE_BANK_VIEWS := $(SLICE_BANK_LIB) $(subst _SS.,_FF.,$(SLICE_BANK_LIB)) $(SLICE_BANK_DIR)/llc_bank_SS.insertion
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/3_place.odb $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
+		$(call hashes,$(SLICE_FLOW)/cts.tcl flow/common/cts.tcl $(SLICE_FLOW)/report.tcl)
+	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/cts.time \
+		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
+		$(SLICE_FLOW)/cts.tcl > $(SLICE_BUILD)/logs/cts.log 2>&1 \
+		|| { tail -25 $(SLICE_BUILD)/logs/cts.log; exit 1; }
+	cat $(SLICE_BUILD)/logs/cts.time $(SLICE_BUILD)/reports/cts_clock.rpt $(SLICE_BUILD)/reports/cts_timing.ss.txt $(SLICE_BUILD)/reports/cts_timing.ff.txt
+
+$(SLICE_BUILD)/5_1_groute.odb: $(SLICE_BUILD)/4_cts.odb $(SLICE_COMMON) \
+		$(call hashes,$(SLICE_FLOW)/groute.tcl flow/common/cts.tcl flow/common/picture.tcl)
+	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/groute.time \
+		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
+		$(SLICE_FLOW)/groute.tcl > $(SLICE_BUILD)/logs/groute.log 2>&1 \
+		|| { tail -25 $(SLICE_BUILD)/logs/groute.log; exit 1; }
+	cat $(SLICE_BUILD)/logs/groute.time $(SLICE_BUILD)/reports/groute_timing.ss.txt $(SLICE_BUILD)/reports/groute_timing.ff.txt
+
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_groute.odb $(SLICE_COMMON) $(call hashes,$(SLICE_FLOW)/route.tcl)
+	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/route.time \
+		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
+		$(SLICE_FLOW)/route.tcl > $(SLICE_BUILD)/logs/route.log 2>&1 \
+		|| { tail -25 $(SLICE_BUILD)/logs/route.log; exit 1; }
+	cat $(SLICE_BUILD)/logs/route.time $(SLICE_BUILD)/reports/route.txt
+
+$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef &: \
+		$(SLICE_BUILD)/5_2_route.odb $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
+		$(call hashes,$(SLICE_FLOW)/final.tcl flow/common/cts.tcl $(SLICE_FLOW)/report.tcl)
+	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/final.time \
+		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
+		$(SLICE_FLOW)/final.tcl > $(SLICE_BUILD)/logs/final.log 2>&1 \
+		|| { tail -25 $(SLICE_BUILD)/logs/final.log; exit 1; }
+	cat $(SLICE_BUILD)/logs/final.time $(SLICE_BUILD)/reports/final_timing.ss.txt $(SLICE_BUILD)/reports/final_timing.ff.txt
+
+# GDS: the flow's KLayout merge of the final DEF with the cells' and the bank's layouts
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BANK_DIR)/6_final.gds
+	mkdir -p $(SLICE_ORFS)
+	cp $(SLICE_BUILD)/6_final.def $(SLICE_ORFS)/6_final.def
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME=$(FLOW_HOME) \
+		$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+		DESIGN_CONFIG=$(abspath $(SLICE_FLOW)/config.mk) WORK_HOME=$(abspath $(SLICE_BUILD)/orfs) \
+		SLICE_RTL="$(abspath $(SLICE_RTL))" SLICE_BANK_LEF=$(abspath $(SLICE_BANK_LEF)) \
+		SLICE_BANK_LIB=$(abspath $(SLICE_BANK_LIB)) SLICE_BANK_GDS=$(abspath $(SLICE_BANK_DIR)/6_final.gds) \
+		SLICE_VT="$(SLICE_VT)" do-gds > $(SLICE_BUILD)/logs/gds.log 2>&1 \
+		|| { tail -25 $(SLICE_BUILD)/logs/gds.log; exit 1; }
+	cp $(SLICE_ORFS)/6_final.gds $@
+
 .DEFAULT_GOAL := $(slice_saved_goal)

@@ -1,0 +1,57 @@
+# llc_bank clock tree below the root clock gate, the SRAMs on a branch of their own, then repair
+set here [file dirname [file normalize [info script]]]
+source $here/settings.tcl
+source $here/../common/stage.tcl
+source $here/../common/cts.tcl
+source $here/../common/scan.tcl
+stage_load_corners $bank::threads $::env(STAGE_IN) $::env(STAGE_SDC)
+set block [ord::get_db_block]
+
+# SRAM clock pins off the root gate's net while the tree builder runs: it would put them on a
+# macro tree of its own and clock them well before the flops
+set srams [cts_macro_clock_pins $block $bank::macro_master clk]
+set root_net [cts_disconnect $srams]
+
+clock_tree_synthesis -sink_clustering_enable -root_buf $bank::cts_root_buffer \
+  -buf_list $bank::cts_buffers -repair_clock_nets
+stage_tree_built $::env(STAGE_SDC)
+
+# Early leaves delayed toward the registers' mean at SS
+estimate_parasitics -placement
+cts_balance_leaves $block ss $bank::cts_sram_delay 20 15 clk_leaf_delay
+detailed_placement
+estimate_parasitics -placement
+
+# The SRAM branch: a trunk buffer at the row's middle and one leaf buffer at each clock pin, fed
+# from the root gate ahead of the register tree. Its arrival leads the registers' mean by
+# cts_sram_lead at SS: the SRAM inputs' 50 ps hold then holds at every corner, at the cost of
+# setup into the SRAMs, which had 67 ps to spare at placement.
+cts_macro_branch $block $root_net $srams $bank::cts_sram_trunk $bank::cts_sram_leaf sram_clk
+detailed_placement
+estimate_parasitics -placement
+cts_macro_lead $block $root_net $srams $bank::cts_sram_delay $bank::cts_sram_lead ss sram_clk
+detailed_placement
+estimate_parasitics -placement
+cts_report_arrivals $::env(STAGE_REPORT).clock.txt $srams
+
+# Setup on the functional paths as sign-off reads them; then hold at both corners with the scan
+# enable free, so that shift paths get hold repair too
+stage_signoff_sdc $::env(STAGE_SDC)
+repair_timing -setup -setup_margin $bank::setup_margin
+
+# Each chain again, leaf by clock leaf (shift hold), and the slew of the new scan wires
+scan_reorder_by_clock $::env(STAGE_CHAINS) $::env(STAGE_CHAINS_OUT)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports $bank::scan_enable]
+repair_timing -hold -hold_margin $bank::hold_margin
+detailed_placement
+check_placement -verbose
+stage_save $::env(STAGE_OUT)
+
+# Timing at each corner as sign-off reads the SDC
+estimate_parasitics -placement
+stage_signoff_sdc $::env(STAGE_SDC)
+cts_report_corners $::env(STAGE_REPORT)

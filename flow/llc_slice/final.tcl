@@ -1,0 +1,30 @@
+# llc_slice final: filler cells, supplies, the DEF and netlist, extraction, timing at SS and FF
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/report.tcl
+source $flow_dir/../common/cts.tcl
+slice_read_libs_corners
+read_db $build_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/func.sdc
+set_propagated_clock [all_clocks]
+slice_parasitics
+
+# The platform's filler and decap cells, RVT
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+check_placement -verbose
+slice_save 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# One extraction model: ASAP7 ships one set of rules, used at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+report_design_area
+cts_report_corners [file rootname [slice_report_file final timing]]
+cts_report_arrivals [slice_report_file final clock] [cts_macro_clock_pins [ord::get_db_block] llc_bank clk]
+slice_image final

@@ -1,0 +1,38 @@
+# llc_slice global route on M2-M7, repair on its parasitics with incremental routes, congestion
+# and timing reports
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/report.tcl
+source $flow_dir/../common/cts.tcl
+source $flow_dir/../common/picture.tcl
+slice_read_libs_corners
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/func.sdc
+set_propagated_clock [all_clocks]
+slice_parasitics
+set_dont_use $slice_dont_use
+
+global_route -allow_congestion -verbose -congestion_report_file [slice_report_file groute congestion]
+estimate_parasitics -global_routing
+
+# Slew and capacitance, then setup and hold as after the tree; each change is placed legally and
+# its nets routed again incrementally
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+slice_save 5_1_groute
+
+estimate_parasitics -global_routing
+report_design_area
+cts_report_corners [file rootname [slice_report_file groute timing]]

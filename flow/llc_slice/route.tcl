@@ -1,0 +1,19 @@
+# llc_slice detailed route on M2-M7 from the global route's guides
+
+source [file join [file dirname [info script]] common.tcl]
+slice_read_libs
+read_db $build_dir/5_1_groute.odb
+slice_parasitics
+
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+slice_save 5_2_route
+
+set violations 0
+if {[file exists $build_dir/reports/route_drc.rpt]} {
+  set file [open $build_dir/reports/route_drc.rpt r]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+set out [open $build_dir/reports/route.txt w]
+puts $out "route_drc_violations $violations"
+close $out
