@@ -22,7 +22,9 @@ module llc_cipher #(
   input  logic [127:0]         key_next,
   output logic                 out_valid,
   output logic [63:0]          out_text,
-  output logic [TAG_WIDTH-1:0] out_tag
+  output logic [TAG_WIDTH-1:0] out_tag,
+  // the tag that out_tag holds after the next edge, for decisions taken a cycle ahead
+  output logic [TAG_WIDTH-1:0] out_tag_next
 );
 
   import cipher_pkg::*;
@@ -333,5 +335,6 @@ module llc_cipher #(
   assign out_valid = stage4_valid;
   assign out_text = stage4_state;
   assign out_tag = stage4_tag;
+  assign out_tag_next = load4 ? stage3_tag : stage4_tag;
 
 endmodule

@@ -48,6 +48,7 @@ module llc_egress (
   logic [3:0]   rp;
   logic [4:0]   count;
   logic [4:0]   used;
+  logic [4:0]   used_next;
   logic         mid;
   logic [1:0]   res_inc;
   logic         leave;
@@ -199,19 +200,21 @@ module llc_egress (
   // issued and never takes a queue place. An issue's reservation counts from the next (even)
   // cycle, which keeps the issue logic off the counter; the next issue is two cycles later.
   assign leave = pop || bypass || ack_take;
+  assign used_next = used + {3'd0, res_inc} - {3'd0, eg_release} - {4'd0, leave};
 
+  // Room for one and for two beats, registered beside the count, so that the issue check
+  // starts from a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_inc <= 2'd0;
       used <= 5'd0;
+      eg_room <= 2'b11;
     end else begin
       res_inc <= iss_fire ? eg_need : 2'd0;
-      used <= used + {3'd0, res_inc} - {3'd0, eg_release} - {4'd0, leave};
+      used <= used_next;
+      eg_room <= {used_next <= 5'(DEPTH - 2), used_next <= 5'(DEPTH - 1)};
     end
   end
-
-  // room for one and for two beats, decoded from the count for a short issue check
-  assign eg_room = {used <= 5'(DEPTH - 2), used <= 5'(DEPTH - 1)};
 
   a_queue_room: assert property (@(posedge clk) disable iff (!rst_n) !push || (count < 5'(DEPTH)));
   a_write_place: assert property (@(posedge clk) disable iff (!rst_n) wp_one == DEPTH'(1) << wp);

@@ -1,8 +1,10 @@
 // In-flight table of llc_slice: one entry per accepted request from acceptance until it
 // retires, and for a READ miss until its fill has been processed. It holds the request's
 // line, domain and ID, the state of its two probes while rekeying, pending replays and
-// pending memory requests. One comparator compares all entries with the request register
-// in odd cycles (same-line rule); a second one compares them in odd cycles with the operation
+// pending memory requests. One comparator compares all entries in even cycles with the line
+// the request register holds in the next odd cycle (same-line rule, read in that odd cycle):
+// the line held in the register in full, the line on the pins in four-bit groups that the odd
+// cycle reduces. A second one compares them in odd cycles with the operation
 // that enters the decision stage at the next edge, for the fill match of the even cycle. The
 // entry is written a cycle after acceptance and counts as taken in that cycle already.
 module llc_inflight (
@@ -26,10 +28,13 @@ module llc_inflight (
   input  logic         ent_dual,
   input  logic         ent_rep,
 
-  // comparators
-  input  logic [33:0]  act_la,
+  // comparators: the request register and the channel's pins (even cycles)
+  input  logic         rq_held,
+  input  logic [33:0]  rq_la_held,
+  input  logic [33:0]  pin_la,
   input  logic [33:0]  nx_la,
   input  logic [3:0]   nx_dom,
+  input  logic [3:0]   nx_idx,
   output logic         act_hit,
   output logic [15:0]  fm_vec,
   output logic         fm_hit,
@@ -99,7 +104,12 @@ module llc_inflight (
   logic [3:0]    dom [N];
   logic [11:0]   id [N];
 
-  logic [N-1:0]  la_eq;
+  logic [N-1:0]  held_eq;
+  logic [8:0]    pin_grp [N];
+  logic [8:0]    pin_grp_q [N];
+  logic [N-1:0]  pin_eq;
+  logic          held_q;
+  logic          held_hit_q;
   logic [N-1:0]  nx_eq;
   logic [N-1:0]  fm_eq;
   logic [N-1:0]  fm_now;
@@ -118,7 +128,11 @@ module llc_inflight (
   logic [1:0]    port_kind;
   logic          port_dual;
   logic          mq_any;
+  logic          mq_offer;
   logic          mq_load;
+  logic          mq_sent_q;
+  logic          nx_alloc;
+  logic          nx_dec;
 
   // lowest set bit as a one-hot vector
   function automatic logic [N-1:0] lowest(input logic [N-1:0] x);
@@ -134,13 +148,35 @@ module llc_inflight (
     return index;
   endfunction
 
+  // equality of two lines in four-bit groups, the top group two bits wide
+  function automatic logic [8:0] line_groups(input logic [33:0] a, input logic [33:0] b);
+    logic [35:0] diff;
+    logic [8:0] same;
+    diff = {2'b00, a ^ b};
+    for (int g = 0; g < 9; g++)
+      same[g] = diff[4 * g +: 4] == 4'd0;
+    return same;
+  endfunction
+
   // Comparators
   for (genvar i = 0; i < N; i++) begin : g_cmp
-    assign la_eq[i] = la[i] == act_la;
+    assign held_eq[i] = la[i] == rq_la_held;
+    assign pin_grp[i] = line_groups(la[i], pin_la);
+    assign pin_eq[i] = &pin_grp_q[i];
     assign nx_eq[i] = la[i] == nx_la && dom[i] == nx_dom;
   end
 
-  assign act_hit = |(v & act & la_eq);
+  // Lines and the valid and active flags change only at odd edges, so the hit of the odd
+  // cycle is taken in the even cycle before. The line in the request register is compared in
+  // full there. The pins arrive late and 100 um or more from the table, so their compare stops
+  // at the groups and the odd cycle finishes it from registers and the unchanged flags.
+  always_ff @(posedge clk) begin
+    held_q <= rq_held;
+    held_hit_q <= |(v & act & held_eq);
+    pin_grp_q <= pin_grp;
+  end
+
+  assign act_hit = held_q ? held_hit_q : |(v & act & pin_eq);
 
   // READ-miss entries of the fill at the decision (even cycles). The line and domain compare
   // is taken in the odd cycle before; an entry written at that edge has no miss flag yet, so
@@ -195,10 +231,21 @@ module llc_inflight (
     end
   end
 
-  // Memory request candidate
+  // Memory request candidate. mem_req_ready arrives late from the south edge, so it only loads
+  // the port registers; the entry's pending flag clears at the next (odd) edge, before the
+  // next even cycle reads it again. The candidate is the same in that odd cycle, since the
+  // flags change only at odd edges.
   assign mq_oh = lowest(v & rqp);
   assign mq_any = |(v & rqp);
-  assign mq_load = !odd && !rep_valid && mq_any && (!mem_req_valid || mem_req_ready);
+  assign mq_offer = !odd && !rep_valid && mq_any;
+  assign mq_load = mq_offer && (!mem_req_valid || mem_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mq_sent_q <= 1'b0;
+    else
+      mq_sent_q <= mq_load;
+  end
 
   // Read port: replay token or memory request in even cycles, response ID in odd cycles
   always_comb begin
@@ -232,10 +279,24 @@ module llc_inflight (
   assign rep_dual = port_dual;
   assign id_out = port_id;
 
-  // Flags of the entry at the decision
-  assign t_p1d = p1d[dt_idx];
-  assign t_p1h = p1h[dt_idx];
-  assign t_ues = ues[dt_idx];
+  // Flags of the entry at the decision, read in even cycles. Flags and the last stage change
+  // only at odd edges, so the odd cycle before registers them for the entry the last stage
+  // holds after the edge, with that edge's own updates: a second probe follows its first
+  // probe's decision at once.
+  assign nx_alloc = al_valid && al_idx == nx_idx;
+  assign nx_dec = dt_valid && dt_idx == nx_idx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_p1d <= 1'b0;
+      t_p1h <= 1'b0;
+      t_ues <= 1'b0;
+    end else if (odd) begin
+      t_p1d <= !nx_alloc && (p1d[nx_idx] || (nx_dec && dt_p1done));
+      t_p1h <= !nx_alloc && (p1h[nx_idx] || (nx_dec && dt_p1hit));
+      t_ues <= !nx_alloc && (ues[nx_idx] || (nx_dec && dt_ues));
+    end
+  end
 
   // Entry state
   for (genvar i = 0; i < N; i++) begin : g_entry
@@ -270,6 +331,8 @@ module llc_inflight (
         miss[i] <= 1'b0;
         rqp[i] <= 1'b0;
       end else begin
+        if (mq_sent_q && mq_oh[i])
+          rqp[i] <= 1'b0;
         if (ent_p1 && ent_idx == 4'(i)) begin
           act[i] <= 1'b1;
           dual[i] <= ent_dual;
@@ -300,8 +363,6 @@ module llc_inflight (
         end
         if (dt_fill_retire && dt_fill_idx == 4'(i))
           v[i] <= 1'b0;
-        if (mq_load && mq_oh[i])
-          rqp[i] <= 1'b0;
       end
     end
 
@@ -315,15 +376,14 @@ module llc_inflight (
     end
   end
 
-  // Memory request register
+  // Memory request register; mem_req_ready is the last select
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       mem_req_valid <= 1'b0;
-    end else if (mq_load) begin
-      mem_req_valid <= 1'b1;
-    end else if (mem_req_ready) begin
-      mem_req_valid <= 1'b0;
-    end
+    else if (mem_req_ready)
+      mem_req_valid <= mq_offer;
+    else
+      mem_req_valid <= mem_req_valid || mq_offer;
   end
 
   always_ff @(posedge clk) begin
@@ -338,5 +398,8 @@ module llc_inflight (
   a_token_pending: assert property (@(posedge clk) disable iff (!rst_n) !ent_rep || |(tok_q & (tok_p2_q ? rep2 : rep1)));
   a_dec_valid: assert property (@(posedge clk) disable iff (!rst_n) !dt_valid || v[dt_idx]);
   a_phase_copy: assert property (@(posedge clk) disable iff (!rst_n) odd == odd_in);
+  a_sent_odd: assert property (@(posedge clk) disable iff (!rst_n) !mq_sent_q || odd);
+  // valid, active and pending flags change only at odd edges
+  a_flags_odd_edges: assert property (@(posedge clk) disable iff (!rst_n) odd || !(al_valid || ent_p1 || dt_valid || dt_fill_retire));
 
 endmodule

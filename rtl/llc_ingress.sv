@@ -5,7 +5,8 @@
 // stays, the new request waits in a second register (RS) and follows it. Every channel input
 // is registered at the pins, beside a flag of the beat taken, so the in-flight table
 // allocates the request's entry from these registers a cycle after acceptance.
-// WRITEBACK data waits in the line buffer until its beats go down the spine.
+// WRITEBACK data goes from the pins into the line buffer, where it waits until its beats go
+// down the spine.
 module llc_ingress (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,9 +29,10 @@ module llc_ingress (
   input  logic         tab_free,
   input  logic [3:0]   tab_free_idx,
 
-  // request taken in this cycle; acc_take for any op, acc_valid for one with a lookup
-  output logic         acc_take,
-  output logic         acc_valid,
+  // first beat taken at the end of this (even) cycle, and one with a lookup
+  output logic         accept,
+  output logic         accept_valid,
+  // request taken at the last edge
   output logic [1:0]   acc_kind,
   output logic [3:0]   acc_idx,
   output logic [33:0]  acc_la,
@@ -51,6 +53,9 @@ module llc_ingress (
   output logic [3:0]   rq_idx,
   output logic [33:0]  rq_la,
   output logic [3:0]   rq_dom,
+  // request register as the next odd cycle sees it, unless a first beat loads it (even cycles)
+  output logic         rq_held,
+  output logic [33:0]  rq_la_held,
   input  logic         rq_go,
   input  logic         rq_go_dual,
   input  logic         rq_leaves,
@@ -88,7 +93,6 @@ module llc_ingress (
   logic [33:0]  in_la;
   logic [3:0]   in_dom;
   logic [11:0]  in_id;
-  logic [255:0] in_data;
 
   logic         first_q;
   logic         acc1_q;
@@ -113,7 +117,6 @@ module llc_ingress (
   logic         e3_valid_q;
   logic [11:0]  e3_id_q;
 
-  logic         accept;
   logic         take_b1;
   logic         b1_next;
   logic         acc1;
@@ -130,17 +133,20 @@ module llc_ingress (
   logic         rq_free_next;
   logic         first_next;
   logic         rq_free;
+  logic [43:0]  rq_up;
+  logic [43:0]  rq_same;
+  logic         rq_leave;
 
-  // Every channel input goes straight into a register at the pins, loaded every cycle. The
-  // request taken at an edge is decoded in the cycle after it from these registers, the cycle
-  // in which the request and table registers used to hold it, so what follows sees no change.
+  // Every channel input but the data goes straight into a register at the pins, loaded every
+  // cycle. The request taken at an edge is decoded in the cycle after it from these registers,
+  // the cycle in which the request and table registers used to hold it, so what follows sees
+  // no change.
   always_ff @(posedge clk) begin
     in_valid <= req_valid;
     in_op <= req_op;
     in_la <= req_addr[39:6];
     in_dom <= req_dom;
     in_id <= req_id;
-    in_data <= req_data;
   end
 
   // A registered ready must know whether the beat of this cycle is taken, so the handshake
@@ -174,8 +180,7 @@ module llc_ingress (
 
   // Acceptance, a cycle after the edge. Data registers load on any first beat and only the
   // valid flags look at the op, which keeps the op off the wide enables.
-  assign acc_take = acc1;
-  assign acc_valid = acc1_valid;
+  assign accept_valid = accept && req_op != OP_RESERVED;
   assign acc_kind = in_op;
   assign acc_idx = idx_q;
   assign acc_la = in_la;
@@ -203,40 +208,43 @@ module llc_ingress (
   assign rs_valid_now = rs_valid || (acc1_valid && rq_valid_q);
   assign rq_free = !rq_valid || (rq_go && !rq_go_dual);
 
+  // The same-line compares of the odd cycle are taken in the even cycle before, where RQ
+  // and the table are already what the odd cycle sees: the request in RQ, else the first
+  // beat on the pins, which loads RQ if it is taken. The compares take the pins directly.
+  assign rq_held = rq_valid_q;
+  assign rq_la_held = rq_la_q;
+
+  // RQ fields if the request in RQ leaves alone (RS or the new request moves up) and if it
+  // stays; the late go signals only select between them
+  assign rq_up = rs_load ? {in_op, idx_q, in_la, in_dom} : {rs_kind, rs_idx, rs_la, rs_dom};
+  assign rq_same = {rq_kind, rq_idx, rq_la, rq_dom};
+  assign rq_leave = rq_go && !rq_go_dual;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_valid_q <= 1'b0;
       rq_p2_q <= 1'b0;
-      rq_kind_q <= 2'd0;
-      rq_idx_q <= 4'd0;
-      rq_la_q <= 34'd0;
-      rq_dom_q <= 4'd0;
       rs_valid <= 1'b0;
     end else begin
       if (rq_go_dual) begin
         rq_valid_q <= rq_valid;
         rq_p2_q <= 1'b1;
-        rq_kind_q <= rq_kind;
-        rq_idx_q <= rq_idx;
-        rq_la_q <= rq_la;
-        rq_dom_q <= rq_dom;
       end else if (rq_go) begin
         rq_valid_q <= rs_valid_now;
         rq_p2_q <= 1'b0;
-        rq_kind_q <= rs_load ? in_op : rs_kind;
-        rq_idx_q <= rs_load ? idx_q : rs_idx;
-        rq_la_q <= rs_load ? in_la : rs_la;
-        rq_dom_q <= rs_load ? in_dom : rs_dom;
       end else if (rq_load) begin
         rq_valid_q <= acc1_valid;
         rq_p2_q <= 1'b0;
-        rq_kind_q <= in_op;
-        rq_idx_q <= idx_q;
-        rq_la_q <= in_la;
-        rq_dom_q <= in_dom;
       end
       rs_valid <= rs_valid_now && !rq_free;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      {rq_kind_q, rq_idx_q, rq_la_q, rq_dom_q} <= '0;
+    else
+      {rq_kind_q, rq_idx_q, rq_la_q, rq_dom_q} <= rq_leave ? rq_up : rq_same;
   end
 
   always_ff @(posedge clk) begin
@@ -316,12 +324,15 @@ module llc_ingress (
     end
   end
 
-  // beat 0 loads on any first beat while the buffer is free; only a WRITEBACK keeps it
+  // The buffer loads from the pins at every edge that could take a beat for it, so that
+  // req_valid enables no wide register. Beat 0 loads at each edge of an even cycle that may take
+  // a first beat while the buffer is free (or freed at that edge), and only an accepted WRITEBACK
+  // keeps it busy; beat 1 loads while it is awaited, and the beat taken is the last load.
   always_ff @(posedge clk) begin
-    if (acc1 && !db_busy)
-      db_line[255:0] <= in_data;
-    if (b1_taken)
-      db_line[511:256] <= in_data;
+    if (!odd && first_q && (!db_busy || db_free))
+      db_line[255:0] <= req_data;
+    if (b1_pend)
+      db_line[511:256] <= req_data;
   end
 
   assign db_rd_data = db_rd_beat ? db_line[511:256] : db_line[255:0];

@@ -21,6 +21,7 @@ module llc_issue #(
   input  logic          c_out_valid,
   input  logic [63:0]   c_out_text,
   input  logic [TW-1:0] c_out_tag,
+  input  logic [TW-1:0] c_out_tag_next,
 
   input  logic          cfg_en,
   input  logic          init_done,
@@ -40,17 +41,24 @@ module llc_issue #(
   output logic          rq_leaves,
   output logic          first_ok,
 
+  // first beat taken at the end of this (even) cycle, and one with a lookup
+  input  logic          accept,
+  input  logic          accept_valid,
   // request taken from the channel at the last (even) edge, seen in this odd cycle
-  input  logic          acc_take,
-  input  logic          acc_valid,
   input  logic [1:0]    acc_kind,
   input  logic [3:0]    acc_idx,
   input  logic [33:0]   acc_la,
   input  logic [3:0]    acc_dom,
 
-  // same-line checks of the request register
+  // same-line checks of the request register: the table's hit, and the lines of the pending
+  // write-backs and of the moving line, compared here in the even cycle with the request
+  // register, or with the pins when a first beat would load it
   input  logic          pre_tab_hit,
-  input  logic          pre_wbq_hit,
+  input  logic          rq_held,
+  input  logic [33:0]   rq_la_held,
+  input  logic [33:0]   pin_la,
+  input  logic [3:0]    wq_live,
+  input  logic [135:0]  wq_lines,
   input  logic          mv_valid,
   input  logic [33:0]   mv_la,
 
@@ -96,7 +104,7 @@ module llc_issue #(
   input  logic          db_full,
   input  logic          iss_wbq_hit,
   input  logic [3:0]    lfsr_r,
-  output logic [33:0]   out_la,
+  output logic [33:0]   iss_la_next,
   output logic          iss_fire,
   output logic [1:0]    eg_need,
   output logic          wbq_need,
@@ -134,9 +142,10 @@ module llc_issue #(
   output logic [1:0]    p2_img,
   output logic          p2_inplace,
 
-  // line and domain of the operation in the last stage after the next odd edge
+  // line, domain and entry of the operation in the last stage after the next odd edge (odd cycles)
   output logic [33:0]   nx_la,
-  output logic [3:0]    nx_dom
+  output logic [3:0]    nx_dom,
+  output logic [3:0]    nx_idx
 );
 
   localparam logic [2:0] K_READ = 3'd0;
@@ -184,14 +193,12 @@ module llc_issue #(
   logic          o_scan;
   logic          o_mout;
   logic          o_min;
-  logic          o_req;
   logic          o_eng;
   logic [63:0]   n_set;
   logic [7:0]    n_bmask;
   logic [7:0]    n_bank_oh;
   logic          n_mod;
   logic          n_inplace;
-  logic          n_first;
   logic          n_alloc;
   logic [7:0]    n_rdcand;
 
@@ -206,13 +213,58 @@ module llc_issue #(
   logic [DW-1:0] p2;
   logic [DW-1:0] n_desc;
 
+  // the same decodes and rule checks for the operation at the cipher output in the next odd
+  // cycle, taken in the even cycle before from the cipher's next tag
+  logic [2:0]    x_kind;
+  logic [33:0]   x_la;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]    x_dom;
+  logic          x_ep;
+  logic          x_single;
+  logic          x_dual;
+  logic [3:0]    x_idx;
+  logic          x_way;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          x_fix;
+  logic          x_p2;
+  logic [2:0]    x_bank;
+  logic [7:0]    x_row;
+  logic          x_read;
+  logic          x_wb;
+  logic          x_flush;
+  logic          x_fill;
+  logic          x_scan;
+  logic          x_mout;
+  logic          x_min;
+  logic          x_first;
+  logic          x_row_op;
+  logic [7:0]    x_bmask;
+  logic [23:0]   x_text_en;
+  logic          x_row_hit;
+  logic [7:0]    bmask_q;
+  logic [23:0]   text_en_q;
+  logic          row_hit_q;
+  logic [1:0]    eg_need_q;
+  logic          wbq_need_q;
+  logic          req_q;
+  logic          wb_first_q;
+  logic          slot_block_q;
+  logic          held_q;
+  logic          mv_held_q;
+  logic [8:0]    mv_grp_q;
+  logic          mv_eq;
+  logic          wbq_held_q;
+  logic [3:0]    wbq_live_q;
+  logic [8:0]    wbq_grp_q [4];
+  logic [3:0]    wbq_pin_eq;
+  logic [3:0]    wbq_held_eq;
+  logic          pre_wbq_hit;
+  logic [23:0]   text_eq;
+
   logic          conflict;
-  logic          row_op;
   logic          rule_space;
   logic          rule_line;
-  logic          gap;
   logic          wb_data_missing;
-  logic          fill_pair;
   logic          blocked;
   logic          issue;
 
@@ -225,11 +277,12 @@ module llc_issue #(
   logic [3:0]    ci_ksel_q;
   logic          ci_dual_q;
   logic          ci_count_q;
-  logic          ci_new_ok;
+  logic [4:0]    ci_new_q;
   logic          ci_new_epoch;
   logic          ci_rekeying;
   logic [TW-1:0] ci_tag_q;
-  logic          ci_new;
+  logic [4:0]    ci_new;
+  logic [TW-1:0] ci_tag_new;
   logic          ci_req;
   logic          ci_fill;
   logic [3:0]    ci_ksel;
@@ -283,7 +336,6 @@ module llc_issue #(
   // ---------------------------------------------------------------- issue stage
 
   assign {o_kind, o_la, o_dom, o_ep, o_fix, o_single, o_p2, o_dual, o_idx, o_bank, o_way, o_row} = c_out_tag;
-  assign out_la = o_la;
 
   assign o_read = o_kind == K_READ;
   assign o_wb = o_kind == K_WB;
@@ -292,7 +344,6 @@ module llc_issue #(
   assign o_scan = o_kind == K_SCAN;
   assign o_mout = o_kind == K_MOUT;
   assign o_min = o_kind == K_MIN;
-  assign o_req = o_read || o_wb || o_flush;
   assign o_eng = o_scan || o_mout || o_min;
 
   assign n_bank_oh = 8'b1 << o_bank;
@@ -300,7 +351,6 @@ module llc_issue #(
   assign n_bmask = (o_mout || o_min) ? n_bank_oh : 8'hFF;
   assign n_mod = o_fix || !(o_read || o_scan);
   assign n_inplace = o_mout && c_out_text[8 * o_bank +: 8] == o_row;
-  assign n_first = !o_fix && !o_p2;
 
   // candidate r is read for an allocating probe; a moved line is read unless the move stays in its row
   assign n_alloc = (o_wb && (!o_dual || o_p2)) || o_fill;
@@ -313,48 +363,122 @@ module llc_issue #(
       n_rdcand = 8'h00;
   end
 
-  assign eg_need = !n_first ? 2'd0 : (o_read || o_fill) ? 2'd2 : (o_wb || o_flush) ? 2'd1 : 2'd0;
-  assign wbq_need = n_first && (o_wb || o_flush || o_fill || o_min);
+  assign eg_need = eg_need_q;
+  assign wbq_need = wbq_need_q;
 
   assign n_desc = {c_out_tag, n_set, n_bmask, n_mod, lfsr_r, slot + 2'd1, n_inplace};
 
-  // Rule 2: a modifying operation of the last three slots on the same row of a bank. Both
-  // rows an operation can name (its index or the engine's row) are compared at once, and its
-  // kind only selects, so the kind decode runs beside the compares.
-  function automatic logic [7:0] clash(input logic v, input logic [DW-1:0] d, input logic by_row);
+  // ---------------------------------------------------------------- rule checks a cycle ahead
+
+  // The operation at the cipher output in an odd cycle is known in the even cycle before
+  // from the cipher's next tag, and the descriptors and the engine's line change only at odd
+  // edges. Everything but its set index is therefore checked in the even cycle and
+  // registered; the odd cycle compares only the cipher's set bytes and reads the live room
+  // and same-line flags.
+  assign {x_kind, x_la, x_dom, x_ep, x_fix, x_single, x_p2, x_dual, x_idx, x_bank, x_way, x_row} = c_out_tag_next;
+  assign iss_la_next = x_la;
+
+  assign x_read = x_kind == K_READ;
+  assign x_wb = x_kind == K_WB;
+  assign x_flush = x_kind == K_FLUSH;
+  assign x_fill = x_kind == K_FILL;
+  assign x_scan = x_kind == K_SCAN;
+  assign x_mout = x_kind == K_MOUT;
+  assign x_min = x_kind == K_MIN;
+  assign x_first = !x_fix && !x_p2;
+  assign x_row_op = x_scan || x_mout;
+  assign x_bmask = (x_mout || x_min) ? 8'b1 << x_bank : 8'hFF;
+
+  // Rule 2: a modifying operation of the last three slots on the same row of a bank. A SCAN
+  // or MOVE_OUT names the engine's row, known here; every other kind names its index, whose
+  // compare waits for the odd cycle with its enables set here.
+  function automatic logic [7:0] row_clash(input logic v, input logic [DW-1:0] d);
     logic [63:0] dset;
     logic [7:0] dmask;
-    logic dmod;
     logic [7:0] hit;
     dset = d[DW-TW-1 -: 64];
     dmask = d[DW-TW-65 -: 8];
-    dmod = d[DW-TW-73];
     for (int b = 0; b < 8; b++)
-      hit[b] = v & dmod & dmask[b] & (by_row ? (o_row == dset[8 * b +: 8]) : (c_out_text[8 * b +: 8] == dset[8 * b +: 8]));
+      hit[b] = v & d[DW-TW-73] & dmask[b] & (x_row == dset[8 * b +: 8]);
     return hit;
   endfunction
 
-  assign row_op = o_scan || o_mout;
-  assign conflict = |((clash(p0_v, p0, row_op) | clash(p1_v, p1, row_op) | clash(p2_v, p2, row_op)) & n_bmask);
+  function automatic logic [7:0] text_enable(input logic v, input logic [DW-1:0] d);
+    return {8{v & d[DW-TW-73]}} & d[DW-TW-65 -: 8] & x_bmask & {8{!x_row_op}};
+  endfunction
+
+  assign x_row_hit = x_row_op && |((row_clash(p0_v, p0) | row_clash(p1_v, p1) | row_clash(p2_v, p2)) & x_bmask);
+  assign x_text_en = {text_enable(p2_v, p2), text_enable(p1_v, p1), text_enable(p0_v, p0)};
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      bmask_q <= x_bmask;
+      row_hit_q <= x_row_hit;
+      text_en_q <= x_text_en;
+      eg_need_q <= !x_first ? 2'd0 : (x_read || x_fill) ? 2'd2 : (x_wb || x_flush) ? 2'd1 : 2'd0;
+      wbq_need_q <= x_first && (x_wb || x_flush || x_fill || x_min);
+      req_q <= x_read || x_wb || x_flush;
+      wb_first_q <= x_wb && x_first;
+      // The slot after a replay stays empty. The fill buffer has one read port: no fill decided
+      // two cycles after another fill.
+      slot_block_q <= (p0_v && p0[D_FIX])
+                      || (x_fill && ((p0_v && p0[D_KIND -: 3] == K_FILL) || (p1_v && p1[D_KIND -: 3] == K_FILL && p1[D_FIX])));
+    end
+  end
+
+  // Same-line checks against the moving line and the pending write-backs. The request
+  // register's line is compared in full in the even cycle; the pins arrive late, so their
+  // compare stops at four-bit groups and the odd cycle finishes it from registers. The
+  // engine's line changes only at odd edges, and write-back entries are allocated only there.
+  function automatic logic [8:0] line_groups(input logic [33:0] a, input logic [33:0] b);
+    logic [35:0] diff;
+    logic [8:0] same;
+    diff = {2'b00, a ^ b};
+    for (int g = 0; g < 9; g++)
+      same[g] = diff[4 * g +: 4] == 4'd0;
+    return same;
+  endfunction
+
+  for (genvar i = 0; i < 4; i++) begin : g_wbq
+    assign wbq_held_eq[i] = wq_lines[34 * i +: 34] == rq_la_held;
+    assign wbq_pin_eq[i] = &wbq_grp_q[i];
+
+    always_ff @(posedge clk) begin
+      wbq_grp_q[i] <= line_groups(wq_lines[34 * i +: 34], pin_la);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_q <= rq_held;
+    mv_held_q <= mv_la == rq_la_held;
+    mv_grp_q <= line_groups(mv_la, pin_la);
+    wbq_held_q <= |(wq_live & wbq_held_eq);
+    wbq_live_q <= wq_live;
+  end
+
+  assign mv_eq = held_q ? mv_held_q : &mv_grp_q;
+  assign pre_wbq_hit = held_q ? wbq_held_q : |(wbq_live_q & wbq_pin_eq);
+
+  // the index compares of rule 2, set byte of each bank against each descriptor's row
+  for (genvar b = 0; b < 8; b++) begin : g_text
+    assign text_eq[b] = c_out_text[8 * b +: 8] == p0[DW - TW - 64 + 8 * b +: 8];
+    assign text_eq[8 + b] = c_out_text[8 * b +: 8] == p1[DW - TW - 64 + 8 * b +: 8];
+    assign text_eq[16 + b] = c_out_text[8 * b +: 8] == p2[DW - TW - 64 + 8 * b +: 8];
+  end
+
+  assign conflict = row_hit_q || |(text_en_q & text_eq);
 
   // Rule 3: egress beats and a write-back entry reserved at the first issue
-  assign rule_space = (eg_need == 2'd0 || eg_room[eg_need[1]]) && (!wbq_need || wbq_room);
+  assign rule_space = (eg_need_q == 2'd0 || eg_room[eg_need_q[1]]) && (!wbq_need_q || wbq_room);
 
   // Rule 1 at issue: a victim or flushed line that became pending after the request entered
-  assign rule_line = o_req && iss_wbq_hit;
-
-  // The slot after a replay stays empty
-  assign gap = p0_v && p0[D_FIX];
+  assign rule_line = req_q && iss_wbq_hit;
 
   // beat 1 of a WRITEBACK may still be on its way at the first issue; later probes find the line
   // complete, or already written and freed by a first probe that hit
-  assign wb_data_missing = o_wb && n_first && !db_full;
+  assign wb_data_missing = wb_first_q && !db_full;
 
-  // The fill buffer has one read port: no fill decided two cycles after another fill
-  assign fill_pair = o_fill && ((p0_v && p0[D_KIND -: 3] == K_FILL)
-                                || p1_v && p1[D_KIND -: 3] == K_FILL && p1[D_FIX]);
-
-  assign blocked = conflict || !rule_space || rule_line || gap || wb_data_missing || fill_pair;
+  assign blocked = conflict || !rule_space || rule_line || wb_data_missing || slot_block_q;
   assign hold_now = odd && c_out_valid && blocked;
   assign issue = odd && c_out_valid && !blocked;
   assign iss_fire = issue;
@@ -401,8 +525,15 @@ module llc_issue #(
       p2 <= p1;
   end
 
-  assign nx_la = p2_load ? p1[DW-4 -: 34] : p2[DW-4 -: 34];
-  assign nx_dom = p2_load ? p1[DW-38 -: 4] : p2[DW-38 -: 4];
+  // The stages change only at odd edges, so the next last stage is registered in the even
+  // cycle before and read from registers in the odd cycle.
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      nx_la <= p2_load ? p1[DW-4 -: 34] : p2[DW-4 -: 34];
+      nx_dom <= p2_load ? p1[DW-38 -: 4] : p2[DW-38 -: 4];
+      nx_idx <= p2_load ? p1[DW-TW+15 -: 4] : p2[DW-TW+15 -: 4];
+    end
+  end
 
   // the operation in the last stage is decided in the next odd cycle (read in even cycles)
   assign p2_due = p2_v && (!p2_fix || p2_ext);
@@ -416,7 +547,7 @@ module llc_issue #(
     if (!rst_n)
       cmd_lk_valid <= 8'h00;
     else
-      cmd_lk_valid <= issue ? n_bmask : 8'h00;
+      cmd_lk_valid <= issue ? bmask_q : 8'h00;
   end
 
   always_ff @(posedge clk) begin
@@ -458,7 +589,7 @@ module llc_issue #(
 
     assign w_dec = (work[b] != 4'd0) ? work[b] - 4'd1 : 4'd0;
     assign w_new = o_fix ? 4'd11 : 4'd9;
-    assign w_next = (issue && n_bmask[b] && w_new > w_dec) ? w_new : w_dec;
+    assign w_next = (issue && bmask_q[b] && w_new > w_dec) ? w_new : w_dec;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -475,8 +606,8 @@ module llc_issue #(
 
   // The cipher takes text, tweak and key select from the register ci, or a new request from
   // the channel's pin registers. The source is chosen in the even cycle before, from
-  // registered state; whether a new request came is known only in the odd cycle
-  // (acc_take), where it switches between the new request and ci. The odd cycle also
+  // registered state; whether a new request came is known only at the even edge (the
+  // channel's acceptance), so the odd cycle switches between the new request and ci. It also
   // decides whether the source enters (hold of the issue stage, same-line checks). A source
   // that does not enter keeps its state and is chosen again.
 
@@ -505,14 +636,13 @@ module llc_issue #(
       ci_p2 <= 1'b0;
       ci_req_q <= 1'b0;
       ci_fill_q <= 1'b0;
-      ci_new_ok <= 1'b0;
     end else if (!odd) begin
       ci_eng <= s_eng;
       ci_rep <= s_rep;
       ci_p2 <= s_p2;
-      ci_req_q <= s_rq;
+      // a new request with a lookup counts as soon as the channel takes it
+      ci_req_q <= s_rq || (accept_valid && new_ok);
       ci_fill_q <= s_fill;
-      ci_new_ok <= new_ok;
     end
   end
 
@@ -583,25 +713,40 @@ module llc_issue #(
     end
   end
 
-  // one copy of the key select for each 32-bit slice of the key; keep stops synthesis from
-  // merging the copies
+  // A first beat taken at the last edge while the channel had the slot enters instead of ci.
+  // The choice is registered from the pin's acceptance, in five copies: four for the 16-bit
+  // slices of the tag and one for the flags, so that no select drives the whole tag. keep
+  // stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ci_new_q <= 5'd0;
+    else
+      ci_new_q <= {5{accept && new_ok}};
+  end
+
+  // One copy of the key select for each 32-bit slice of the key, a new request (current key)
+  // already taken in; keep stops synthesis from merging the copies. In even cycles the
+  // cipher's input is never valid, so the value kept from the odd cycle does no harm.
   (* keep *)
   always_ff @(posedge clk) begin
     if (!odd)
-      ci_ksel_q <= {4{sel_ksel}};
+      ci_ksel_q <= {4{sel_ksel && !(accept && new_ok)}};
   end
 
-  // A first beat taken at the last edge while the channel had the slot enters instead of ci.
   // The channel's fields switch on any first beat; op 3 then leaves the slot empty.
-  assign ci_new = acc_take && ci_new_ok;
-  assign ci_req = ci_req_q || (ci_new && acc_valid);
-  assign ci_fill = ci_fill_q && !ci_new;
-  assign ci_ksel = ci_ksel_q & {4{!ci_new}};
-  assign ci_dual = ci_new ? ci_rekeying : ci_dual_q;
-  assign ci_count = ci_new ? !ci_rekeying : ci_count_q;
-  assign ci_tag = ci_new ? {1'b0, acc_kind, acc_la, acc_dom, ci_new_epoch, 1'b0, !ci_rekeying, 1'b0, ci_rekeying, acc_idx,
-                            ci_tag_q[11:0]}
-                         : ci_tag_q;
+  assign ci_new = ci_new_q;
+  assign ci_req = ci_req_q;
+  assign ci_fill = ci_fill_q && !ci_new[4];
+  assign ci_ksel = ci_ksel_q;
+  assign ci_dual = ci_new[4] ? ci_rekeying : ci_dual_q;
+  assign ci_count = ci_new[4] ? !ci_rekeying : ci_count_q;
+  assign ci_tag_new = {1'b0, acc_kind, acc_la, acc_dom, ci_new_epoch, 1'b0, !ci_rekeying, 1'b0, ci_rekeying, acc_idx,
+                       ci_tag_q[11:0]};
+
+  for (genvar i = 0; i < TW; i++) begin : g_ci_tag
+    assign ci_tag[i] = ci_new[i / 16] ? ci_tag_new[i] : ci_tag_q[i];
+  end
 
   assign ci_la = ci_tag[TW-4 -: 34];
   assign ci_dom = ci_tag[TW-38 -: 4];
@@ -613,7 +758,7 @@ module llc_issue #(
 
   // entry (odd cycles)
   assign can = odd && !hold_now;
-  assign mv_rq = mv_valid && mv_la == rq_la;
+  assign mv_rq = mv_valid && mv_eq;
   assign pre_block = pre_tab_hit || pre_wbq_hit || mv_rq;
 
   assign eng_go = can && ci_eng;

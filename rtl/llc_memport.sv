@@ -25,10 +25,12 @@ module llc_memport (
   input  logic         wbq_release,
   output logic         wbq_room,
 
-  // same-line checks against pending write-backs
-  input  logic [33:0]  pre_la,
-  output logic         pre_hit,
-  input  logic [33:0]  iss_la,
+  // same-line checks against pending write-backs: the entries that stay at the next edge and
+  // their lines for the head's compare, and a line given in even cycles whose hit is read in
+  // the odd cycle after
+  output logic [3:0]   wq_live,
+  output logic [135:0] wq_lines,
+  input  logic [33:0]  iss_la_next,
   output logic         iss_hit,
 
   output logic         mem_wb_valid,
@@ -96,6 +98,9 @@ module llc_memport (
   logic [1:0]   rd;
   logic         rd_beat;
   logic [2:0]   wq_used;
+  logic [2:0]   wq_used_next;
+  logic [3:0]   wq_v_kept;
+  logic [3:0]   iss_eq;
   logic         wq_inc;
   logic         ack_busy;
   logic         load;
@@ -222,25 +227,36 @@ module llc_memport (
 
   // Reserved and allocated entries. An issue's reservation counts from the next (even) cycle,
   // which keeps the issue logic off the counter; the next issue is two cycles later.
+  // The room flag is registered beside the count, so that the issue check starts from a register.
+  assign wq_used_next = wq_used + {2'd0, wq_inc} - {2'd0, wbq_release} - {2'd0, done_q};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wq_inc <= 1'b0;
       wq_used <= 3'd0;
+      wbq_room <= 1'b1;
     end else begin
       wq_inc <= iss_fire && wbq_need;
-      wq_used <= wq_used + {2'd0, wq_inc} - {2'd0, wbq_release} - {2'd0, done_q};
+      wq_used <= wq_used_next;
+      wbq_room <= wq_used_next != 3'd4;
     end
   end
 
-  assign wbq_room = wq_used != 3'd4;
+  // Entries are allocated only at odd edges (at the decision), and an even edge can only free
+  // the head entry, so the hits of the odd cycle are taken in the even cycle before against
+  // the entries that stay valid at the edge.
+  assign wq_v_kept = wq_v & ~(done_q ? 4'd1 << head : 4'd0);
 
-  always_comb begin
-    pre_hit = 1'b0;
-    iss_hit = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      pre_hit = pre_hit | (wq_v[i] && wq_la[i] == pre_la);
-      iss_hit = iss_hit | (wq_v[i] && wq_la[i] == iss_la);
-    end
+  // The request register's check compares at the head, where the channel's pins are.
+  assign wq_live = wq_v_kept;
+  assign wq_lines = {wq_la[3], wq_la[2], wq_la[1], wq_la[0]};
+
+  for (genvar i = 0; i < 4; i++) begin : g_same_line
+    assign iss_eq[i] = wq_la[i] == iss_la_next;
+  end
+
+  always_ff @(posedge clk) begin
+    iss_hit <= |(wq_v_kept & iss_eq);
   end
 
   // FLUSH answer register
@@ -284,6 +300,8 @@ module llc_memport (
   logic [1:0]   f_free;
   logic [1:0]   f_recv;
   logic [1:0]   f_free_next;
+  logic [2:0]   f_base [2];
+  logic [1:0]   f_sel;
 
   assign f_ready = {f_state[1] == F_READY, f_state[0] == F_READY};
   assign f_free = {f_state[1] == F_FREE, f_state[0] == F_FREE};
@@ -303,6 +321,25 @@ module llc_memport (
   assign new_idx = (f_state[0] == F_FREE) ? 1'b0 : 1'b1;
   assign fill_take = mem_fill_valid && mem_fill_ready;
 
+  // Entry states after the pipeline's updates. The fill channel acts after them, so that its
+  // late inputs only select at the end. It never meets them on one entry: it writes a free or
+  // receiving entry, they write entries that are ready, in the pipeline or answering.
+  always_comb begin
+    f_base = f_state;
+    if (fill_go)
+      f_base[fill_go_idx] = F_PIPE;
+    if (fe_replay)
+      f_base[fe_idx] = F_READY;
+    if (fe_done)
+      f_base[fe_idx] = F_RESP;
+    if (fb_free)
+      f_base[fb_free_idx] = F_FREE;
+  end
+
+  // the entry a fill beat would land in, from registers: a free one for beat 0, the receiving one for beat 1
+  assign f_sel[0] = mem_fill_ready && (recv ? !recv_idx : !new_idx);
+  assign f_sel[1] = mem_fill_ready && (recv ? recv_idx : new_idx);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       f_state[0] <= F_FREE;
@@ -312,29 +349,21 @@ module llc_memport (
       recv <= 1'b0;
       recv_idx <= 1'b0;
     end else begin
-      if (fill_go) begin
-        f_state[fill_go_idx] <= F_PIPE;
-        if (!f_fix[fill_go_idx])
-          f_counted[fill_go_idx] <= fill_go_count;
+      for (int i = 0; i < 2; i++) begin
+        if (mem_fill_valid && f_sel[i] && (mem_fill_last || !recv))
+          f_state[i] <= mem_fill_last ? F_READY : F_RECV;
+        else
+          f_state[i] <= f_base[i];
       end
-      if (fe_replay) begin
-        f_state[fe_idx] <= F_READY;
+      if (fill_go && !f_fix[fill_go_idx])
+        f_counted[fill_go_idx] <= fill_go_count;
+      if (fe_replay)
         f_fix[fe_idx] <= 1'b1;
-      end
-      if (fe_done)
-        f_state[fe_idx] <= F_RESP;
-      if (fb_free)
-        f_state[fb_free_idx] <= F_FREE;
-      // The fill channel acts last, so that its late inputs only select at the end. It never
-      // meets the updates above on one entry: it writes a free or receiving entry, they write
-      // entries that are ready, in the pipeline or answering.
       if (fill_take && !recv) begin
-        f_state[new_idx] <= mem_fill_last ? F_READY : F_RECV;
         f_fix[new_idx] <= 1'b0;
         recv <= !mem_fill_last;
         recv_idx <= new_idx;
       end else if (fill_take && mem_fill_last) begin
-        f_state[recv_idx] <= F_READY;
         recv <= 1'b0;
       end
     end
@@ -351,9 +380,15 @@ module llc_memport (
           f_data[i][255:0] <= mem_fill_data;
         end else begin
           f_err[i] <= f_err[i] | mem_fill_err;
-          f_data[i][511:256] <= mem_fill_data;
         end
       end
+    end
+
+    // Beat 1 loads in every cycle its entry waits for it, so that mem_fill_valid enables no wide
+    // register: the beat taken is the last load, and nothing reads the entry before it.
+    always_ff @(posedge clk) begin
+      if (recv && mem_fill_ready && recv_idx == 1'(i))
+        f_data[i][511:256] <= mem_fill_data;
     end
   end
 

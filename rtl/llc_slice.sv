@@ -106,6 +106,7 @@ module llc_slice (
   logic          c_out_valid;
   logic [63:0]   c_out_text;
   logic [TW-1:0] c_out_tag;
+  logic [TW-1:0] c_out_tag_next;
 
   // banks
   logic [7:0]    bank_init_done;
@@ -155,8 +156,8 @@ module llc_slice (
   logic          first_ok;
   logic          tab_free;
   logic [3:0]    tab_free_idx;
-  logic          acc_take;
-  logic          acc_valid;
+  logic          accept;
+  logic          accept_valid;
   logic [1:0]    acc_kind;
   logic [3:0]    acc_idx;
   logic [33:0]   acc_la;
@@ -173,6 +174,8 @@ module llc_slice (
   logic [3:0]    rq_idx;
   logic [33:0]   rq_la;
   logic [3:0]    rq_dom;
+  logic          rq_held;
+  logic [33:0]   rq_la_held;
   logic          rq_go;
   logic          rq_go_dual;
   logic          rq_leaves;
@@ -185,6 +188,7 @@ module llc_slice (
   logic          db_free;
   logic [33:0]   nx_la;
   logic [3:0]    nx_dom;
+  logic [3:0]    nx_idx;
   logic          act_hit;
   logic [15:0]   fm_vec;
   logic          fm_hit;
@@ -203,9 +207,10 @@ module llc_slice (
 
   // issue and decision
   logic          eng_active;
-  logic          pre_wbq_hit;
+  logic [3:0]    wq_live;
+  logic [135:0]  wq_lines;
   logic          iss_wbq_hit;
-  logic [33:0]   out_la;
+  logic [33:0]   iss_la_next;
   logic          iss_fire;
   logic [1:0]    eg_need;
   logic          wbq_need;
@@ -448,8 +453,8 @@ module llc_slice (
     .first_ok      (first_ok),
     .tab_free      (tab_free),
     .tab_free_idx  (tab_free_idx),
-    .acc_take      (acc_take),
-    .acc_valid     (acc_valid),
+    .accept        (accept),
+    .accept_valid  (accept_valid),
     .acc_kind      (acc_kind),
     .acc_idx       (acc_idx),
     .acc_la        (acc_la),
@@ -466,6 +471,8 @@ module llc_slice (
     .rq_idx        (rq_idx),
     .rq_la         (rq_la),
     .rq_dom        (rq_dom),
+    .rq_held       (rq_held),
+    .rq_la_held    (rq_la_held),
     .rq_go         (rq_go),
     .rq_go_dual    (rq_go_dual),
     .rq_leaves     (rq_leaves),
@@ -494,9 +501,12 @@ module llc_slice (
     .ent_idx        (rq_idx),
     .ent_dual       (rq_go_dual),
     .ent_rep        (rep_go),
-    .act_la         (rq_la),
+    .rq_held        (rq_held),
+    .rq_la_held     (rq_la_held),
+    .pin_la         (req_addr[39:6]),
     .nx_la          (nx_la),
     .nx_dom         (nx_dom),
+    .nx_idx         (nx_idx),
     .act_hit        (act_hit),
     .fm_vec         (fm_vec),
     .fm_hit         (fm_hit),
@@ -546,7 +556,8 @@ module llc_slice (
     .key_next   (key_next),
     .out_valid  (c_out_valid),
     .out_text   (c_out_text),
-    .out_tag    (c_out_tag)
+    .out_tag    (c_out_tag),
+    .out_tag_next (c_out_tag_next)
   );
 
   llc_issue #(
@@ -564,6 +575,7 @@ module llc_slice (
     .c_out_valid   (c_out_valid),
     .c_out_text    (c_out_text),
     .c_out_tag     (c_out_tag),
+    .c_out_tag_next (c_out_tag_next),
     .cfg_en        (cfg_en),
     .init_done     (init_done),
     .epoch         (epoch),
@@ -579,14 +591,18 @@ module llc_slice (
     .rq_go_dual    (rq_go_dual),
     .rq_leaves     (rq_leaves),
     .first_ok      (first_ok),
-    .acc_take      (acc_take),
-    .acc_valid     (acc_valid),
+    .accept        (accept),
+    .accept_valid  (accept_valid),
     .acc_kind      (acc_kind),
     .acc_idx       (acc_idx),
     .acc_la        (acc_la),
     .acc_dom       (acc_dom),
     .pre_tab_hit   (act_hit),
-    .pre_wbq_hit   (pre_wbq_hit),
+    .rq_held       (rq_held),
+    .rq_la_held    (rq_la_held),
+    .pin_la        (req_addr[39:6]),
+    .wq_live       (wq_live),
+    .wq_lines      (wq_lines),
     .mv_valid      (mv_valid),
     .mv_la         (eng_la),
     .rep_valid     (rep_valid),
@@ -624,7 +640,7 @@ module llc_slice (
     .db_full       (db_full),
     .iss_wbq_hit   (iss_wbq_hit),
     .lfsr_r        (lfsr_r),
-    .out_la        (out_la),
+    .iss_la_next   (iss_la_next),
     .iss_fire      (iss_fire),
     .eg_need       (eg_need),
     .wbq_need      (wbq_need),
@@ -658,7 +674,8 @@ module llc_slice (
     .p2_img        (p2_img),
     .p2_inplace    (p2_inplace),
     .nx_la         (nx_la),
-    .nx_dom        (nx_dom)
+    .nx_dom        (nx_dom),
+    .nx_idx        (nx_idx)
   );
 
   // ---------------------------------------------------------------- head
@@ -850,9 +867,9 @@ module llc_slice (
     .wbq_need       (wbq_need),
     .wbq_release    (wbq_release),
     .wbq_room       (wbq_room),
-    .pre_la         (rq_la),
-    .pre_hit        (pre_wbq_hit),
-    .iss_la         (out_la),
+    .wq_live        (wq_live),
+    .wq_lines       (wq_lines),
+    .iss_la_next    (iss_la_next),
     .iss_hit        (iss_wbq_hit),
     .mem_wb_valid   (mem_wb_valid),
     .mem_wb_ready   (mem_wb_ready),

@@ -1,14 +1,21 @@
 #!/bin/sh
-# Build the llc_slice bench with Verilator in build/h_bench/ and run every plusargs entry of design.json.
+# Build the llc_slice bench with Verilator in build/bench/ and run every plusargs entry of design.json.
 # Exits non-zero when a run fails. DESIGN=designs/llc_bank.json runs the same bench from the bank's file list.
+# FVB_DEPTH=3 runs it with the banks built at that depth (a copy of llc_bank.sv with that default,
+# in build/bench_fvb3/), since the slice instantiates its banks with no parameter override.
 set -eu
 cd "$(dirname "$0")/.."
 design=${DESIGN:-design.json}
-out=build/h_bench
+out=build/bench${FVB_DEPTH:+_fvb$FVB_DEPTH}
 mkdir -p "$out/logs"
 
 # Files and runs from the design's JSON: the RTL, then the bench
 sources=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design")
+if [ -n "${FVB_DEPTH:-}" ]; then
+  sed "s/parameter int FVB_DEPTH = [0-9]*/parameter int FVB_DEPTH = $FVB_DEPTH/" rtl/llc_bank.sv > "$out/llc_bank.sv"
+  grep -q "parameter int FVB_DEPTH = $FVB_DEPTH" "$out/llc_bank.sv" || { echo "no FVB_DEPTH parameter in rtl/llc_bank.sv"; exit 1; }
+  sources=$(echo "$sources" | sed "s|rtl/llc_bank.sv|$out/llc_bank.sv|")
+fi
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design" > "$out/runs.txt"
 

@@ -29,6 +29,9 @@ module cipher_tb;
   logic                 out_valid;
   logic [63:0]          out_text;
   logic [TAG_WIDTH-1:0] out_tag;
+  logic [TAG_WIDTH-1:0] out_tag_next;
+  logic [TAG_WIDTH-1:0] tag_next_seen;
+  logic                 tag_next_armed;
 
   logic                 done;
   logic [127:0]         selected_key;
@@ -62,8 +65,18 @@ module cipher_tb;
     .key_next   (key_next),
     .out_valid  (out_valid),
     .out_text   (out_text),
-    .out_tag    (out_tag)
+    .out_tag    (out_tag),
+    .out_tag_next (out_tag_next)
   );
+
+  // out_tag_next is the tag that out_tag holds after the next edge
+  always @(posedge clk) begin
+    if (tag_next_armed && rst_n) begin
+      check(out_tag == tag_next_seen, "out_tag against the last out_tag_next", 64'(out_tag), 64'(tag_next_seen));
+    end
+    tag_next_seen <= out_tag_next;
+    tag_next_armed <= rst_n;
+  end
 
   // 10 ns clock, stopped at the end so that the simulation runs out of events
   initial begin
