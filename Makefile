@@ -78,7 +78,7 @@ bank-place: $(BANK)/3_3_place.odb $(BANK)/reports/place_func.txt $(BANK)/reports
 bank-cts: $(BANK)/4_1_cts.odb
 bank-groute: $(BANK)/5_2_repair.odb
 bank-route: $(BANK)/5_3_route.odb
-bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds
+bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds runs/llc_bank_layout.png runs/llc_bank_congestion.png
 bank-abstract: $(BANK)/llc_bank.lef $(BANK)/llc_bank_SS.lib $(BANK)/llc_bank_TT.lib $(BANK)/llc_bank_FF.lib $(BANK)/6_final.gds
 
 $(HASH)/bank-synth.settings: FORCE
@@ -146,12 +146,16 @@ $(BANK)/5_1_groute.odb: $(call hashes,$(BANK)/4_1_cts.odb $(BANK_FLOW)/groute.tc
 
 # Repair on global-route parasitics and global route again, with the congestion map and a picture
 # of the layout; small copies for runs/
-BANK_PICTURES := $(BANK)/groute_congestion.png $(BANK)/groute_layout.png runs/llc_bank_congestion.png runs/llc_bank_layout.png
+BANK_PICTURES := $(BANK)/groute_congestion.png $(BANK)/groute_layout.png
 $(BANK)/5_2_repair.odb $(BANK_PICTURES) &: $(call hashes,$(BANK)/5_1_groute.odb $(BANK_FLOW)/groute_repair.tcl $(BANK_GROUTE))
 	$(call bank_session,5_2_repair,$(BANK_FLOW)/groute_repair.tcl,STAGE_IN=$(BANK)/5_1_groute.odb STAGE_OUT=$(BANK)/5_2_repair.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/groute_repair STAGE_PICTURES=$(BANK)/groute)
-	@convert $(BANK)/groute_congestion.png -resize 880x runs/llc_bank_congestion.png
-	@convert $(BANK)/groute_layout.png -resize 880x runs/llc_bank_layout.png
 	@cat $(BANK)/reports/groute_repair.txt
+
+# Small copies for runs/: the congestion map after global route, the layout after routing
+runs/llc_bank_congestion.png: $(BANK)/groute_congestion.png
+	convert $< -resize 880x $@
+runs/llc_bank_layout.png: $(BANK)/final_layout.png
+	convert $< -resize 880x $@
 
 # Detailed route from the repaired global route
 $(BANK)/5_3_route.odb: $(call hashes,$(BANK)/5_2_repair.odb $(BANK_FLOW)/route.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
@@ -159,9 +163,9 @@ $(BANK)/5_3_route.odb: $(call hashes,$(BANK)/5_2_repair.odb $(BANK_FLOW)/route.t
 	@cat $(BANK)/reports/route.txt
 
 # Filler cells, the DEF and netlist, extraction and the timing of both corners on it
-BANK_FINAL_FILES := $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef
+BANK_FINAL_FILES := $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef $(BANK)/final_layout.png
 $(BANK)/6_final.odb $(BANK_FINAL_FILES) &: $(call hashes,$(BANK)/5_3_route.odb $(BANK_FLOW)/final.tcl flow/common/cts.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON)) $(BANK)/kit_final.tcl
-	$(call bank_session,6_final,$(BANK_FLOW)/final.tcl,STAGE_IN=$(BANK)/5_3_route.odb STAGE_OUT=$(BANK)/6_final.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/final STAGE_DEF=$(BANK)/6_final.def STAGE_NETLIST=$(BANK)/6_final.v STAGE_SPEF=$(BANK)/6_final.spef KIT_FINAL_TCL=$(BANK)/kit_final.tcl)
+	$(call bank_session,6_final,$(BANK_FLOW)/final.tcl,STAGE_IN=$(BANK)/5_3_route.odb STAGE_OUT=$(BANK)/6_final.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/final STAGE_DEF=$(BANK)/6_final.def STAGE_NETLIST=$(BANK)/6_final.v STAGE_SPEF=$(BANK)/6_final.spef STAGE_PICTURE=$(BANK)/final_layout.png KIT_FINAL_TCL=$(BANK)/kit_final.tcl)
 	@cat $(BANK)/reports/final.ss.txt $(BANK)/reports/final.ff.txt
 
 # The platform's filler cells and extraction rules, apart from kit.tcl so that earlier stages don't depend on them
@@ -217,6 +221,13 @@ bank-check: $(BANK)/3_3_place.odb $(BANK)/scan_chains.txt
 	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(BANK)/3_3_place.odb \
 		--settings $(BANK_FLOW)/settings.tcl --config $(BANK_FLOW)/config.mk --chains $(BANK)/scan_chains.txt
 
+# Scan shift through every chain of the bank: the placed netlist (CI) and the final one
+.PHONY: bank-scan bank-scan-final
+bank-scan: $(BANK)/3_3_place.odb $(BANK)/scan_chains.txt
+	bash tests/scan_shift/check.sh
+bank-scan-final: $(BANK)/6_final.odb $(BANK)/scan_chains_cts.txt
+	SCAN_ODB=$(BANK)/6_final.odb SCAN_CHAINS=$(BANK)/scan_chains_cts.txt bash tests/scan_shift/check.sh
+
 # Sign-off's constraint and tap checks on the placed bank
 bank-early: $(BANK)/3_3_place.odb
 	signoff run signoff/llc_bank.toml --early $(BANK)/3_3_place.odb --out build/signoff_early_bank
@@ -267,7 +278,7 @@ ci-signoff:
 	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_bank
 	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice
 
-ci-flow: bank-gate bank-gate-bad bank-check bank-early slice-early-synth
+ci-flow: bank-gate bank-gate-bad bank-check bank-scan bank-early slice-early-synth
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, open supply pins
 bank-gate: $(BANK)/3_3_place.odb

@@ -420,9 +420,11 @@ register at the head, about 500 um away for row 3, so the path outside the
 bank is given 60% of the period (565 ps) and the bank keeps 376 ps, enough for
 an input buffer into its input register. Its outputs go to the midpoint
 register (rows 2 and 3) or the head register (rows 0 and 1), so the path
-outside is given 50% (470 ps). The shortest path outside is 30 ps both ways: a
-register of the slice (clock-to-output of SDFHx1 about 30 ps at FF) and at least
-one repeater stand between a bank pin and any register of the slice. With 0 ps,
-hold repair at FF strung up to six buffers on an input (about 300 ps at SS) and
-broke its setup (clock-tree stage, bank at the 52% outline). All figures are in
-the bank's SDC and sign-off configuration.
+outside is given 50% (470 ps). The shortest path outside is 100 ps both ways:
+the slice meets hold at the bank's pins on the spine, where there is room for
+delay cells, and the bank's views carry the hold each pin needs; flat timing
+judges the two together. With 0 ps, hold repair at FF strung up to six buffers on
+an input (about 300 ps at SS) and broke its setup; with 30 ps it put some 800
+buffers on port paths beside the west pins, and global route overflowed there
+(``runs/llc_bank_cts.rst``). All figures are in the bank's SDC and sign-off
+configuration.

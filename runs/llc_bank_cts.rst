@@ -75,3 +75,27 @@ delay buffers between the leaf's driver and its loads (``cts_balance_leaves``).
   1,273 hold buffers.
 - Few leaves are early on average: the skew lies between registers of one leaf group and
   another's late registers, not between whole leaves. Left as it is for this pass.
+
+Run 6: routing after the tree
+=============================
+
+Global route after the clock tree overflowed where the run before the tree had not: at the
+west pins and under the western macros, where the placer packed the logic (0.60 target
+density). Fifty rip-up rounds of 45 s each had not cleared it after 25 minutes.
+
+- Two rounds on the clock-tree database of run 5: 7,137 gcells over, most on M2 in the column
+  of gcells at the west pins (map of that run, not kept); the east third of the band
+  nearly empty.
+- Placement density 0.45: 3,541 gcells over after two rounds; the pin column still the worst.
+- Minimum port delays of 100 ps (the slice meets hold at the bank pins on the spine, where there
+  is room; the views carry each pin's hold): hold buffers after the tree fell from 1,069 to 107
+  (72 endpoints), and the pin column cleared. After three rounds 3,836 gcells over at global
+  route and 1,951 after repair, spread over the western half of the band and the gap mouths
+  (``runs/llc_bank_congestion.png``); 0 gcells over inside the pin-access gaps, worst gap gcell
+  at 98.1%.
+- Setup at SS: +9.0 ps after the tree, -77.7 ps on global-route parasitics, -42.7 ps (TNS
+  -319 ps, 37 endpoints) after repair.
+- With global-route parasitics the SRAM branch ran late against the registers: hold at
+  ``u_check.u_ram/addr_in[0]`` read -55 ps at FF before repair in the run with 30 ps port
+  minimums. The branch's nets carry no non-default rule and may route on M2 and M3; placement
+  estimated them on M5.

@@ -38,8 +38,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.03, 0.565]
-output_ns = [0.03, 0.47]
+input_ns = [0.1, 0.565]
+output_ns = [0.1, 0.47]
 
 [[timing.port]]
 name = "*"

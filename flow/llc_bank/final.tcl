@@ -3,6 +3,9 @@ set here [file dirname [file normalize [info script]]]
 source $here/settings.tcl
 source $here/../common/stage.tcl
 source $here/../common/cts.tcl
+source $here/../common/picture.tcl
+# The platform's filler cells and extraction rules
+source $::env(KIT_FINAL_TCL)
 stage_load_corners $bank::threads $::env(STAGE_IN) $::env(STAGE_SDC)
 stage_tree_built $::env(STAGE_SDC)
 
@@ -23,3 +26,16 @@ stage_signoff_sdc $::env(STAGE_SDC)
 cts_report_corners $::env(STAGE_REPORT)
 cts_report_arrivals $::env(STAGE_REPORT).clock.txt [cts_macro_clock_pins [ord::get_db_block] $bank::macro_master clk]
 report_design_area
+
+# The layout without the supply wiring (dropped here only, after saving)
+if {![info exists ::env(STAGE_PICTURE)]} {
+  return
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+save_image -resolution 0.1 $::env(STAGE_PICTURE)

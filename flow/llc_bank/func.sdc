@@ -2,8 +2,10 @@
 # Port budgets, clk 941 ps, counted from the mean clock arrival at the registers:
 #   inputs come from the slice's issue register at the head, across the spine: 60% outside, 565 ps max
 #   outputs go to the register at the spine midpoint: 50% outside, 470 ps max
-#   30 ps min both ways: the slice's register and at least one repeater on the spine stand
-#   between the bank and any register of the slice (clock-to-output of SDFHx1 about 30 ps at FF)
+#   100 ps min both ways: the slice meets hold at the bank's pins on the spine, where there is
+#   room for delay cells, and the bank's views carry the hold that each pin needs. At 30 ps
+#   (one register and one repeater at FF) the bank's own hold repair put some 800 buffers on
+#   port paths beside the west pins, and global route there overflowed (GRT-0232 in repair).
 
 create_clock -name clk -period 941 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
@@ -43,14 +45,16 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set_input_delay {*}$outside -max 565 $data_inputs
-set_input_delay {*}$outside -min 30 $data_inputs
+set_input_delay {*}$outside -min 100 $data_inputs
 set_output_delay {*}$outside -max 470 [all_outputs]
-set_output_delay {*}$outside -min 30 [all_outputs]
+set_output_delay {*}$outside -min 100 [all_outputs]
 
 # test_mode changes only while the tester holds the clocks, so it is static to clk, as at the
 # slice: one clk period from the pin to the clock gates' test enables, with no hold check. The
 # clock gates sit early in the tree, so the port budget would leave their enables 120 to 175 ps
 # short at SS after the tree (run of the clock-tree stage, test_mode with the 565 ps budget).
-set_input_delay {*}$outside 0 [get_ports test_mode]
+# The input delay names the clock only: a reference pin would add the tree's latency to the
+# arrival, which -ignore_clock_latency leaves out of the required time.
+set_input_delay -clock clk 0 [get_ports test_mode]
 set_max_delay 941 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]

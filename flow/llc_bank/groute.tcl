@@ -11,10 +11,7 @@ stage_tree_built $::env(STAGE_SDC)
 set range $bank::min_routing_layer-$bank::max_routing_layer
 set_routing_layers -signal $range -clock $range
 set_global_routing_layer_adjustment $range $bank::groute_adjustment
-# Fifteen rounds of rip-up against overflow: after the clock tree, fifty rounds at 45 s each left
-# the run going after 25 minutes; what overflow is left stands in the report and the map, and
-# detailed routing takes it from there
-global_route -allow_congestion -congestion_iterations 15 -verbose \
+global_route -allow_congestion -congestion_iterations $bank::groute_iterations -verbose \
   -congestion_report_file $::env(STAGE_REPORT).congestion.rpt
 stage_save $::env(STAGE_OUT)
 

@@ -26,7 +26,7 @@ check_placement -verbose
 # A whole global route, not an incremental one: in a new session the incremental route counts only the nets
 # it reroutes (9% of the capacity in use, against 32%), so its overflow means nothing. In the global-route
 # session instead, repair_timing rerouting with the full usage had not ended after 19 minutes.
-global_route -allow_congestion -congestion_iterations 15 -verbose \
+global_route -allow_congestion -congestion_iterations $bank::groute_iterations -verbose \
   -congestion_report_file $::env(STAGE_REPORT).congestion.rpt
 stage_save $::env(STAGE_OUT)
 stage_signoff_sdc $::env(STAGE_SDC)

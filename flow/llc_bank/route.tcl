@@ -6,9 +6,7 @@ source $here/../common/stage.tcl
 stage_load $bank::threads $::env(STAGE_IN) $::env(STAGE_SDC)
 
 set_routing_layers -signal $bank::min_routing_layer-$bank::max_routing_layer -clock $bank::min_routing_layer-$bank::max_routing_layer
-detailed_route -output_drc $::env(STAGE_REPORT).drc.rpt \
-  -bottom_routing_layer $bank::min_routing_layer -top_routing_layer $bank::max_routing_layer \
-  -verbose 1
+detailed_route -output_drc $::env(STAGE_REPORT).drc.rpt -verbose 1
 set antennas [check_antennas -report_file $::env(STAGE_REPORT).antenna.rpt]
 stage_save $::env(STAGE_OUT)
 

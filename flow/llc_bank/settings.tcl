@@ -72,9 +72,11 @@ namespace eval bank {
   variable scan_enable_fanout 24
   variable scan_enable_buffer BUFx4f_ASAP7_75t_R
 
-  # Placement: the platform's target density. The band is a quarter full, so the logic packs
-  # by the pins and the SRAMs' gaps, and global route shows no overflow.
-  variable place_density 0.60
+  # Placement density. At the platform's 0.60 the logic packed toward the west pins; after the
+  # clock tree and some 1,270 hold buffers (most on port paths, by the pins) global route
+  # overflowed 7,137 gcells there and west of the band's middle, with the east third nearly
+  # empty (map of the clock-tree stage's database, two rip-up rounds). 0.45 spreads the band.
+  variable place_density 0.45
 
   # Setup repair after placement and after global route, in ps: a margin for the wires that
   # global route lengthens and the clock tree's skew. Hold repair waits for the clock tree.
@@ -89,8 +91,15 @@ namespace eval bank {
   variable cts_sram_delay BUFx2_ASAP7_75t_R
   variable cts_sram_lead 35
 
-  # Hold repair margin, ps: flat timing across the levels reads hold inside a block a few ps worse
-  variable hold_margin 10
+  # Hold repair margin, ps: flat timing across the levels reads hold inside a block 4 to 6 ps
+  # worse than the block alone. 10 ps put a buffer more on most port paths.
+  variable hold_margin 6
+
+  # Rip-up rounds against overflow. After the clock tree the overflow sits in the gcells at the
+  # west pins (3,541 gcells after two rounds, most on M2, up to 4 tracks a gcell; map of the
+  # clock-tree stage's database), and fifty rounds at 45 s each had not cleared it after 25
+  # minutes: three rounds, and detailed routing takes the rest
+  variable groute_iterations 3
 
   # Global-route capacity derating on M2-M5, the platform's figure
   variable groute_adjustment 0.25

@@ -86,10 +86,11 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # rst_n and hresetn assert asynchronously into their reset synchronisers. The input delay only
-# names their clock; the bound is one period of that clock, with no hold check against an
-# unrelated edge.
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$outside_ahb 0 [get_ports hresetn]
+# names their clock (a reference pin would add the tree's latency to the arrival, which
+# -ignore_clock_latency leaves out of the required time); the bound is one period of that
+# clock, with no hold check against an unrelated edge.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
@@ -98,6 +99,6 @@ set_false_path -hold -from [get_ports hresetn]
 # test_mode changes only while the tester holds the clocks, so it is static to clk: one clk
 # period bounds its wire to the clock gates and the banks, with no hold check. The input
 # delay only names the clock.
-set_input_delay {*}$outside 0 [get_ports test_mode]
+set_input_delay -clock clk 0 [get_ports test_mode]
 set_max_delay 941 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]

@@ -13,17 +13,22 @@ set_propagated_clock [all_clocks]
 slice_parasitics
 set_dont_use $slice_dont_use
 
-global_route -allow_congestion -verbose -congestion_report_file [slice_report_file groute congestion]
+# Three rip-up rounds against overflow: each round takes minutes at this size; what overflow is
+# left stands in the report, and detailed routing takes it from there
+global_route -allow_congestion -congestion_iterations 3 -verbose \
+  -congestion_report_file [slice_report_file groute congestion]
 estimate_parasitics -global_routing
+set congestion [picture_congestion {M2 M3 M4 M5 M6 M7}]
+picture_congestion_png $build_dir/groute_congestion.png $congestion 1
 
-# Slew and capacitance, then setup and hold as after the tree; each change is placed legally and
-# its nets routed again incrementally
+# Slew and capacitance, then hold as after the tree; each change is placed legally and its nets
+# routed again incrementally. No setup repair here: after the tree 2,718 endpoints missed setup,
+# most of them by the clock tree's latency and spread, which repair cannot mend.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]

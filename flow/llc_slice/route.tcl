@@ -5,7 +5,7 @@ slice_read_libs
 read_db $build_dir/5_1_groute.odb
 slice_parasitics
 
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 slice_save 5_2_route
 
 set violations 0

@@ -79,8 +79,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # rst_n and hresetn assert asynchronously into their reset synchronisers. The input delay only
 # names their clock; the bound is one shift period, with no hold check against an unrelated edge.
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$outside_ahb 0 [get_ports hresetn]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn]
