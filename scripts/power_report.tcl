@@ -1,19 +1,26 @@
-# Power of one placed level at SS from an RTL-simulation VCD, one report per instance of the level
+# Power of one level at SS from an RTL-simulation VCD, one report per instance of the level
 
-# Scopes are VCD paths, / between levels; POWER_PORT_SCOPE, if set, holds the level's ports
+# Scopes are VCD paths, / between levels; POWER_PORT_SCOPE, if set, holds the level's ports.
+# POWER_SPEF, if set, holds the level's extracted parasitics; without it, placement estimates.
 set odb $::env(POWER_ODB)
 set sdc $::env(POWER_SDC)
 set vcd $::env(POWER_VCD)
 set scopes $::env(POWER_SCOPES)
 set out $::env(POWER_OUT)
+set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+set bank_lib $::env(POWER_BANK_LIB)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set bank_lib [file normalize [file dirname [info script]]/../build/llc_bank/llc_bank_SS.lib]
+foreach file [concat [list $odb $sdc $vcd] $spef] {
+  if {![file exists $file]} {
+    error "missing $file"
+  }
+}
 
 # Liberty tables of the kit warn on every read (STA-1212)
 suppress_message STA 1212
-set_thread_count 8
+set_thread_count $::env(POWER_THREADS)
 
-# Placed database first, so that the threshold voltages in use decide which SS Liberty files to read
+# Database first, so that the threshold voltages in use decide which SS Liberty files to read
 read_db $odb
 set block [ord::get_db_block]
 set flavours {}
@@ -33,16 +40,35 @@ foreach suffix [dict keys $flavours] {
 # The SRAM has a typical view only; the bank is a macro of the top with its own SS view
 read_liberty $lib_dir/fakeram_256x128.lib
 set bank [$block findInst u_bank0]
+set bank_view ""
 if {$bank ne "NULL" && [[$bank getMaster] getName] eq "llc_bank"} {
+  if {![file exists $bank_lib]} {
+    error "missing $bank_lib"
+  }
   read_liberty $bank_lib
+  set bank_view $bank_lib
 }
 
-# Mission-mode SDC as sign-off reads it; clocks stay ideal, wires from placement
-read_sdc $sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-# As the flow's stages: clock wires on M5, not the platform's 51 ohm/um
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$spef ne ""} {
+  # Extracted wires, and the clocks through the built tree: the port budgets of the SDC then count
+  # from the registers' mean arrival, and the tree's cells get their real slews
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set parasitics "extracted $spef"
+  set clocks propagated
+} else {
+  # Mission-mode SDC as sign-off reads it before the tree; clocks stay ideal, wires from placement
+  read_sdc $sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  # As the flow's stages: clock wires on M5, not the platform's 51 ohm/um
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+  set clocks ideal
+}
+report_parasitic_annotation > $out/parasitics.rpt
 
 # Register activity from the VCD. read_vcd matches ports and leaf pins by their RTL names; the flattened
 # netlist names a flop u_line.u_fvb.beat0_data[3]_reg and drives QN, so each register bit of the VCD
@@ -70,6 +96,16 @@ proc vcd_flop_map {vcd scope} {
         set width [lindex $words 2]
         set id [lindex $words 3]
         set path [lrange $stack $depth end]
+        # A scope that is itself a cell of the netlist, the clock gate's cell inside the icg wrapper: its
+        # output gets the simulated gated clock, where propagation would take the enable as independent of clk
+        set cell [$block findInst [string map {[ \\[ ] \\]} [join $path .]]]
+        if {[llength $path] && $cell ne "NULL"} {
+          set iterm [$cell findITerm [lindex $words 4]]
+          if {$width == 1 && $iterm ne "NULL" && [$iterm isOutputSignal]} {
+            dict lappend map $id [list 0 1 [$cell getName]/[lindex $words 4]]
+          }
+          continue
+        }
         set names [list [join [concat $path [list [lindex $words 4]]] .]]
         # Synthesis names a register that drives a port of a unit below the top after the top's net
         if {[llength $path] == 1} {
@@ -205,18 +241,23 @@ foreach scope $scopes {
   set map [vcd_flop_map $vcd $scope]
   lassign [vcd_flop_activity $vcd $map] span activities
   set flops 0
+  set gates 0
   foreach {pin transitions duty} $activities {
     # QN carries the inverse of the RTL register: same transitions, complementary duty
     if {[string match */QN $pin]} {
       set duty [expr {1.0 - $duty}]
     }
     set_power_activity -pins [get_pins $pin] -activity [expr {$transitions * $period / $span}] -clock [get_clocks clk] -duty $duty
-    incr flops
+    if {[string match *_reg/* $pin]} {
+      incr flops
+    } else {
+      incr gates
+    }
   }
-  puts "$name: [dict size $map] VCD registers, $flops flop outputs annotated over [expr {$span / 1000.0}] ns"
+  puts "$name: [dict size $map] VCD signals, $flops flop outputs and $gates clock-gate outputs annotated over [expr {$span / 1000.0}] ns"
   report_activity_annotation > $out/$name.annotation.rpt
   report_power -digits 4 > $out/$name.power.rpt
   report_power -digits 6 -format json > $out/$name.power.json
-  puts $summary "$name [file tail $odb] flops_annotated $flops span_ns [expr {$span / 1000.0}]"
+  puts $summary [join [list $name $odb $parasitics $clocks $bank_view $flops $gates [expr {$span / 1000.0}]] \t]
 }
 close $summary
