@@ -105,7 +105,9 @@ First review
      - high
      - 8 um gaps, M5 straps only over the macros, bank about 250 x 127 um.
      - bank global route, congestion map in ``runs/``
-     - pass: no overflow
+     - gaps pass (0 gcells over inside them after the clock tree, worst gap gcell
+       98.1%); the band west of its middle overflows (1,951 gcells after
+       repair): open
    * - DR-11
      - A read miss takes its lookup slot and its fill's slot.
      - low
@@ -126,8 +128,9 @@ First review
        spine.
      - low
      - Budgets count from the mean clock arrival at the port registers.
-     - signoff timing at both corners; port-register skew script
-     - open (needs routed timing)
+     - signoff timing at both corners; flat timing (``scripts/flat_sta.tcl``)
+     - open: the slice is not routed; the bank's port registers spread 433 to
+       497 ps at SS after its tree
    * - DR-L1
      - A rekey move of a line with a data UE.
      - low
@@ -144,16 +147,18 @@ First review
    * - DR-L3
      - SRAM inputs need about 58 ps of hold at FF, about 1,400 inputs a bank.
      - medium
-     - Hold buffers budgeted in the bank's cell count and placed in the logic
-       band.
-     - bank hold repair after the clock tree
-     - open (no clock tree yet)
+     - The SRAMs hang on a clock branch of their own that leads the registers'
+       mean by 32 ps at SS, so their inputs' hold holds without buffers.
+     - bank hold repair after the clock tree (``runs/llc_bank_cts.rst``)
+     - pass after the tree: no hold buffer on an SRAM input; open at global
+       route, where the branch's nets may take M2 and M3 (up to -55 ps at FF)
    * - DR-L4
      - SLVT leaks about 43 times RVT at SS 100 C.
      - medium
      - SLVT only where nothing else closes.
      - SLVT share and idle-ratio scripts
-     - pass: 0% SLVT
+     - pass: 2.4% of the top's placed cells (cipher paths), 0.8% of both
+       levels; idle 14.6% of sustained after both clock trees (estimate)
    * - DR-L5
      - The bank clock pin beside the tag macro is far from the logic.
      - low

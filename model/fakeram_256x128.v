@@ -65,6 +65,22 @@ module fakeram_256x128 (
       end
    endfunction
 
+   // The path without escape characters and spaces: a netlist writes the bank's flattened
+   // SRAM instance as \u_tag.u_ram, where the RTL's path reads u_tag.u_ram
+   function [8*256-1:0] plain(input [8*256-1:0] text);
+      integer k;
+      integer kept;
+      begin
+         plain = 0;
+         kept = 0;
+         for (k = 0; k < 256; k = k + 1)
+            if (text[8*k +: 8] != 8'h5c && text[8*k +: 8] != 8'h20 && text[8*k +: 8] != 8'h00) begin
+               plain[8*kept +: 8] = text[8*k +: 8];
+               kept = kept + 1;
+            end
+      end
+   endfunction
+
    // The word as the array holds it, with the stuck bit applied
    function [BITS-1:0] stored(input [BITS-1:0] word, input [ADDR_WIDTH-1:0] row);
       begin
@@ -88,7 +104,7 @@ module fakeram_256x128 (
             stuck_bit = 0;
          if (!$value$plusargs("stuck_val=%d", stuck_val))
             stuck_val = 0;
-         stuck_on = contains(path, {{(8*128){1'b0}}, stuck_inst});
+         stuck_on = contains(plain(path), {{(8*128){1'b0}}, stuck_inst});
          if (stuck_on)
             $display("fakeram_256x128 %m: row %0d bit %0d stuck at %0d", stuck_row, stuck_bit, stuck_val);
       end

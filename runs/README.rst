@@ -3,10 +3,10 @@ Runs
 ====
 
 Every run that decided something, failed ones too. Timing is setup at SS (0.63 V, 100 C), 941 ps,
-5% derates, 28 ps uncertainty, ideal clocks (no clock tree yet), with the parasitics of the stage
-named. Hold is the worst hold slack of the same run. Overflow is global-route overflow in gcells.
-No run has reached detailed routing, so there is no DRC count yet. Area is standard-cell area
-(taps included after the floorplan), macros apart.
+5% derates, 28 ps uncertainty, with the parasitics of the stage named; ideal clocks before the
+clock tree, propagated after it. Hold is the worst hold slack of the same run (FF after the clock
+tree). Overflow is global-route overflow in gcells. DRC is the detailed router's violation count.
+Area is standard-cell area (taps included after the floorplan), macros apart.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,60 @@ No run has reached detailed routing, so there is no DRC count yet. Area is stand
      - not run
      - 64,120 cells placed
      - llc_slice_place.rst, run 5
+   * - llc_bank, clock tree, SRAM branch, stock order of chains
+     - clock tree
+     - -174.9 (test_mode into the gates), -14.5 once static
+     - -19.8
+     - 9.5
+     - not run
+     - not run
+     - 2,485 hold buffers
+     - llc_bank_cts.rst, run 1
+   * - llc_bank, chains by clock arrival
+     - clock tree
+     - -113.3
+     - -20,193
+     - 8.4
+     - not run
+     - not run
+     - 1,506 hold buffers
+     - llc_bank_cts.rst, run 2
+   * - llc_bank, 52% outline, chains by leaf, 0 and 30 ps port minimums
+     - global route
+     - -105.4 and -53.2 after the tree
+     - -3,327 and -2,157
+     - 6.8
+     - 2,342 (30 ps)
+     - not run
+     - 2,312 and 1,257 hold buffers
+     - llc_bank_cts.rst, runs 3 to 5
+   * - llc_bank, density 0.45, 100 ps port minimums
+     - detailed route, GDS
+     - +9.0 after the tree, -42.7 after global-route repair, -140.3 extracted
+     - -319 repaired, -15,387 extracted
+     - -15.3 extracted
+     - 1,951
+     - 515
+     - 107 hold buffers after the tree
+     - llc_bank_cts.rst, run 6; llc_bank_route.rst
+   * - llc_slice, RTL of 3913f09, 52% bank outline
+     - global route (stopped)
+     - -78.0 placed, -513.2 after the tree
+     - -5,839 placed, -209,405 after the tree
+     - 9.6
+     - 66,093 (diagnostic)
+     - not run
+     - 64,000 cells, 4,916 hold buffers
+     - llc_slice_cts.rst
+   * - llc_slice, RTL of 18dd353, a copy of the flow
+     - placement
+     - -53.5
+     - -540
+     - not read
+     - not run
+     - not run
+     - 57,823 cells (synthesis)
+     - commit 18dd353
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

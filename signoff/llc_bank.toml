@@ -44,8 +44,8 @@ output_ns = [0.1, 0.47]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.1, 6.0]
+output_ns = [0.1, 5.0]
 
 # The bank driven on its own ports: the slice never closes the root gate under a command, raises
 # scan_en, or poisons one beat of a line, so the slice bench cannot show those behaviours.

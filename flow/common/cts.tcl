@@ -49,8 +49,10 @@ proc cts_buffer {block master_name name x y in_net out_net} {
   return $inst
 }
 
+# A clock net named after the buffer that drives it, with a suffix: Verilog allows no net and
+# instance of one name (the bank's final netlist failed to read with sram_clk_delay0 as both)
 proc cts_net {block name} {
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }

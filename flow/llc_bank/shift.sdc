@@ -26,6 +26,8 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 6000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# 100 ps minimum both ways, as in func: the slice meets hold at the bank's pins (at 0 ps shift
+# hold missed on 420 input paths at SS, sign-off of the routed bank)
+set_input_delay {*}$outside -min 100 [all_inputs -no_clocks]
+set_output_delay {*}$outside -min 100 [all_outputs]
