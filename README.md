@@ -34,18 +34,18 @@ has only a typical timing view (derated 10%), is an estimate.
 | llc_bank after global route and repair, SS | 0 ps | -42.7 ps (TNS -319 ps, 37 endpoints); 1,951 gcells over | `make bank-groute`, runs/llc_bank_cts.rst, run 6 |
 | llc_bank detailed route, final | 0 violations, 0 ps | 515 violations after eight search-and-repair rounds (12,072 after the first); GDS written; extracted timing SS WNS -140.3 ps (TNS -15.4 ns), FF hold -15.3 ps (TNS -43.8 ps) | `make bank-final`, runs/llc_bank_route.rst |
 | llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL on this GDS: 14 checks pass (placement, grid, macros, size, clocks, corners, sdc, constrained, exceptions, design, bench, coverage, mutants, lock), 14 fail, each in `signoff/pending`: a net and an instance of one name in the final netlist stopped equiv, rtl, structure, crossings, power, ir and gatesim (fixed in the flow, not rerun); router leftovers (routing, lvs, drc); setup -140.3 ps and hold -15.3 ps (slack); clock-gate enable slew (electrical) | `make signoff-bank`, build/signoff/llc_bank/report.json |
-| llc_slice placed WNS at SS | -47 ps | -78.0 ps, TNS -5.8 ns (RTL of 3913f09); -53.5 ps, TNS -0.54 ns (RTL of 18dd353, a copy of the flow) | `make slice-place`, runs/llc_slice_place.rst |
-| llc_slice after the clock tree | 0 ps | setup -513 ps SS (port delays that counted the tree's latency, since fixed), hold +9.6 ps FF; registers 900 ps from the clk pin | `make slice-cts`, runs/llc_slice_cts.rst |
+| llc_slice placed WNS at SS | -47 ps | -78.0 ps, TNS -5.8 ns (RTL of 0b5d294); -53.5 ps, TNS -0.54 ns (RTL of 18dd353, as at 3913f09, placed in a copy of the flow) | `make slice-place`, runs/llc_slice_place.rst |
+| llc_slice after the clock tree | 0 ps | setup -513 ps SS (port delays that counted the tree's latency, since fixed), hold +9.6 ps FF; registers 900 ps from the clk pin (RTL of 0b5d294) | `make slice-cts`, runs/llc_slice_cts.rst |
 | llc_slice routed, GDS, sign-off, flat timing | SIGNOFF PASS | not reached: global route overflows 66,093 gcells in the 50 um spine | runs/llc_slice_cts.rst |
 | llc_bank cells (synthesis) | about 22,000 | 11,792 (2,644 flops, 15 clock gates) | `make bank-synth` |
-| llc_slice top cells (synthesis) | about 17,000 | 56,572 (RTL of 3913f09); 57,823 (RTL of 18dd353) | `make slice-synth` |
+| llc_slice top cells (synthesis) | about 17,000 | 56,572 (RTL of 0b5d294); 57,823 (RTL of 18dd353, as at 3913f09) | `make slice-synth` |
 | Bank utilization | 52% | 52.0% at placement (core 250.02 x 124.764 um) | `make bank-check` |
-| Scan chains, at most 1,000 flops, one clock each | both levels | bank 4 x 661; top 15 x 992 on clk and 1 x 86 on hclk (scan_in[47:32]) | `make bank-check`, placement log |
+| Scan chains, at most 1,000 flops, one clock each | both levels | bank 4 x 661; top 15 x 992 on clk and 1 x 86 on hclk (scan_in[47:32]; RTL of 0b5d294) | `make bank-check`, placement log |
 | Scan shift through every chain | every chain | bank placed netlist: 4 of 4 pass; fails as it must with one chain broken; final netlists not run | `make bank-scan` |
 | No control output unknown after reset | none | none in 1,787 clk and 673 hclk cycles, rst_n in mid-traffic included | `tests/fourstate/run.sh` |
-| Line and branch coverage | 90% | slice 99.9% lines, 99.3% branches; bank 100% and 100% (before 18dd353) | `signoff run ... --only coverage` |
+| Line and branch coverage | 90% | bank 100% lines, 100% branches (sign-off run of the routed bank, RTL of 3913f09); slice 99.9% lines, 99.3% branches (RTL of 0b5d294) | `signoff run ... --only coverage` |
 | Mutants | 85% and 70% | slice 26/30 and 16/20; bank 29/30 and 17/20 with its own bench | `make ci` |
-| SLVT share | at most 25% | top 2.4% (1,534 of 63,337 placed cells, cipher paths; RTL of 3913f09); bank 0%; 0.8% of both levels' 185,000 placed cells | `make slice-place` log, `scripts/slvt_share.py` |
+| SLVT share | at most 25% | top 2.4% (1,534 of 63,337 placed cells, cipher paths; RTL of 0b5d294); bank 0%; 0.8% of both levels' 185,000 placed cells | `make slice-place` log, `scripts/slvt_share.py` |
 | Idle / sustained standard-cell power at SS | at most 15% | 14.6% with leakage, 13.1% without (both levels after their clock trees, ideal clocks, placement estimates; RTL of 18dd353 simulated) | `scripts/power_estimate.sh` |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | not measured: the slice is not routed | sign-off ir |
 | Flat timing across both levels | 0 ps | not run (the slice is not routed) | `make flat-sta` |
