@@ -6,6 +6,7 @@
 module llc_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // response beats from the head
   input  logic         sw_valid,
@@ -87,6 +88,8 @@ module llc_egress (
   logic [269:0] rsp_new;
   logic [269:0] rsp_taken;
   logic [269:0] rsp_kept;
+  logic         rsp_gate_en;
+  logic         rsp_gclk;
 
   // The output stage takes a beat while its skid register is free at the start of the cycle,
   // so the queue, its count and the reservations are decided from registers; rsp_ready only
@@ -195,9 +198,25 @@ module llc_egress (
   assign rsp_taken = skid_valid ? rsp_skid : rsp_new;
   assign rsp_kept = rsp_valid ? rsp_now : rsp_new;
 
-  always_ff @(posedge clk) begin
+  // The response fields change only with a beat to load or one in the skid register, so their
+  // own clock gate opens on those registers alone; rsp_ready selects the D input and reaches no
+  // gate, which sees the clock ahead of its registers. With the gate closed, both selects give
+  // the register's own value.
+  assign rsp_gate_en = load || skid_valid;
+
+  icg u_rsp_gate (
+    .clk     (clk),
+    .en      (rsp_gate_en),
+    .test_en (scan_en),
+    .gclk    (rsp_gclk)
+  );
+
+  always_ff @(posedge rsp_gclk) begin
     {rsp_data, rsp_id, rsp_err, rsp_last} <= rsp_ready ? rsp_taken : rsp_kept;
   end
+
+  // With the gate closed the register would have kept its value anyway
+  a_rsp_gate: assert property (@(posedge clk) disable iff (!rst_n) rsp_gate_en || (rsp_ready ? rsp_taken : rsp_kept) == rsp_now);
 
   // Queue places reserved or holding a beat. A response beat gives its place back as it
   // enters the output stage, a FLUSH answer its issue's place as it enters; op 3 was not

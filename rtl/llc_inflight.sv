@@ -9,6 +9,7 @@
 // entry is written a cycle after acceptance and counts as taken in that cycle already.
 module llc_inflight (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         odd_in,
 
@@ -130,6 +131,8 @@ module llc_inflight (
   logic          mq_any;
   logic          mq_offer;
   logic          mq_load;
+  logic          mq_take;
+  logic          mq_gclk;
   logic          mq_sent_q;
   logic          nx_alloc;
   logic          nx_dec;
@@ -238,7 +241,7 @@ module llc_inflight (
   assign mq_oh = lowest(v & rqp);
   assign mq_any = |(v & rqp);
   assign mq_offer = !odd && !rep_valid && mq_any;
-  assign mq_load = mq_offer && (!mem_req_valid || mem_req_ready);
+  assign mq_load = mq_offer && mq_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -386,12 +389,23 @@ module llc_inflight (
       mem_req_valid <= mem_req_valid || mq_offer;
   end
 
-  always_ff @(posedge clk) begin
-    if (mq_load) begin
-      mem_req_addr <= port_la;
-      mem_req_dom <= port_dom;
-      mem_req_id <= port_id;
-    end
+  // The request fields load only in a cycle that offers a request, so their own clock gate opens
+  // on mq_offer, from registers; mem_req_ready selects the D input only and reaches no gate,
+  // which sees the clock ahead of its registers. An offer that the port cannot take keeps the
+  // fields, as mq_load did.
+  icg u_req_gate (
+    .clk     (clk),
+    .en      (mq_offer),
+    .test_en (scan_en),
+    .gclk    (mq_gclk)
+  );
+
+  assign mq_take = !mem_req_valid || mem_req_ready;
+
+  always_ff @(posedge mq_gclk) begin
+    mem_req_addr <= mq_take ? port_la : mem_req_addr;
+    mem_req_dom <= mq_take ? port_dom : mem_req_dom;
+    mem_req_id <= mq_take ? port_id : mem_req_id;
   end
 
   a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n) !al_valid || !v[al_idx]);

@@ -6,6 +6,7 @@
 module llc_memport (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // write-back queue: allocation at the decision, beats from the head
   input  logic         wbq_alloc,
@@ -123,6 +124,8 @@ module llc_memport (
   logic [292:0] out_new;
   logic [292:0] out_taken;
   logic [292:0] out_kept;
+  logic         wb_gate_en;
+  logic         wb_gclk;
 
   // The queue entry at rd moves its two beats in turn into a two-beat output stage, whose
   // first register drives mem_wb. A beat moves only while the skid register is free at the
@@ -202,9 +205,24 @@ module llc_memport (
   assign out_taken = skid_valid ? out_skid : out_new;
   assign out_kept = mem_wb_valid ? out_now : out_new;
 
-  always_ff @(posedge clk) begin
+  // The mem_wb fields change only with a beat to load or one in the skid register: their own
+  // clock gate opens on those registers alone, and mem_wb_ready selects the D input only. With the
+  // gate closed, both selects give the register's own value.
+  assign wb_gate_en = load || skid_valid;
+
+  icg u_wb_gate (
+    .clk     (clk),
+    .en      (wb_gate_en),
+    .test_en (scan_en),
+    .gclk    (wb_gclk)
+  );
+
+  always_ff @(posedge wb_gclk) begin
     {mem_wb_addr, mem_wb_data, mem_wb_last, mem_wb_poison, out_ack} <= mem_wb_ready ? out_taken : out_kept;
   end
+
+  // With the gate closed the register would have kept its value anyway
+  a_wb_gate: assert property (@(posedge clk) disable iff (!rst_n) wb_gate_en || (mem_wb_ready ? out_taken : out_kept) == out_now);
 
   for (genvar i = 0; i < 4; i++) begin : g_wq
     always_ff @(posedge clk) begin
@@ -288,10 +306,14 @@ module llc_memport (
   logic [1:0]   f_fix;
   logic [1:0]   f_counted;
   logic [1:0]   f_err;
-  logic [33:0]  f_la [2];
-  logic [3:0]   f_dom [2];
-  logic [11:0]  f_id [2];
-  logic [511:0] f_data [2];
+  // packed, so that synthesis keeps them registers: their parts load on different clock gates
+  logic [1:0][33:0]  f_la;
+  logic [1:0][3:0]   f_dom;
+  logic [1:0][11:0]  f_id;
+  logic [1:0][511:0] f_data;
+  logic [1:0]   beat0_sel;
+  logic [1:0]   beat0_en;
+  logic [1:0][3:0] fill_gclk;
   logic         recv;
   logic         recv_idx;
   logic         new_idx;
@@ -372,16 +394,37 @@ module llc_memport (
   for (genvar i = 0; i < 2; i++) begin : g_fill
     always_ff @(posedge clk) begin
       if (fill_take && ((!recv && new_idx == 1'(i)) || (recv && recv_idx == 1'(i)))) begin
-        if (!recv) begin
-          f_la[i] <= mem_fill_addr;
-          f_dom[i] <= mem_fill_dom;
-          f_id[i] <= mem_fill_id;
+        if (!recv)
           f_err[i] <= mem_fill_err;
-          f_data[i][255:0] <= mem_fill_data;
-        end else begin
+        else
           f_err[i] <= f_err[i] | mem_fill_err;
-        end
       end
+    end
+
+    // Beat 0 and the fill's fields. The entry that beat 0 lands in is known from registers
+    // (beat0_sel), so mem_fill_valid is one AND in front of the clock gates, which see the clock
+    // ahead of their registers. Four gates of about 64 registers each keep each gate's tree
+    // short, and with it the gate's lead on its registers.
+    assign beat0_sel[i] = mem_fill_ready && !recv && new_idx == 1'(i);
+    assign beat0_en[i] = mem_fill_valid && beat0_sel[i];
+
+    for (genvar g = 0; g < 4; g++) begin : g_gate
+      icg u_fill_gate (
+        .clk     (clk),
+        .en      (beat0_en[i]),
+        .test_en (scan_en),
+        .gclk    (fill_gclk[i][g])
+      );
+
+      always_ff @(posedge fill_gclk[i][g]) begin
+        f_data[i][64*g +: 64] <= mem_fill_data[64*g +: 64];
+      end
+    end
+
+    always_ff @(posedge fill_gclk[i][0]) begin
+      f_la[i] <= mem_fill_addr;
+      f_dom[i] <= mem_fill_dom;
+      f_id[i] <= mem_fill_id;
     end
 
     // Beat 1 loads in every cycle its entry waits for it, so that mem_fill_valid enables no wide

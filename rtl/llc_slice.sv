@@ -504,6 +504,7 @@ module llc_slice (
 
   llc_inflight u_inflight (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n_s),
     .odd_in         (odd),
     .al_valid       (al_valid),
@@ -853,6 +854,7 @@ module llc_slice (
 
   llc_egress u_egress (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n_s),
     .sw_valid   (sw_valid),
     .sw_data    (sw_data),
@@ -881,6 +883,7 @@ module llc_slice (
 
   llc_memport u_memport (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n_s),
     .wbq_alloc      (wbq_alloc),
     .wbq_alloc_la   (wbq_alloc_la),

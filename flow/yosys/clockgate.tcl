@@ -1,2 +1,12 @@
+# Registers behind the RTL's own clock gates whose D input a late port selects (CLOCKGATE_MUX_CLOCKS,
+# the gated clocks' nets): their enable stays a multiplexer in front of the register, since a gate
+# inferred for it would take the port to a gate that sees the clock ahead of its registers
+if {[info exists ::env(CLOCKGATE_MUX_CLOCKS)]} {
+  foreach clock $::env(CLOCKGATE_MUX_CLOCKS) {
+    log -stdout "Registers on $clock keep their enable as a multiplexer"
+    dffunmap -ce-only w:$clock %co1 t:\$_DFFE_PP_ %i
+  }
+}
+
 # ICGx1 for each group of flops that share a clock and an enable; SE tied low until the scan swap takes it to scan_en
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCKGATE_MIN_FLOPS)
