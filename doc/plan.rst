@@ -307,6 +307,15 @@ through the register, after the synchroniser; it is low for at least two cycles.
 correct check bits, before ``req_ready`` can rise. The bank's root clock gate
 is open during reset and initialisation.
 
+Clock gates stand on wide register groups only (32 registers or more at the
+top, 8 in the bank), and their enables come from registers, since a gate sees
+the clock ahead of its registers by its own tree. Where a channel's ``ready``
+decides whether an output register keeps its beat (``rsp``, ``mem_wb``,
+``mem_req``), the register has a gate of its own in the RTL, opened by the
+beat to load or the one in the skid register, and ``ready`` only selects its D
+input. Beat 0 of a fill lands in the entry that registers chose beforehand, in
+four gates of about 64 registers opened by ``mem_fill_valid`` and that choice.
+
 A reset of ``clk`` alone clears keys, EN, the KEY_CUR lock, counters and all
 tags. The slice accepts no request until KEY_CUR has been written and EN set
 again. A reset of ``hclk`` alone ends the AHB transfer in progress and leaves

@@ -138,6 +138,7 @@ module llc_decide (
   output logic          r2_err,
   output logic [11:0]   r2_id,
   output logic [1:0]    r2_rt,
+  output logic          rt_expect,
   output logic [1:0]    r2_wbq,
   output logic          r2_fidx
 );
@@ -360,6 +361,7 @@ module llc_decide (
   logic [1:0]   r1_wbq;
   logic [11:0]  r1_id;
   logic         r1_wd;
+  logic         r1_dec;
   logic [7:0]   r1_wd_bank;
   logic [1:0]   r1_wd_src;
   logic         r1_poison;
@@ -955,10 +957,12 @@ module llc_decide (
       r1_eg <= EG_NONE;
       r1_rt <= RT_DROP;
       r1_wd <= 1'b0;
+      r1_dec <= 1'b0;
       r2_eg <= EG_NONE;
       r2_rt <= RT_DROP;
     end else if (odd) begin
       r1_eg <= p2_dec ? eg_type : EG_NONE;
+      r1_dec <= p2_dec;
       r1_rt <= p2_dec ? rt_dst : RT_DROP;
       r1_wd <= p2_dec && act_dwr;
     end else begin
@@ -985,6 +989,11 @@ module llc_decide (
       r2_fidx <= r1_fidx;
     end
   end
+
+  // A bank returns a line only in the two cycles that r1 holds a decided operation, so the
+  // return's merge register opens on r1_dec alone and no bank's rt_valid reaches a clock gate
+  // (llc_return, a_return_expected)
+  assign rt_expect = r1_dec;
 
   // ---------------------------------------------------------------- tag UE report
 

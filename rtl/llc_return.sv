@@ -5,12 +5,14 @@
 module llc_return (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         odd_in,
 
   input  logic [7:0]   rt_valid,
   input  logic [7:0]   rt_last,
   input  logic [2047:0] rt_data,
   input  logic [7:0]   rt_ue,
+  input  logic         rt_expect,
 
   // route of the operation in its return slot
   input  logic [2:0]   r2_eg,
@@ -72,6 +74,7 @@ module llc_return (
   logic         ue_beat1;
   logic         read_err;
   logic         beat;
+  logic         merge_gclk;
 
   // Spine midpoint: at most one bank drives the network in a cycle
   always_comb begin
@@ -97,9 +100,18 @@ module llc_return (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|rt_valid)
-      s1_data <= merge_data;
+  // The merge register's gate opens in the cycles the decision expects a line back, from its
+  // own registers; in such a cycle with no bank driving, the register takes zero, which no route
+  // reads (a_read_beat_there, a_routed_beat_there)
+  icg u_merge_gate (
+    .clk     (clk),
+    .en      (rt_expect),
+    .test_en (scan_en),
+    .gclk    (merge_gclk)
+  );
+
+  always_ff @(posedge merge_gclk) begin
+    s1_data <= merge_data;
   end
 
   // A READ's rsp_err covers both beats: beat 1's UE leaves the bank while beat 0 is at the head
@@ -133,6 +145,7 @@ module llc_return (
   assign rk_wdata = s1_data;
   assign rk_wue = s1_ue;
 
+  a_return_expected: assert property (@(posedge clk) disable iff (!rst_n) !(|rt_valid) || rt_expect);
   a_one_bank_returns: assert property (@(posedge clk) disable iff (!rst_n) (rt_valid & (rt_valid - 8'd1)) == 8'd0);
   a_read_beat_there: assert property (@(posedge clk) disable iff (!rst_n) !(r2_eg == EG_READ) || s1_valid);
   a_routed_beat_there: assert property (@(posedge clk) disable iff (!rst_n) !(r2_rt != 2'd0) || s1_valid);

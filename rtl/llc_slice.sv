@@ -261,6 +261,7 @@ module llc_slice (
   logic          r2_err;
   logic [11:0]   r2_id;
   logic [1:0]    r2_rt;
+  logic          rt_expect;
   logic [1:0]    r2_wbq;
   logic          r2_fidx;
 
@@ -817,18 +818,21 @@ module llc_slice (
     .r2_err          (r2_err),
     .r2_id           (r2_id),
     .r2_rt           (r2_rt),
+    .rt_expect       (rt_expect),
     .r2_wbq          (r2_wbq),
     .r2_fidx         (r2_fidx)
   );
 
   llc_return u_return (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n_s),
     .odd_in     (odd),
     .rt_valid   (rt_valid),
     .rt_last    (rt_last),
     .rt_data    (rt_data),
     .rt_ue      (rt_ue),
+    .rt_expect  (rt_expect),
     .r2_eg      (r2_eg),
     .r2_err     (r2_err),
     .r2_id      (r2_id),

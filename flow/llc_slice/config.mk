@@ -34,7 +34,7 @@ export SYNTH_SCRIPT = $(SLICE_ROOT)/flow/yosys/synth.tcl
 export CLOCKGATE_MIN_FLOPS = 32
 # The RTL's own gates on the response, write-back and memory-request registers open on
 # registers alone; the channel's ready only selects their D input, which stays a multiplexer
-export CLOCKGATE_MUX_CLOCKS = u_egress.rsp_gclk u_memport.wb_gclk u_inflight.mq_gclk
+export CLOCKGATE_MUX_GATES = u_egress.u_rsp_gate.u_cell u_memport.u_wb_gate.u_cell u_inflight.u_req_gate.u_cell
 
 # Same netlist from the same RTL
 export SYNTH_REPEATABLE_BUILD = 1

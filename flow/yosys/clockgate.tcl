@@ -1,10 +1,11 @@
-# Registers behind the RTL's own clock gates whose D input a late port selects (CLOCKGATE_MUX_CLOCKS,
-# the gated clocks' nets): their enable stays a multiplexer in front of the register, since a gate
-# inferred for it would take the port to a gate that sees the clock ahead of its registers
-if {[info exists ::env(CLOCKGATE_MUX_CLOCKS)]} {
-  foreach clock $::env(CLOCKGATE_MUX_CLOCKS) {
-    log -stdout "Registers on $clock keep their enable as a multiplexer"
-    dffunmap -ce-only w:$clock %co1 t:\$_DFFE_PP_ %i
+# Registers behind the RTL's own clock gates whose D input a late port selects (CLOCKGATE_MUX_GATES,
+# the gates' cell instances): their enable stays a multiplexer in front of the register, since a
+# gate inferred for it would take the port to a gate that sees the clock ahead of its registers.
+# The registers are found through the gate's output, whatever name the flattened net takes.
+if {[info exists ::env(CLOCKGATE_MUX_GATES)]} {
+  foreach gate $::env(CLOCKGATE_MUX_GATES) {
+    log -stdout "Registers behind $gate keep their enable as a multiplexer"
+    dffunmap -ce-only n:$gate %co1 %co1 t:\$_DFFE_PP_ %i
   }
 }
 
