@@ -126,7 +126,7 @@ $(BANK)/3_1_gplace.odb: $(call hashes,$(BANK)/2_3_scan.odb $(BANK_FLOW)/place_gl
 $(BANK)/3_2_scan.odb $(BANK)/scan_chains.txt &: $(call hashes,$(BANK)/3_1_gplace.odb $(BANK_FLOW)/scan_stitch.tcl flow/common/scan.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
 	$(call bank_session,3_2_scan,$(BANK_FLOW)/scan_stitch.tcl,STAGE_IN=$(BANK)/3_1_gplace.odb STAGE_OUT=$(BANK)/3_2_scan.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_CHAINS=$(BANK)/scan_chains.txt)
 
-$(BANK)/3_3_place.odb: $(call hashes,$(BANK)/3_2_scan.odb $(BANK_FLOW)/place.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
+$(BANK)/3_3_place.odb: $(call hashes,$(BANK)/3_2_scan.odb $(BANK_FLOW)/place.tcl $(BANK_FLOW)/sram_split.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON))
 	$(call bank_session,3_3_place,$(BANK_FLOW)/place.tcl,STAGE_IN=$(BANK)/3_2_scan.odb STAGE_OUT=$@ STAGE_SDC=$(BANK_FLOW)/func.sdc)
 
 # Timing of each mode after placement, as sign-off reads the SDC

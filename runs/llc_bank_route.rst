@@ -109,3 +109,42 @@ route, detailed placement of the changed cells only, then the detailed router.
 
 What follows: find what the detailed router read as unrouted, then hold the unchanged nets as
 they are; until then the stage stays out of the chain to ``6_final``.
+
+Run 3: the shared SRAM inputs buffered at their gaps
+====================================================
+
+Each quarter's write data goes to both ways' SRAMs, so 512 nets (and 34 more) joined pins of two
+SRAMs that lie at one height on either side of an SRAM. The global router linked such pins by a
+wire straight across the SRAM between them, where there is no horizontal track: those were the
+2,709 zero-capacity gcells of run 2, and the detailed router then had to find another way in at
+the pins, which left the 465 M4 shorts. The placement stage now gives every such pin more than
+8 um above its SRAM's south edge a buffer of its own at the foot of the SRAM's gap
+(``flow/llc_bank/sram_split.tcl``: 546 nets, 1,016 buffers, BUFx4, dont_touch against buffer
+removal). Address, write-enable and chip-enable pins, next to the band, stay as they were.
+
+- Run 3a, three rip-up rounds as before: 85 gcells over after repair (30 of them one SRAM output
+  net, ``u_data_w0_q0.rdata[106]``, across its SRAM; the rest one track over in the band).
+  Detailed route: 7,544, 1,298, 997 and 61 violations after rounds 0 to 3 (run 2: 9,333, 1,711,
+  ..., 464 after round 3). It was stopped there for the two changes below.
+- Ten rip-up rounds (``groute_iterations``): 15 gcells over before repair and 14 after (1,710
+  and 2,738 in run 2), none in the gaps; gap usage at most 98%.
+- The SRAM branch's lead on global-route parasitics was -14.6 ps (the SRAMs after the
+  registers' mean). The repair stage now takes the tree stage's delay buffers out while the lead
+  is 10 ps or more short (two BUFx2): 43.6 ps, target 35.
+- Detailed route: 7,594, 1,213, 946, 12, then 7 down to 2 from round 9, in 22 minutes on
+  8 threads (run 2: 470 after twenty rounds, 114 minutes). The two left are a short and an M4
+  spacing at one pin of ``u_data_w0_q3`` (``sram_in_net_7960``, x = 206.3 um).
+- Final, extracted: setup at SS -87.7 ps (TNS -4.2 ns; ``u_line.u_fvb.read_beat1[3]_reg`` into
+  the ``rt_data`` registers through the SEC-DED correction, the launching register seeing the
+  clock some 36 ps after the capturing one), hold at SS +12.8 ps; setup at FF +165.0 ps, hold at
+  FF -8.4 ps (TNS -120.6 ps, SRAM inputs of T and C). Registers at SS 450.0 to 497.5 ps (mean
+  475.8 ps). Insertion delay 437.6 ps at SS, 309.7 ps at TT, 237.2 ps at FF. The LEF abstract is
+  byte for byte that of run 2.
+- Sign-off, every check, both modes (build/signoff/llc_bank): drc, lvs and clocks pass now
+  (their pending rows were left over, which made the verdict FAIL); open are routing (the two
+  markers), slack (above; output setup -18.7 ps at ``rt_data[56]``), electrical (11 pins up to
+  420 ps of slew at SS, the output registers' QN nets to the west pins) and record.
+
+Against run 2: router violations from 470 to 2, global-route overflow from 2,738 to 14 gcells,
+detailed route from 114 to 22 minutes; setup at SS from -68.5 to -87.7 ps and hold at FF from
+-4.4 to -8.4 ps, both worse.

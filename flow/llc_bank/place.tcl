@@ -3,10 +3,14 @@ set here [file dirname [file normalize [info script]]]
 source $here/settings.tcl
 source $here/../common/stage.tcl
 source $here/../common/scan.tcl
+source $here/sram_split.tcl
 stage_load $bank::threads $::env(STAGE_IN) $::env(STAGE_SDC)
 
 # The scan enable's tree, before repair_design sees the net
 scan_enable_tree $bank::scan_enable $bank::scan_enable_fanout $bank::scan_enable_buffer
+
+# The SRAM inputs that two SRAMs share, one buffer a pin at the foot of its gap
+sram_split_shared_inputs $bank::sram_split_buffer $bank::sram_split_skip
 
 # A buffer at every port that switches, so that the slice sees one known load and driver
 buffer_ports

@@ -26,6 +26,11 @@ namespace eval bank {
   variable pin_gap 8.0
   variable macro_halo 2.0
 
+  # SRAM inputs shared by two SRAMs: a buffer of this cell for each pin more than sram_split_skip
+  # um above its SRAM's south edge (flow/llc_bank/sram_split.tcl)
+  variable sram_split_buffer BUFx4_ASAP7_75t_R
+  variable sram_split_skip 8.0
+
   # Utilization: standard cells with taps, and macros, over the core; target at RTL freeze
   variable utilization_target 52.0
   variable utilization_tolerance 2.0
@@ -112,7 +117,9 @@ namespace eval bank {
   # west pins (3,541 gcells after two rounds, most on M2, up to 4 tracks a gcell; map of the
   # clock-tree stage's database), and fifty rounds at 45 s each had not cleared it after 25
   # minutes: three rounds, and detailed routing takes the rest
-  variable groute_iterations 3
+  # Run 3: with the SRAM inputs buffered at their gaps, 85 gcells stayed over after three rounds
+  # (one SRAM output net across its SRAM, 30 gcells; the rest one track over in the band): ten
+  variable groute_iterations 10
 
   # Detailed-route search-and-repair rounds. On the global route that overflowed 1,951 gcells the
   # router went from 12,072 violations after round 0 to 2,480, 2,169, 764, 584, 515 and 480 by
