@@ -105,10 +105,11 @@ First review
      - high
      - 8 um gaps, M5 straps only over the macros, bank about 250 x 127 um.
      - bank global route, congestion map in ``runs/``
-     - open: in run 2 (runs/llc_bank_route.rst) the band's congestion is gone
-       (20 gcells over after repair), but the detailed router leaves 465 M4
-       shorts where wires reach the data SRAMs' M4 pins inside their gaps;
-       global route counts 2,709 zero-capacity horizontal gcells there
+     - open: run 3 (runs/llc_bank_route.rst) buffers each SRAM input that two
+       SRAMs share at the foot of its gap, since a wire joining the two pins
+       crossed the SRAM between them; global route 14 gcells over after
+       repair, none in the gaps; the detailed router leaves 2 markers at one
+       pin of ``u_data_w0_q3`` (470 in run 2)
    * - DR-11
      - A read miss takes its lookup slot and its fill's slot.
      - low
@@ -130,9 +131,10 @@ First review
      - low
      - Budgets count from the mean clock arrival at the port registers.
      - signoff timing at both corners; flat timing (``scripts/flat_sta.tcl``)
-     - open: the bank's port registers lie within sign-off's window of the mean
-       (clocks check, port skew 12.3 ps, routed bank); the slice's flat timing
-       has not run
+     - open: the bank's port registers lie within sign-off's window of the
+       mean (clocks check passes, run 3); the slice's port registers did not
+       (clocks check of the routed slice), and flat timing missed setup across
+       the bank boundary (``runs/llc_slice_flat.rst``)
    * - DR-L1
      - A rekey move of a line with a data UE.
      - low
@@ -152,10 +154,10 @@ First review
      - The SRAMs hang on a clock branch of their own that leads the registers'
        mean by 32 ps at SS, so their inputs' hold holds without buffers.
      - bank hold repair after the clock tree (``runs/llc_bank_cts.rst``)
-     - open: with the clock nets on M4 and M5 the routed, extracted bank holds
-       hold at FF to -4.4 ps (one register endpoint, none at an SRAM), but the
-       SRAM branch trails the registers' mean by 2.2 ps where 35 ps of lead was
-       set at the tree; setup into the SRAMs misses by up to 68.5 ps
+     - open: the lead is set again on global-route parasitics, taking the
+       tree's delay buffers out (43.6 ps, target 35; run 3); routed, hold at
+       FF misses by 8.4 ps at 41 inputs of T and C, with no hold buffer there
+       (sign-off slack, run 3)
    * - DR-L4
      - SLVT leaks about 43 times RVT at SS 100 C.
      - medium

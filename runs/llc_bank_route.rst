@@ -148,3 +148,20 @@ removal). Address, write-enable and chip-enable pins, next to the band, stay as 
 Against run 2: router violations from 470 to 2, global-route overflow from 2,738 to 14 gcells,
 detailed route from 114 to 22 minutes; setup at SS from -68.5 to -87.7 ps and hold at FF from
 -4.4 to -8.4 ps, both worse.
+
+Run 4: wider margins on global-route parasitics
+===============================================
+
+Run 3 again from the repair on global-route parasitics, with the slew margin at 35% and the hold
+margin 10 ps above the settings' there (``flow/llc_bank/groute_repair.tcl``; the SRAM input
+buffers lose their dont_touch while repair_design runs, since it stopped on them with RSZ-3006).
+
+- Global route after repair: setup -69.2 ps (run 3: -86.7 ps).
+- Detailed route: 7,413, 1,570, ..., 22, 4 and 0 violations: clean.
+- Final, extracted: setup at SS -67.9 ps (TNS -2.8 ns, the same read-select path as run 3),
+  hold at SS +9.7 ps; setup at FF +177.1 ps, hold at FF -9.3 ps (TNS -31.6 ps, 9 scan-shift
+  endpoints inside the FVB). Insertion delay 442.8 ps at SS, 314.7 ps at TT, 241.9 ps at FF. The
+  LEF is again that of runs 2 and 3.
+- Sign-off, every check, both modes: routing, drc, lvs and clocks pass; open are slack (setup
+  -67.9 ps on 104 endpoints, output setup -27.3 ps on 2, hold -9.3 ps on 9), electrical (one pin
+  at 333 ps of slew against 320) and record.

@@ -25,13 +25,54 @@ if {[cts_macro_lead_again $block $srams $bank::cts_sram_delay $bank::cts_sram_le
   cts_macro_lead_again $block $srams $bank::cts_sram_delay $bank::cts_sram_lead ss sram_clk groute_check 1000
 }
 
+# A branch that leads too little loses the tree stage's delay buffers ahead of its drive buffer,
+# one at a time while it still lacks 10 ps or more: in run 2 the SRAMs came 16.8 ps after the
+# registers' mean on these parasitics, where the tree stage had set 24.5 ps of lead on placement
+# estimates with two such buffers. This session is no incremental route (the whole global route
+# at the end routes the changed nets), so remove_buffers may take them.
+proc bank_sram_lead_short {block srams} {
+  set mean [cts_register_mean clk ss]
+  set latest 0
+  foreach pin $srams {
+    set latest [expr {max($latest, [cts_pin_arrival $pin ss])}]
+  }
+  return [expr {$bank::cts_sram_lead - ($mean - $latest)}]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set short [bank_sram_lead_short $block $srams]
+  if {$short < 10} break
+  set drive [$block findInst sram_clk_drive]
+  set driver NULL
+  foreach iterm [[[$drive findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match sram_clk_delay* [$driver getName]]} {
+    utl::warn FLW 321 "SRAM clock pins lack [format %.1f $short] ps of lead, and no delay buffer is left ahead of sram_clk_drive"
+    break
+  }
+  utl::info FLW 322 "SRAM clock pins lack [format %.1f $short] ps of lead: [$driver getName] taken out"
+  remove_buffers [$driver getName]
+  estimate_parasitics -global_routing
+}
+cts_macro_lead_again $block $srams $bank::cts_sram_delay $bank::cts_sram_lead ss sram_clk groute_final 1000
+
 # Slew and load with the scan enable free, setup on the functional paths, then hold at SS and FF
 # with the scan enable free again. The resizer reroutes the nets that it changes as it goes.
-repair_design -slew_margin $bank::slew_margin
+# Routed, run 3 came out with 11 pins up to 420 ps of slew (the output registers' QN nets to the
+# west pins) and 41 SRAM inputs of T and C short of hold by up to 8.4 ps at FF, against these
+# parasitics with the settings' margins: here the slew margin is 35% and the hold margin 10 ps more.
+# The SRAM input buffers are dont_touch against buffer removal; repair_design may buffer in front
+# of them (with them dont_touch it stops, RSZ-3006)
+set sram_buffers [get_cells sram_in_buf_*]
+unset_dont_touch $sram_buffers
+repair_design -slew_margin 35
+set_dont_touch $sram_buffers
 stage_signoff_sdc $::env(STAGE_SDC)
 repair_timing -setup -setup_margin $bank::setup_margin
 unset_case_analysis [get_ports $bank::scan_enable]
-repair_timing -hold -hold_margin $bank::hold_margin
+repair_timing -hold -hold_margin [expr {$bank::hold_margin + 10}]
 detailed_placement
 check_placement -verbose
 
