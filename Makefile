@@ -274,8 +274,8 @@ test:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# CI's entry: unit tests and the bench, sign-off's function checks of both levels (mutants
-# included), the bank through placement with the flow gate and the floorplan check, and early
+# CI's entry: unit tests and the bench, sign-off's function checks of both levels (coverage and
+# mutants included), the bank through placement with the flow gate and the floorplan check, and early
 # sign-off of the placed bank and of the slice's synthesized netlist
 .PHONY: ci ci-signoff ci-flow bank-gate bank-gate-bad slice-early-synth
 # Every part runs; the target fails at the end if one did
@@ -288,8 +288,8 @@ ci:
 	echo "ci: every part passed"
 
 ci-signoff:
-	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_bank
-	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice
+	signoff run signoff/llc_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bank
+	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
 
 ci-flow: bank-gate bank-gate-bad bank-check bank-scan bank-early slice-early-synth
 

@@ -117,3 +117,46 @@ layer (``runs/llc_slice_congestion.png``), 1,644,218 um of wire, 7 min 49 s. rep
 inside an incremental route. Hold repair inside the incremental route had not finished its
 first of 746 endpoints after 20 minutes (single-threaded) and was taken out of the stage.
 After it: SS WNS -283.9 ps (TNS -170.6 ns), hold -13.9 ps at SS and -11.5 ps at FF.
+
+Run 4: RTL of bcc95c1, gates balanced ahead of themselves
+=========================================================
+
+The placement of run 8 (runs/llc_slice_place.rst), the bank's run-3 views (insertion 437.6 ps
+at SS). Before the leaf balance, each clock gate whose registers see the clock early as a group
+gets the delay ahead of the gate, so that the gate moves with them (``slice_balance_gates``):
+31 BUFx2 ahead of 21 gates, then 24 on early leaves. A first try matched no gate: the database
+escapes brackets in names and the timer does not (1,000 s on 8 threads).
+
+- Registers 774.1 to 917.5 ps (mean 829.2 ps), the banks' registers 838.7 ps (pins 401 ps plus
+  437.6 ps inside).
+- Setup at SS after repair -241.0 ps (TNS -83.6 ns); at FF -20.1 ps. Hold +10.2 ps at SS and
+  +9.6 ps at FF after 4,297 hold buffers.
+- Worst: ``mem_fill_valid`` into the fill gates (-241 ps). Its logic is short (an AND3 and an
+  AND2 behind 170 ps of port buffer and wire), but the gate sees the clock at 643.5 ps: its
+  registers sit at 743 ps, 131 ps before the mean, and the balance ahead of the gates did not
+  take them (measured before the bank branch, the group was within tolerance). Next:
+  ``mem_req_ready`` into the request registers' D multiplexers (-176.5 ps): hold repair put two
+  BUFx2 on the shared select net (21 and 27 loads), 230 ps of delay, where the request
+  registers sit 95 ps before the mean.
+- Clock-gate enables from ``mem_wb_ready``, ``rsp_ready`` and the banks' ``rt_valid`` are gone
+  from the worst paths: those registers' gates open from registers now.
+
+Global route of run 4 (``make slice-groute``)
+---------------------------------------------
+
+Two sessions now. ``groute.tcl`` routes (three rip-up rounds), repairs slew inside an
+incremental route and balances the banks against the top's registers on global-route
+parasitics (``slice_rebalance_banks``); ``groute_repair.tcl`` loads the routes back from the
+guides and repairs setup and hold on them, then routes the whole design again. In one session
+the resizer stopped outside an incremental route (EST-0104), and inside one hold repair had
+been too slow (run 3).
+
+- First route: 0 gcells over on M2 to M7, 4 min. The banks' registers at 862.3 ps against the
+  top's mean of 874.3 ps: within the 12 ps tolerance, no delay added (a trial on run 3's
+  placement found the banks 58.2 ps late and added two BUFx4, which gave 66 ps).
+- Before repair: setup at SS -256.1 ps, hold at SS -49.3 ps (TNS -4.9 ns).
+- Repair: setup from -256.1 ps to the same worst (the fill gates) with TNS -41.3 ns on the
+  repaired endpoints (730 resized, 194 buffers, 19 clones); 1,009 hold buffers.
+- Second route: 0 gcells over. After it, setup at SS -268.7 ps (TNS -112 ns), hold at SS
+  -15.5 ps; setup at FF -43.0 ps, hold at FF -21.5 ps. Banks 881.1 ps against the mean
+  874.4 ps. 23 minutes for the repair session on 8 threads.

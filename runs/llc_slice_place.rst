@@ -152,3 +152,24 @@ again at the head and the scan ports' func budget at 100 ps (993 s, 8 threads)::
 Within the -47 ps target (5% of 941). The logic sits in the spine between y = 130 and 380 um
 (``build/llc_slice/place_spine.png``); the egress and ingress, whose ports are on the north
 edge, centre at y = 233 and 214 um.
+
+Run 8: RTL of bcc95c1, scan enable tree, denser grid
+=====================================================
+
+The RTL gives the response, write-back and memory-request registers clock gates of their own,
+opened from registers, with the channel's ready only selecting D; the return network's merge
+register is gated by the decision's own record of the slot (``rt_expect``); beat 0 of a fill
+lands in four gates opened by ``mem_fill_valid`` and a registered choice of entry. 54,715
+cells after synthesis, 50,872 as sign-off counts (ceiling 51,000). The placement stage builds
+the scan enable's tree (1,024 + 64 + 4 BUFx4f, groups of at most 24 by location), and the
+floorplan has the denser grid of runs/llc_slice_route.rst (IR drop). 1,100 s on 8 threads::
+
+    wns_ps -25.8
+    tns_ps -2735.3
+    (top)        -25.8  rsp_data[73]_reg/D
+    port:mem_     +5.2  mem_req_addr[12]
+    port:rsp_     +7.6  rsp_data[142]
+    SLVT: 63 of 63756 standard cells (0.1%, cap 25%)
+
+Within the -47 ps target. The response register's D input now carries ``rsp_ready`` through a
+multiplexer, which is the worst path here.

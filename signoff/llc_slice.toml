@@ -14,7 +14,7 @@ gds = "build/llc_slice/6_final.gds"
 [[macro]]
 name = "llc_bank"
 lef = "$bank/llc_bank.lef"
-gds = "build/llc_bank/6_final.gds"
+gds = "$bank/6_final.gds"
 lib = { slow = "$bank/llc_bank_SS.lib", typical = "$bank/llc_bank_TT.lib", fast = "$bank/llc_bank_FF.lib" }
 
 [[macro]]
@@ -34,6 +34,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the floorplan and placement stages"
+
+# Inputs that the interface defines and the slice does not need (doc/interface.rst)
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "byte offset within the 64-byte line: every request moves or names a whole line, so the slice takes req_addr[39:6]"
+
+[[allow]]
+what = "unread_input"
+names = ["req_last"]
+reason = "the ingress knows each request's beats from req_op (a WRITEBACK is two beats, every other op one); an assertion (a_beat1_last) checks req_last against that in simulation"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are served alike (each transfer is a single 32-bit register access); htrans[1] alone tells an active transfer from IDLE and BUSY"
 
 [power]
 workload = "test=workload"

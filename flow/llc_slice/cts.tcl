@@ -24,7 +24,87 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $flow_dir/func.sdc
 
-# Early leaves delayed toward the registers' mean at SS
+# The registers behind a clock gate: its gated net, through clock buffers and inverters, to the
+# first pin that is neither (a register's clock pin; a gate further down keeps its own)
+proc slice_gate_registers {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach each $nets {
+      foreach iterm [$each getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          # the tree's dummy loads (clkload*) drive nothing
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        } elseif {![string match ICG* $master]} {
+          # the database escapes brackets in names, the timer does not
+          lappend pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+# Clock gates whose registers see the clock early as a group get the delay ahead of the gate,
+# not below it. Balanced leaf by leaf, the delay went below the gates, which then saw the clock
+# 220 to 320 ps before their registers, and enables from the ports missed setup by up to 297 ps
+# (runs/llc_slice_cts.rst). Delay ahead of a gate moves the gate with its registers.
+proc slice_balance_gates {block corner delay_master step tolerance prefix} {
+  lassign [::clock_arrival::measure clk] name registers means
+  set mean [expr {[dict get $means $corner] * 1e12}]
+  set arrival [dict create]
+  dict for {pin corners} $registers {
+    dict set arrival [sta::get_full_name $pin] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set added 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sum 0.0
+    set count 0
+    foreach pin [slice_gate_registers $gated] {
+      if {[dict exists $arrival $pin]} {
+        set sum [expr {$sum + [dict get $arrival $pin]}]
+        incr count
+      }
+    }
+    if {$count == 0} continue
+    set early [expr {$mean - $sum / $count}]
+    if {$early < $tolerance} continue
+    set number [expr {int(round($early / $step))}]
+    if {$number < 1} continue
+    set clock_pin [$inst findITerm CLK]
+    set from [$clock_pin getNet]
+    lassign [cts_pin_center $clock_pin] x y
+    $clock_pin disconnect
+    for {set index 0} {$index < $number} {incr index} {
+      set to [cts_net $block ${prefix}_$added]
+      cts_buffer $block $delay_master ${prefix}_$added $x $y $from $to
+      set from $to
+      incr added
+    }
+    $clock_pin connect $from
+    incr gates
+  }
+  utl::info FLW 340 "$added delay buffers ahead of $gates clock gates at $corner"
+  return $added
+}
+
+# Gated groups first, delay ahead of their gates; then early leaves delayed toward the registers'
+# mean at SS
+estimate_parasitics -placement
+slice_balance_gates $block ss BUFx2_ASAP7_75t_R 20 15 clk_gate_delay
+detailed_placement
 estimate_parasitics -placement
 cts_balance_leaves $block ss BUFx2_ASAP7_75t_R 20 15 clk_leaf_delay
 detailed_placement

@@ -14,13 +14,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 straps stop at the banks, whose own M5 carries their supply.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# M6 crosses every bank's M5 supply straps; M7 joins M6 to the mesh.
+# M6 crosses every bank's M5 supply straps; M7 joins M6 to the mesh. M7 at a 5.4 um pitch for
+# each rail: at 10.8 um the slice's drop at the bank pins was 2.07% with the mesh below (VDD).
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
-# The mesh carries no signal: wide straps at a 10 um pitch for each rail, fed from bumps.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+# The mesh carries no signal: straps of 1.6 um at a 5.2 um pitch for each rail, fed from the
+# bumps. At a 10 um pitch the drop at the bank pins was 3.48% (VDD) and 3.89% (VSS), most of it
+# spreading from each bump's point along its strap (signoff's ir on the routed top, 14a79fa).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.5
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -31,9 +34,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The banks' M5 supply straps meet the top's M6 straps.
+# Over the banks, M6 straps of their own at half the pitch: each bank's 37 mA enters through
+# its M5 straps, and the doubled M6 and its vias to M7 took the drop at the bank pins from 2.30%
+# to 1.79% (VDD) with the denser M7 and mesh above.
 define_pdn_grid -macro -cells llc_bank -name bank -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.863
 add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

@@ -112,6 +112,75 @@ slice_save 3_1_global_place
 # The save connected the supply pins of new buffers, which the estimates must see again
 estimate_parasitics -placement
 
+# The scan enable's tree, groups of 24 loads by location, before repair_design sees the net:
+# repair_design skips it under the func SDC's case analysis, and unbuffered it reached 1.56 us of
+# slew at the scan flops' SE pins (14,064 pins over the limit at SS). The bank's scan_enable_tree
+# inserts its buffers one insert_buffer at a time, which had not ended after 15 minutes on the
+# top's 14,000 loads; this one edits the database directly, the same tree by the same split.
+proc slice_scan_enable_tree {port size master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [[$block findBTerm $port] getNet]
+
+  # The port buffer that buffer_ports put on the net goes first: its loads come back to the net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      foreach load [$out getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+    }
+  }
+
+  set level 0
+  set added 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        # a bank's pin where it is, on the bank's spine-facing edge; a cell's centre
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lassign [$iterm getAvgXY] found x y
+        } else {
+          lassign [scan_center [$iterm getInst]] x y
+        }
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $size} break
+    incr level
+    set index 0
+    foreach group [scan_split $loads $size] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+      set name ${port}_buffer${level}_$index
+      set inst [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block ${port}_tree${level}_$index]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $out
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $out
+      }
+      incr index
+      incr added
+    }
+    utl::info FLW 333 "$port tree level $level: $index buffers"
+  }
+  global_connect
+  return $added
+}
+slice_scan_enable_tree scan_en 24 BUFx4f_ASAP7_75t_R
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout; long spine nets get repeaters.
 repair_design
 detailed_placement

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 slice_read_libs
-read_db $build_dir/5_1_groute.odb
+read_db $build_dir/5_1_repair.odb
 slice_parasitics
 
 # Five search-and-repair rounds (0 to 4): at 61,000 cells on 616 x 547 um the first round took

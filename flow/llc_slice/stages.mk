@@ -76,7 +76,7 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_COMMON) \
 
 .PHONY: slice-cts slice-groute slice-route slice-final
 slice-cts: $(SLICE_BUILD)/4_cts.odb
-slice-groute: $(SLICE_BUILD)/5_1_groute.odb
+slice-groute: $(SLICE_BUILD)/5_1_repair.odb
 slice-route: $(SLICE_BUILD)/5_2_route.odb
 slice-final: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
 
@@ -91,15 +91,23 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/3_place.odb $(SLICE_COMMON) $(SLICE_BAN
 		|| { tail -25 $(SLICE_BUILD)/logs/cts.log; exit 1; }
 	cat $(SLICE_BUILD)/logs/cts.time $(SLICE_BUILD)/reports/cts_clock.rpt $(SLICE_BUILD)/reports/cts_timing.ss.txt $(SLICE_BUILD)/reports/cts_timing.ff.txt
 
-$(SLICE_BUILD)/5_1_groute.odb: $(SLICE_BUILD)/4_cts.odb $(SLICE_COMMON) \
+$(SLICE_BUILD)/5_1_groute.odb: $(SLICE_BUILD)/4_cts.odb $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
 		$(call hashes,$(SLICE_FLOW)/groute.tcl flow/common/cts.tcl flow/common/picture.tcl)
 	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/groute.time \
 		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
 		$(SLICE_FLOW)/groute.tcl > $(SLICE_BUILD)/logs/groute.log 2>&1 \
 		|| { tail -25 $(SLICE_BUILD)/logs/groute.log; exit 1; }
-	cat $(SLICE_BUILD)/logs/groute.time $(SLICE_BUILD)/reports/groute_timing.ss.txt $(SLICE_BUILD)/reports/groute_timing.ff.txt
+	cat $(SLICE_BUILD)/logs/groute.time $(SLICE_BUILD)/reports/groute_first_timing.ss.txt $(SLICE_BUILD)/reports/groute_first_timing.ff.txt
 
-$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_groute.odb $(SLICE_COMMON) $(call hashes,$(SLICE_FLOW)/route.tcl)
+$(SLICE_BUILD)/5_1_repair.odb: $(SLICE_BUILD)/5_1_groute.odb $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
+		$(call hashes,$(SLICE_FLOW)/groute_repair.tcl flow/common/cts.tcl flow/common/picture.tcl)
+	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/groute_repair.time \
+		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
+		$(SLICE_FLOW)/groute_repair.tcl > $(SLICE_BUILD)/logs/groute_repair.log 2>&1 \
+		|| { tail -25 $(SLICE_BUILD)/logs/groute_repair.log; exit 1; }
+	cat $(SLICE_BUILD)/logs/groute_repair.time $(SLICE_BUILD)/reports/groute_timing.ss.txt $(SLICE_BUILD)/reports/groute_timing.ff.txt
+
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_repair.odb $(SLICE_COMMON) $(call hashes,$(SLICE_FLOW)/route.tcl)
 	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/route.time \
 		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
 		$(SLICE_FLOW)/route.tcl > $(SLICE_BUILD)/logs/route.log 2>&1 \

@@ -1,0 +1,40 @@
+# llc_slice setup and hold repair on global-route parasitics, then global route again with the
+# congestion map and timing reports
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/report.tcl
+source $flow_dir/../common/cts.tcl
+source $flow_dir/../common/picture.tcl
+slice_read_libs_corners
+read_db $build_dir/5_1_groute.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/func.sdc
+set_propagated_clock [all_clocks]
+slice_parasitics
+set_dont_use $slice_dont_use
+set block [ord::get_db_block]
+
+# The routes come back from the database's guides
+estimate_parasitics -global_routing
+cts_report_corners [file rootname [slice_report_file groute_before timing]]
+
+# Setup on the functional paths, then hold at SS and FF with scan_en free, so that shift paths
+# are repaired too
+repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 20
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# The whole design again: the repairs' nets have no route yet
+global_route -allow_congestion -congestion_iterations 3 -verbose \
+  -congestion_report_file [slice_report_file groute congestion]
+slice_save 5_1_repair
+
+estimate_parasitics -global_routing
+set congestion [picture_congestion {M2 M3 M4 M5 M6 M7}]
+picture_congestion_png $build_dir/groute_congestion.png $congestion 1
+cts_block_gap [cts_macro_clock_pins $block llc_bank clk] [slice_bank_insertion] ss
+report_design_area
+cts_report_corners [file rootname [slice_report_file groute timing]]
