@@ -49,3 +49,42 @@ FF          -43.4           -84.7             -29.7            -1,016.2
   lose. The tree was balanced on placement estimates with the top's clock wires taken on M6.
 - No hold repair ran after the tree (global route's stage left it out), and hold at FF is
   -29.7 ps.
+
+Static IR drop: the grid (commit 15e0ab6)
+=========================================
+
+The routed top of 14a79fa dropped 3.48% (VDD) and 3.89% (VSS) at the bank pins with the
+plan's feed points, one per rail every 50 um on M9. To find where, the same analysis as
+sign-off's ir check (its script, power per instance and feed points, OpenROAD's
+analyze_power_grid) ran on that database with its grid replaced by pdngen. The worst node
+is each bank's own node, which draws the bank's 37 mA; the standard cells saw at most 1.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD at the bank pins
+     - VSS
+   * - as built: M7 0.544 um at 10.8 um, M8 and M9 1.6 um at 10 um a rail
+     - 3.48% (reproduces sign-off's figure)
+     - 3.89% (sign-off)
+   * - M8 and M9 at 5.2 um a rail
+     - 2.64%
+     -
+   * - and M7 at 5.4 um
+     - 2.30%
+     - 2.53%
+   * - and M6 at 2.7 um over the banks (their own stripes in the bank grid, joined to M7)
+     - 1.79%
+     - 1.89%
+   * - M6 at 2.7 um everywhere instead
+     - 1.69%
+     -
+   * - M6 over the banks and the mesh, M7 as built
+     - 2.07%
+     -
+
+The floorplan now builds the fourth row (flow/llc_slice/pdn.tcl): with the bank's own 0.64% and
+0.70% it comes to about 2.4% and 2.6% against 3%, to be measured on the new layout. M6 stays at
+5.4 um over the spine, where the top's signals need it; global route found no overflow with the
+denser M7.
