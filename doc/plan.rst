@@ -376,6 +376,8 @@ of standard cells and taps and 14,045 um2 of macros, 51.1% of the trial core of
 which the macro row sets, and takes 2.16 um off the height: eight rows and 45
 M4 tracks, so the macros' pins stay on tracks and the bank stays on the slice's
 2.16 um grid. The core is then 31,193 um2 and utilization 52.0% at placement.
+The buffers that later took the SRAM inputs shared by two SRAMs (one at the foot
+of each gap, 1,016 of them) bring it to 52.4%, within the 2% tolerance.
 
 llc_slice
 ---------

@@ -201,6 +201,24 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - 7 after round 4
      - 53,885 cells (synthesis), 61,019 placed, 4,411 hold buffers
      - llc_slice_place.rst, run 7; llc_slice_cts.rst, run 3; llc_slice_route.rst
+   * - llc_bank, shared SRAM inputs buffered at their gaps (run 3)
+     - detailed route, GDS, views, sign-off
+     - -86.7 after global-route repair, -87.7 extracted
+     - -4,051 after global-route repair, -4,229 extracted
+     - -8.4 extracted
+     - 14 (none in the gaps)
+     - 2
+     - 11,792 cells (synthesis), 1,016 SRAM input buffers
+     - llc_bank_route.rst, run 3
+   * - llc_bank, slew margin 35%, hold margin +10 ps at global route (run 4)
+     - detailed route, GDS, views, sign-off
+     - -69.2 after global-route repair, -67.9 extracted
+     - -3,032 after global-route repair, -2,768 extracted
+     - -9.3 extracted
+     - 16
+     - 0
+     - 52.4% placed
+     - llc_bank_route.rst, run 4; llc_bank_signoff.rst
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

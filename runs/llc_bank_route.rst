@@ -156,7 +156,7 @@ Run 3 again from the repair on global-route parasitics, with the slew margin at 
 margin 10 ps above the settings' there (``flow/llc_bank/groute_repair.tcl``; the SRAM input
 buffers lose their dont_touch while repair_design runs, since it stopped on them with RSZ-3006).
 
-- Global route after repair: setup -69.2 ps (run 3: -86.7 ps).
+- Global route after repair: setup -69.2 ps (run 3: -86.7 ps), 16 gcells over, none in the gaps.
 - Detailed route: 7,413, 1,570, ..., 22, 4 and 0 violations: clean.
 - Final, extracted: setup at SS -67.9 ps (TNS -2.8 ns, the same read-select path as run 3),
   hold at SS +9.7 ps; setup at FF +177.1 ps, hold at FF -9.3 ps (TNS -31.6 ps, 9 scan-shift
@@ -165,3 +165,15 @@ buffers lose their dont_touch while repair_design runs, since it stopped on them
 - Sign-off, every check, both modes: routing, drc, lvs and clocks pass; open are slack (setup
   -67.9 ps on 104 endpoints, output setup -27.3 ps on 2, hold -9.3 ps on 9), electrical (one pin
   at 333 ps of slew against 320) and record.
+
+Trial: 25 rip-up rounds (not adopted)
+-------------------------------------
+
+From run 3's tree, in a scratch folder, with ``groute_iterations`` at 25: the first global route
+ends with no gcell over. The repair stage then stopped in hold repair (RSZ-3009): with the SRAM
+input buffers dont_touch, it could not put a hold buffer in front of them; lifting dont_touch
+around hold repair too let it run. After the repairs (676 hold endpoints, the SRAM inputs of T
+at -62.6 ps on these parasitics) and 25 more rounds, 10 gcells stayed one track over on M4, and
+setup read -111.6 ps against run 4's -69.2 ps. The flow keeps ten rounds; the hold buffers at
+the SRAM inputs are what brings the overflow back, and the dont_touch that stops hold repair is
+to be lifted around it in the next bank run.
