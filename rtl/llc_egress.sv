@@ -215,8 +215,9 @@ module llc_egress (
     {rsp_data, rsp_id, rsp_err, rsp_last} <= rsp_ready ? rsp_taken : rsp_kept;
   end
 
-  // With the gate closed the register would have kept its value anyway
-  a_rsp_gate: assert property (@(posedge clk) disable iff (!rst_n) rsp_gate_en || (rsp_ready ? rsp_taken : rsp_kept) == rsp_now);
+  // With the gate closed the register would have kept its value anyway; === since the data
+  // registers have no reset and stay unknown in a four-state run until first loaded
+  a_rsp_gate: assert property (@(posedge clk) disable iff (!rst_n) rsp_gate_en || (rsp_ready ? rsp_taken : rsp_kept) === rsp_now);
 
   // Queue places reserved or holding a beat. A response beat gives its place back as it
   // enters the output stage, a FLUSH answer its issue's place as it enters; op 3 was not

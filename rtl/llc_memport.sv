@@ -221,8 +221,9 @@ module llc_memport (
     {mem_wb_addr, mem_wb_data, mem_wb_last, mem_wb_poison, out_ack} <= mem_wb_ready ? out_taken : out_kept;
   end
 
-  // With the gate closed the register would have kept its value anyway
-  a_wb_gate: assert property (@(posedge clk) disable iff (!rst_n) wb_gate_en || (mem_wb_ready ? out_taken : out_kept) == out_now);
+  // With the gate closed the register would have kept its value anyway; === since the data
+  // registers have no reset and stay unknown in a four-state run until first loaded
+  a_wb_gate: assert property (@(posedge clk) disable iff (!rst_n) wb_gate_en || (mem_wb_ready ? out_taken : out_kept) === out_now);
 
   for (genvar i = 0; i < 4; i++) begin : g_wq
     always_ff @(posedge clk) begin
