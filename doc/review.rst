@@ -105,11 +105,11 @@ First review
      - high
      - 8 um gaps, M5 straps only over the macros, bank about 250 x 127 um.
      - bank global route, congestion map in ``runs/``
-     - open: run 3 (runs/llc_bank_route.rst) buffers each SRAM input that two
-       SRAMs share at the foot of its gap, since a wire joining the two pins
-       crossed the SRAM between them; global route 14 gcells over after
-       repair, none in the gaps; the detailed router leaves 2 markers at one
-       pin of ``u_data_w0_q3`` (470 in run 2)
+     - open: from run 3 (runs/llc_bank_route.rst) each SRAM input that two
+       SRAMs share has a buffer at the foot of its gap, since a wire joining
+       the two pins crossed the SRAM between them; in run 4 no gcell in the
+       gaps is over and the detailed route is clean, but 16 gcells of the band
+       stay one track over after repair
    * - DR-11
      - A read miss takes its lookup slot and its fill's slot.
      - low
@@ -132,9 +132,9 @@ First review
      - Budgets count from the mean clock arrival at the port registers.
      - signoff timing at both corners; flat timing (``scripts/flat_sta.tcl``)
      - open: the bank's port registers lie within sign-off's window of the
-       mean (clocks check passes, run 3); the slice's port registers did not
-       (clocks check of the routed slice), and flat timing missed setup across
-       the bank boundary (``runs/llc_slice_flat.rst``)
+       mean (clocks check passes, run 4); flat timing of both levels misses
+       setup into the banks by 76.9 ps and holds out of them to -16.1 ps at SS
+       (``runs/llc_slice_flat.rst``)
    * - DR-L1
      - A rekey move of a line with a data UE.
      - low
@@ -154,10 +154,11 @@ First review
      - The SRAMs hang on a clock branch of their own that leads the registers'
        mean by 32 ps at SS, so their inputs' hold holds without buffers.
      - bank hold repair after the clock tree (``runs/llc_bank_cts.rst``)
-     - open: the lead is set again on global-route parasitics, taking the
-       tree's delay buffers out (43.6 ps, target 35; run 3); routed, hold at
-       FF misses by 8.4 ps at 41 inputs of T and C, with no hold buffer there
-       (sign-off slack, run 3)
+     - pass at the SRAM inputs: the lead is set again on global-route
+       parasitics, taking the tree's delay buffers out (43.6 ps, target 35),
+       and hold repair there has 10 ps more margin; in run 4 no SRAM input
+       misses hold (sign-off slack; the bank's 9 hold misses are scan shift
+       inside the FVB)
    * - DR-L4
      - SLVT leaks about 43 times RVT at SS 100 C.
      - medium

@@ -219,6 +219,15 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - 0
      - 52.4% placed
      - llc_bank_route.rst, run 4; llc_bank_signoff.rst
+   * - llc_slice, RTL of bcc95c1, denser grid (place run 8, CTS run 4)
+     - detailed route, final, GDS, sign-off
+     - -25.8 placed, -241.0 after the tree, -268.7 at global route, -262.4 extracted
+     - -2,735 placed, -83,563 after the tree, -112,394 at global route, -118,878 extracted
+     - 9.6 after the tree, -21.5 at global route, -47.1 extracted
+     - 0
+     - 8 after round 4
+     - 54,715 cells (synthesis), 63,756 placed, 5,306 hold buffers
+     - llc_slice_place.rst, run 8; llc_slice_cts.rst, run 4; llc_slice_route.rst
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

@@ -39,3 +39,63 @@ that the tree balanced on placement estimates). The worst path through the banks
 has -113.8 ps of setup, the worst through their result pins +27.5 ps
 (``build/flat/flat_ss.paths.rpt`` holds both); the paths themselves were not read further in
 this pass.
+
+Run of RTL bcc95c1, bank run 4
+==============================
+
+The same script on the top routed this session (runs/llc_slice_route.rst, last run) and the
+bank's run 4 (runs/llc_bank_route.rst).
+
+SS (``build/flat/flat_ss.txt``)::
+
+    corner ss
+    wns_ps -282.7
+    tns_ps -159568.0
+    hold_wns_ps -26.4
+    hold_tns_ps -176.7
+    setup_violations 3223
+    hold_violations 21
+    into_banks_setup_slack_ps -76.9
+    out_of_banks_setup_slack_ps 82.2
+    into_banks_hold_slack_ps 65.1
+    out_of_banks_hold_slack_ps -16.1
+    top_registers_mean_ps 846.6
+    u_bank0_registers_mean_ps 875.6 offset_ps 29.0 min_ps 844.3 max_ps 901.7
+    u_bank1_registers_mean_ps 871.3 offset_ps 24.7 min_ps 839.9 max_ps 897.4
+    u_bank2_registers_mean_ps 858.5 offset_ps 11.8 min_ps 827.1 max_ps 884.5
+    u_bank3_registers_mean_ps 857.1 offset_ps 10.5 min_ps 825.7 max_ps 883.1
+    u_bank4_registers_mean_ps 872.9 offset_ps 26.3 min_ps 841.5 max_ps 899.0
+    u_bank5_registers_mean_ps 868.0 offset_ps 21.4 min_ps 836.6 max_ps 894.0
+    u_bank6_registers_mean_ps 879.3 offset_ps 32.7 min_ps 847.9 max_ps 905.4
+    u_bank7_registers_mean_ps 878.2 offset_ps 31.6 min_ps 846.8 max_ps 904.3
+
+FF (``build/flat/flat_ff.txt``)::
+
+    corner ff
+    wns_ps -41.0
+    tns_ps -80.0
+    hold_wns_ps -38.1
+    hold_tns_ps -1689.7
+    setup_violations 2
+    hold_violations 265
+    into_banks_setup_slack_ps 268.2
+    out_of_banks_setup_slack_ps 445.6
+    into_banks_hold_slack_ps -22.0
+    out_of_banks_hold_slack_ps -1.7
+    top_registers_mean_ps 451.2
+    u_bank0_registers_mean_ps 513.1 offset_ps 61.9 min_ps 495.6 max_ps 530.3
+    u_bank1_registers_mean_ps 514.8 offset_ps 63.6 min_ps 497.3 max_ps 532.0
+    u_bank2_registers_mean_ps 508.9 offset_ps 57.6 min_ps 491.4 max_ps 526.0
+    u_bank3_registers_mean_ps 508.6 offset_ps 57.3 min_ps 491.0 max_ps 525.7
+    u_bank4_registers_mean_ps 492.9 offset_ps 41.6 min_ps 475.3 max_ps 510.0
+    u_bank5_registers_mean_ps 493.3 offset_ps 42.1 min_ps 475.8 max_ps 510.4
+    u_bank6_registers_mean_ps 480.4 offset_ps 29.1 min_ps 462.9 max_ps 497.5
+    u_bank7_registers_mean_ps 480.4 offset_ps 29.1 min_ps 462.8 max_ps 497.5
+
+Against the levels alone: the slice reads -262.4 ps of setup and -42.1 ps of hold at SS with the
+bank's views (FF: -37.3 and -47.1 ps); the bank -67.9 ps of setup at SS and -9.3 ps of hold at FF
+alone. Flat, -282.7 ps and -26.4 ps at SS, -41.0 ps and -38.1 ps at FF. The banks' registers now
+see the clock 10.5 to 32.7 ps after the top's mean (58 to 102 ps before); the new check on
+global-route parasitics found them within 12 ps there and added no delay. The command paths into the banks gain 37 ps of setup
+(-76.9 ps) and the result paths out of them lose 55 ps but still meet (+82.2 ps). At FF the
+worst hold into the banks is -22.0 ps, out of them -1.7 ps.

@@ -88,3 +88,28 @@ The floorplan now builds the fourth row (flow/llc_slice/pdn.tcl): with the bank'
 0.70% it comes to about 2.4% and 2.6% against 3%, to be measured on the new layout. M6 stays at
 5.4 um over the spine, where the top's signals need it; global route found no overflow with the
 denser M7.
+
+Run of RTL bcc95c1 (place run 8, tree run 4)
+============================================
+
+The database of the global-route repair (runs/llc_slice_cts.rst, run 4), the denser grid, the
+bank's run-3 views for the tree and routes (its LEF is that of runs 2 to 4), and the bank's
+run-4 views and GDS for the final stage (``make slice-final SLICE_BANK_DIR=build/llc_bank``).
+
+- Detailed route, five rounds: 27,300, 4,460, 3,192, 103 and 8 violations (19,154, 3,469,
+  2,399, 52 and 1 in the run before), 73 minutes on 8 threads, 46.8 GB at the peak. The
+  denser M7 straps took the first round's count up and its last rounds' down. The 8 left: a
+  metal spacing and an end-of-line keep-out between VSS and ``scan_en_tree1_547`` on M3, and six
+  recheck markers on ``scan_en_tree1_186``.
+- Final, extracted (OpenRCX, each corner's SPEF), the bank's run-4 views: setup at SS
+  -262.4 ps (TNS -118.9 ns), hold at SS -42.1 ps (TNS -0.26 ns); setup at FF -37.3 ps, hold at
+  FF -47.1 ps (TNS -1.1 ns). The top's registers at SS 796.2 to 948.7 ps (mean 846.6 ps), the
+  bank pins 409.9 to 431.6 ps (with 442.8 ps inside, 853 to 874 ps).
+- Worst setup: ``mem_fill_valid`` into the fill gates (-262.4 ps, the gates at 643 ps as after
+  the tree), then the banks' outputs into the top's registers (``u_bank0``, -192.2 ps). Worst
+  hold: ``scan_in`` ports into the banks' chain inputs (-47.1 ps at FF), with the ports'
+  minimum input delay of 0 and the banks' registers seeing the clock after the top's mean.
+- GDS merged with the bank's run-4 GDS (171 MB).
+
+Against the run before (RTL 14a79fa): setup at SS -297.0 to -262.4 ps, hold at FF -29.7 to
+-47.1 ps, router markers 7 to 8 (now on two nets of the scan enable's tree, which had none).

@@ -27,3 +27,36 @@ The standard cells' idle power is 14.5% of the sustained workload's (limit 15%),
 leakage; after the clock trees on placement estimates it was 14.6%. The top alone idles at 19.4%:
 its clock tree runs in idle (3.0 mW of its 8.1). The SRAMs' power rests on their typical-only
 Liberty and stands apart, as the requirement counts standard cells.
+
+Run of RTL bcc95c1 and bank run 4
+=================================
+
+The same script on the top routed this session and the bank's run 4, both extracted, propagated
+clocks. Excerpt::
+
+    Corner: SS, 0.63 V, 100 C (the kit's SS NLDM Liberty), where the power targets stand; power in mW
+    llc_bank x8: build/llc_bank/6_final.odb (2026-12-22 01:58 UTC), extracted build/llc_bank/6_final.spef (197 drivers without parasitics), propagated clocks
+    llc_slice top: build/llc_slice/6_final.odb (2026-12-22 03:29 UTC), extracted build/llc_slice/6_final.spef (521 drivers without parasitics), propagated clocks, bank view build/llc_bank/llc_bank_SS.lib
+    Clock: report_power's Clock group (tree buffers and inverters, clock gates: internal, and switching of the nets they drive)
+    level                      window             leakage           clock  other internal other switching           total
+    llc_slice top cells        idle                 0.331           3.070           3.105           1.281           7.787
+    llc_bank x8 cells          idle                 0.715           1.121           0.017           0.028           1.881
+    llc_slice standard cells   idle                 1.046           4.192           3.122           1.309           9.668
+    llc_slice top cells        sustained            0.252           5.641          20.872          13.980          40.746
+    llc_bank x8 cells          sustained            0.605           6.204          10.028          10.395          27.233
+    llc_slice standard cells   sustained            0.857          11.845          30.900          24.376          67.978
+    SRAM macros (80, typical Liberty) idle: 10.312 mW, not in the standard-cell figures
+    SRAM macros (80, typical Liberty) sustained: 182.560 mW, not in the standard-cell figures
+    idle over sustained, llc_slice top cells: 19.1% with leakage, 18.4% without
+    idle over sustained, llc_bank x8 cells: 6.9% with leakage, 4.4% without
+    idle over sustained, llc_slice standard cells: 14.2% with leakage, 12.8% without
+    idle_over_sustained_pct 14.2 with leakage (limit 15%: met)
+    idle_over_sustained_dynamic_pct 12.8 without leakage
+    llc_slice_top (build/llc_slice/6_final.odb): cells 72175, RVT 64979 (90.0%) LVT 7133 (9.9%) SLVT 63 (0.1%)
+    llc_bank (build/llc_bank/6_final.odb): cells 17249, RVT 14591 (84.6%) LVT 2658 (15.4%) SLVT 0 (0.0%)
+    llc_slice in all (each level times its instances): cells 210167, RVT 181707 (86.5%) LVT 28397 (13.5%) SLVT 63 (0.0%)
+    slvt_share_pct 0.03 (limit 25%: met)
+
+Idle is 14.2% of sustained standard-cell power (14.5% before), 12.8% without leakage. Idle power of
+the standard cells went from 9.908 to 9.668 mW; the RTL's own gates on the channel registers and
+the return network open only with traffic. SLVT is 0.03% of 210,167 cells.
