@@ -56,3 +56,7 @@ Every open check stands in ``signoff/pending`` with its figure:
 Since run 2 (21 passed; routing, drc, lvs, slack, clocks, electrical and record open): the
 router leaves no violation (470 before), so routing, drc and lvs pass; the clock slew at TT
 passes. The bank's own static drop is 0.62% on VDD (3.93 mV) and 0.65% on VSS (4.09 mV).
+
+The run was repeated on commit 40689a2, whose RTL differs in two of the top's assertions (the
+bank's file list holds every RTL file, so the top's levels check read the earlier report as out
+of date): the same verdict, SIGNOFF OPEN with 25 checks passing.

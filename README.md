@@ -11,20 +11,30 @@ project's own Tcl stages.
 
 The bank's own layout, routed: runs/llc_bank_layout.png.
 
-**Status: first full pass, not signed off.** Both levels are placed within the placed timing
-target and routed in detail, with GDS. The bank has 470 router violations left (all at the data
-SRAMs' M4 pins), its views and a full sign-off run (SIGNOFF OPEN: 21 checks pass, every open one in
-`signoff/pending`). The slice has 7 router markers left (all on `scan_en`) and misses setup by
-297 ps at SS after extraction, at its clock gates' enables from input ports and on the paths from
-the banks; its sign-off run was under way when these figures were taken. The RTL is not frozen:
-those enables need the top's ports registered.
+**Status: first full pass, not signed off; RTL frozen at commit bcc95c1.** Both levels are
+placed within the placed timing target, routed in detail, with GDS and full sign-off runs. The
+bank routes clean and its sign-off is OPEN with 25 checks passing (slack, electrical and record
+open, each in `signoff/pending`). The slice has 8 router markers left on two nets of the scan
+enable's tree and misses setup by 262 ps at SS after extraction, at the fill channel's clock
+gates and on paths from the banks; its open checks are in `signoff/pending`.
+
+RTL freeze: the RTL of commit bcc95c1 is frozen. The last changes, each from a report: the
+response, write-back and memory-request registers got clock gates of their own opened by
+registers, the return network's merge register is gated by the decision's own slot record, and
+beat 0 of a fill lands in gates opened by `mem_fill_valid` and a registered choice (clock-gate
+enables from ports and bank outputs, -297 ps in the routed top of 14a79fa; runs/llc_slice_cts.rst).
+The bank's RTL has not changed since 3913f09. A later RTL change needs a reason from a report, a
+review finding or a failing test. The bank's outline for 52% utilization (core 250.02 x 124.764
+um, doc/plan.rst, Floorplan) holds 52.4% at placement with its SRAM input buffers.
 
 ## Targets and results
 
-Figures come from the RTL of commit 14a79fa (the bank's RTL of 3913f09, unchanged since) and the flow as committed with this README, unless a row names another;
-the last column names the run. Timing is at SS with 5% derates and 28 ps setup uncertainty.
-"Placed" means placement parasitics and ideal clocks; later stages have propagated clocks. Every
-figure that rests on the SRAM, which has only a typical timing view (derated 10%), is an estimate.
+Figures come from the RTL of commit bcc95c1 and the flow as committed with this README, unless a
+row names another; the bank is its run 4 (runs/llc_bank_route.rst), the slice the run of
+runs/llc_slice_route.rst on that RTL. Timing is at SS with 5% derates and 28 ps setup
+uncertainty. "Placed" means placement parasitics and ideal clocks; later stages have propagated
+clocks. Every figure that rests on the SRAM, which has only a typical timing view (derated 10%),
+is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,30 +43,30 @@ figure that rests on the SRAM, which has only a typical timing view (derated 10%
 | Hit latency, farthest bank (`bench_hit_latency`) | 16 cycles | 14 (2 and 3) | `test=latency` |
 | Hit latency while rekeying (`bench_hit_latency_rekey`) | 17 cycles | 16 (2 and 3) | `test=rekey` |
 | Throughput while rekeying (`bench_req_interval_rekey`) | 4.6 cycles | 4.49 (2 and 3) | `test=rekey` |
-| llc_bank placed WNS at SS | -47 ps (5% of 941) | +22.5 ps | `make bank-place`, runs/llc_bank_route.rst, run 2 |
-| llc_bank after the clock tree, SS / FF | 0 ps setup and hold | setup -1.2 / +204.2 ps, hold +19.7 / +6.0 ps | `make bank-cts`, run 2 |
-| llc_bank after global route and repair, SS | 0 ps | -77.7 ps; 2,738 gcells over, 2,709 of them zero-capacity gcells in the SRAM pin gaps, 20 in the band | `make bank-groute`, run 2 |
-| llc_bank detailed route, final | 0 violations, 0 ps | 470 violations after twenty rounds (465 M4 shorts at the data SRAMs' pins); extracted SS WNS -68.5 ps (TNS -1.3 ns), FF hold -4.4 ps; GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, runs/llc_bank_route.rst, run 2 |
-| llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF OPEN (run 2): 21 checks pass; routing, drc, lvs, slack, clocks, electrical and record open, each in `signoff/pending` (runs/llc_bank_signoff.rst) | `signoff run signoff/llc_bank.toml`, build/signoff/llc_bank/report.json |
-| llc_bank static IR drop | 3% | 0.70% (4.4 mV) | sign-off ir |
-| llc_slice placed WNS at SS | -47 ps | -12.1 ps, TNS -18.6 ps (RTL of 14a79fa) | `make slice-place`, runs/llc_slice_place.rst, run 7 |
-| llc_slice after the clock tree | 0 ps | setup -227.6 ps SS (clock-gate enables from input ports, bank outputs into early registers), hold +1.0 ps FF, 4,411 hold buffers; registers 829.8 ps from the clk pin | `make slice-cts`, runs/llc_slice_cts.rst, run 3 |
-| llc_slice global route | 0 gcells over | 0 gcells over; SS -283.9 ps, FF hold -11.5 ps (no hold repair at this stage) | `make slice-groute`, runs/llc_slice_cts.rst, run 3 |
-| llc_slice detailed route | 0 violations | 7 markers after five rounds (19,154, 3,469, 2,399, 52, 1), all on `scan_en` | `make slice-route`, runs/llc_slice_route.rst |
-| llc_slice final, extracted, bank's final views | 0 ps setup and hold | SS setup -297.0 ps (TNS -208 ns), hold -42.6 ps; FF setup -43.4 ps, hold -29.7 ps; GDS written (merged with the bank's) | `make slice-final`, runs/llc_slice_route.rst |
-| llc_slice sign-off, every check, both modes | SIGNOFF PASS | run without drc (drc in a run of its own) under way at this commit; checks finished by then: lock, size, placement, bench, crossings, design, equiv, coverage, grid, parasitics, corners, gatesim, power, rtl and mutants pass; structure, macros, electrical, slack, lvs, ir and clocks fail, each in `signoff/pending`; exceptions, constrained and sdc pass | `signoff run signoff/llc_slice.toml --only ...` (build/so_slice.log) |
-| llc_bank cells (synthesis) | about 22,000 | 11,782 (2,644 flops, 15 clock gates) | `make bank-synth` |
-| llc_slice top cells (synthesis) | about 17,000; sign-off's ceiling 51,000 (buffers and ties aside) | 53,885 in all, 49,767 as sign-off counts (13,909 flops) | `make slice-synth`, runs/llc_slice_synth.rst |
-| Bank utilization | 52% | 52.0% at placement (core 250.02 x 124.764 um); 52.8% routed (sign-off's figure) | `make bank-check`, sign-off |
+| llc_bank placed WNS at SS | -47 ps (5% of 941) | +22.5 ps | `make bank-place`, run 4 |
+| llc_bank after the clock tree, SS / FF | 0 ps setup and hold | setup -1.1 / +204.2 ps, hold +19.7 / +6.0 ps | `make bank-cts`, run 4 |
+| llc_bank global route after repair | 0 gcells over | 16 gcells over by one track (14 on M4), none in the SRAM pin gaps (2,738 in run 2); SS -69.2 ps | `make bank-groute`, runs/llc_bank_route.rst, run 4 |
+| llc_bank detailed route, final | 0 violations, 0 ps | 0 violations (470 in run 2); extracted SS setup -67.9 ps (TNS -2.8 ns), FF hold -9.3 ps; GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, run 4 |
+| llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc and lvs among them); slack, electrical and record open, each in `signoff/pending` | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst |
+| llc_bank static IR drop | 3% | 0.62% VDD, 0.65% VSS | sign-off ir, run 4 |
+| llc_slice placed WNS at SS | -47 ps | -25.8 ps, TNS -2.7 ns | `make slice-place`, runs/llc_slice_place.rst, run 8 |
+| llc_slice after the clock tree | 0 ps | setup -241.0 ps SS (the fill channel's clock gates), hold +9.6 ps FF, 4,297 hold buffers; registers 829.2 ps from the clk pin | `make slice-cts`, runs/llc_slice_cts.rst, run 4 |
+| llc_slice global route and repair | 0 gcells over | 0 gcells over; SS -268.7 ps, hold SS -15.5 ps, FF -21.5 ps, 1,009 more hold buffers | `make slice-groute`, runs/llc_slice_cts.rst, run 4 |
+| llc_slice detailed route | 0 violations | 8 markers after five rounds (27,300, 4,460, 3,192, 103, 8), on two nets of the scan enable's tree | `make slice-route`, runs/llc_slice_route.rst |
+| llc_slice final, extracted, bank's run-4 views | 0 ps setup and hold | SS setup -262.4 ps (TNS -119 ns), hold -42.1 ps; FF setup -37.3 ps, hold -47.1 ps; GDS written (merged with the bank's) | `make slice-final`, runs/llc_slice_route.rst |
+| llc_slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass and drc passes in its own run (682 sampled windows); lvs, ir, structure and macros failed only on pending rows left from the run before, now removed; routing (2 markers on a scan-enable net), levels (the bank is OPEN) and record are now pending, slack, clocks and electrical open (runs/llc_slice_signoff.rst) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst |
+| llc_bank cells (synthesis) | about 22,000 | 11,792 (2,644 flops, 15 clock gates) | `make bank-synth` |
+| llc_slice top cells (synthesis) | about 17,000; sign-off's ceiling 51,000 (buffers and ties aside) | 54,715 in all, 50,872 as sign-off counts (13,916 flops, 82 clock gates) | `make slice-synth`, runs/llc_slice_place.rst, run 8 |
+| Bank utilization | 52% | 52.4% at placement (core 250.02 x 124.764 um, SRAM input buffers included) | `make bank-check` |
 | Scan chains, at most 1,000 flops, one clock each | both levels | bank 4 x 661; top 15 on clk (up to 992) and 1 x 86 on hclk (scan_in[47:32]) | `make bank-check`, placement log |
-| Scan shift through every chain | every chain | bank placed netlist: 4 of 4 pass, fails as it must with one chain broken (CI); final netlists of both levels (`make slice-scan-final`, Icarus): 48 of 48 chains pass (35,063 flops), fails as it must with chain 32 broken | `make bank-scan`, `make slice-scan-final` |
+| Scan shift through every chain | every chain | bank placed netlist: 4 of 4 pass, fails as it must with one chain broken (CI); final netlists of both levels (`make slice-scan-final`, Icarus): 48 of 48 chains pass (35,064 flops), fails as it must with chain 32 broken | `make bank-scan`, `make slice-scan-final` |
 | No control output unknown after reset | none | none, rst_n in mid-traffic included | `tests/fourstate/run.sh` |
-| Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% (RTL of fb56462) | sign-off coverage |
-| Mutants | 85% and 70% | bank 29/30 and 17/20 with its own bench (80% and 65% by the slice bench alone); slice 26/30 and 16/20 (earlier RTL) | sign-off mutants |
-| SLVT share | at most 25% | 0.06% of both levels' 198,311 routed cells (111 in the top's cipher paths); bank 0% | `scripts/power_estimate.sh` (SLVT count) |
-| Idle / sustained standard-cell power at SS | at most 15% | 14.5% with leakage, 13.2% without (both levels routed, extracted, propagated clocks; the top alone 19.4%) | `scripts/power_estimate.sh` on both final databases, runs/power_final.rst |
-| Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 4.13%, VSS 4.59% (the slice's 3.48% and 3.89% at the bank pins plus the bank's own 0.64% and 0.70%) | `scripts/ir_combined.py` on both sign-off runs |
-| Flat timing across both levels | 0 ps | SS: setup -319.0 ps (TNS -239 ns), hold -52.3 ps; the banks' registers 58 to 102 ps after the top's (FF: see runs/llc_slice_flat.rst) | `make flat-sta`, runs/llc_slice_flat.rst | `make flat-sta` |
+| Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% | sign-off coverage (both runs above) |
+| Mutants | 85% and 70% | bank 29/30 and 17/20 with its own bench (80% and 65% by the slice bench alone); slice 26/30 and 14/20 | sign-off mutants |
+| SLVT share | at most 25% | 0.03% of both levels' 210,167 routed cells (63 in the top's cipher paths); bank 0% | `scripts/power_estimate.sh` (SLVT count) |
+| Idle / sustained standard-cell power at SS | at most 15% | 14.2% with leakage, 12.8% without (both levels routed, extracted, propagated clocks; the top alone 19.1%) | `scripts/power_estimate.sh` on both final databases, runs/power_final.rst |
+| Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (the slice's 1.80% and 1.88% at the bank pins plus the bank's own 0.62% and 0.65%); the slice's grid below M7 doubled over the banks, M7 to M9 straps at half the pitch (runs/llc_slice_route.rst, IR) | `scripts/ir_combined.py` on both sign-off runs |
+| Flat timing across both levels | 0 ps | SS: setup -282.7 ps (TNS -160 ns), hold -26.4 ps; FF: setup -41.0 ps, hold -38.1 ps; the banks' registers 10.5 to 32.7 ps after the top's mean | `make flat-sta`, runs/llc_slice_flat.rst |
 
 `FVB_DEPTH` is 2 (runs/llc_bank_synth.rst); the bench gives the same figures at 3. The top's
 synthesised netlist is three times the plan's estimate of 17,000 cells: its queues, fill buffers
@@ -89,7 +99,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs every unit test and the bench at FVB_DEPTH 2 and 3 (`make test`, with the bank's own bench
-and the four-state reset check), sign-off's lock, design, bench and mutant checks of both levels,
+and the four-state reset check), sign-off's lock, design, bench, coverage and mutant checks of both levels,
 the bank through placement with the flow gate (unconstrained endpoints, constraints that match
 nothing, illegal macros, open supply pins), the floorplan check and the scan shift check of the
 placed bank, and early sign-off of the placed bank and of the slice's synthesised netlist.
@@ -97,7 +107,7 @@ placed bank, and early sign-off of the placed bank and of the slice's synthesise
 Stages, one target each, redone when an input's content changes: `make bank-synth`, `bank-place`,
 `bank-cts`, `bank-groute`, `bank-route`, `bank-eco` (not in the chain yet), `bank-final` (GDS), `bank-abstract` (LEF, Liberty at SS,
 TT and FF, insertion delay), `bank-scan-final`; `slice-synth`, `slice-place`, `slice-cts`,
-`slice-groute`, `slice-route`, `slice-final` (GDS), `slice-scan-final`; `flat-sta` (both levels' final netlists and
+`slice-groute` (global route, then repair on its parasitics in a session of its own), `slice-route`, `slice-final` (GDS), `slice-scan-final`; `flat-sta` (both levels' final netlists and
 SPEF, one corner a session); `model` (Murphi, outside CI). `make signoff` builds every level from a
 clean checkout and runs `signoff run` on the bank, then on the slice. `build/` may be a link to a
 folder elsewhere; every result is rebuilt from committed files.
@@ -106,5 +116,6 @@ Own checks that stand beside sign-off, each named in the table: `tests/scan_shif
 `check_slice.sh` (a pattern through every chain of a netlist, seen to fail on a broken chain),
 `scripts/ir_combined.py` (the slice's drop at the bank pins plus the bank's own, seen to fail on
 a case over 3%), `tests/fourstate/run.sh`
-(Icarus, no control output unknown after reset), `scripts/flat_sta.tcl`, `scripts/check_floorplan.py`,
+(Icarus, no control output unknown after reset), `tests/gate_hold/check.sh` (the output registers' clock-gate
+assertions fire with a gate enable cut; outside `make test`), `scripts/flat_sta.tcl`, `scripts/check_floorplan.py`,
 `scripts/power_estimate.sh`, `scripts/slvt_share.py`.
