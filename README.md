@@ -23,7 +23,8 @@ response, write-back and memory-request registers got clock gates of their own o
 registers, the return network's merge register is gated by the decision's own slot record, and
 beat 0 of a fill lands in gates opened by `mem_fill_valid` and a registered choice (clock-gate
 enables from ports and bank outputs, -297 ps in the routed top of 14a79fa; runs/llc_slice_cts.rst).
-The bank's RTL has not changed since 3913f09. A later RTL change needs a reason from a report, a
+Commit 40689a2 changed two of those assertions (=== for the four-state run), which synthesis
+drops. The bank's RTL has not changed since 3913f09. A later RTL change needs a reason from a report, a
 review finding or a failing test. The bank's outline for 52% utilization (core 250.02 x 124.764
 um, doc/plan.rst, Floorplan) holds 52.4% at placement with its SRAM input buffers.
 
