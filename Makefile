@@ -70,7 +70,7 @@ define bank_session
 	@echo "  $$(cat $(BANK)/logs/$(1).time)"
 endef
 
-.PHONY: bank-abstract-early bank-abstract-cts bank-synth bank-floorplan bank-place bank-cts bank-groute bank-route bank-eco bank-final bank-abstract bank-check bank-early
+.PHONY: bank-abstract-early bank-abstract-cts bank-synth bank-floorplan bank-place bank-cts bank-groute bank-route bank-eco bank-vt bank-final bank-abstract bank-check bank-early
 
 bank-synth: $(BANK)/1_synth.odb
 bank-floorplan: $(BANK)/2_3_scan.odb
@@ -79,6 +79,7 @@ bank-cts: $(BANK)/4_1_cts.odb
 bank-groute: $(BANK)/5_2_repair.odb
 bank-route: $(BANK)/5_3_route.odb
 bank-eco: $(BANK)/5_4_eco.odb
+bank-vt: $(BANK)/5_5_vt.odb
 bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds runs/llc_bank_layout.png runs/llc_bank_congestion.png
 bank-abstract: $(BANK)/llc_bank.lef $(BANK)/llc_bank_SS.lib $(BANK)/llc_bank_TT.lib $(BANK)/llc_bank_FF.lib $(BANK)/6_final.gds
 
@@ -169,10 +170,15 @@ $(BANK)/5_4_eco.odb: $(call hashes,$(BANK)/5_3_route.odb $(BANK_FLOW)/eco.tcl fl
 	$(call bank_session,5_4_eco,$(BANK_FLOW)/eco.tcl,STAGE_IN=$(BANK)/5_3_route.odb STAGE_OUT=$@ STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/eco STAGE_SPEF=$(BANK)/5_3_route.spef KIT_FINAL_TCL=$(BANK)/kit_final.tcl)
 	@cat $(BANK)/reports/eco.before.ss.txt $(BANK)/reports/eco.txt
 
+# Vt swap on the routed bank: the last setup misses go to LVT twins of the same footprint
+$(BANK)/5_5_vt.odb: $(call hashes,$(BANK)/5_4_eco.odb $(BANK_FLOW)/vt_swap.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(BANK_FLOW)/func.sdc $(BANK_FLOW)/shift.sdc $(BANK_COMMON)) $(BANK)/kit_final.tcl
+	$(call bank_session,5_5_vt,$(BANK_FLOW)/vt_swap.tcl,STAGE_IN=$(BANK)/5_4_eco.odb STAGE_OUT=$@ STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/vt STAGE_SPEF=$(BANK)/5_4_eco.spef KIT_FINAL_TCL=$(BANK)/kit_final.tcl)
+	@cat $(BANK)/reports/vt.before.txt $(BANK)/reports/vt.after.txt $(BANK)/reports/vt.txt
+
 # Filler cells, the DEF and netlist, extraction and the timing of both corners on it
 BANK_FINAL_FILES := $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef $(BANK)/final_layout.png
-$(BANK)/6_final.odb $(BANK_FINAL_FILES) &: $(call hashes,$(BANK)/5_4_eco.odb $(BANK_FLOW)/final.tcl flow/common/cts.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON)) $(BANK)/kit_final.tcl
-	$(call bank_session,6_final,$(BANK_FLOW)/final.tcl,STAGE_IN=$(BANK)/5_4_eco.odb STAGE_OUT=$(BANK)/6_final.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/final STAGE_DEF=$(BANK)/6_final.def STAGE_NETLIST=$(BANK)/6_final.v STAGE_SPEF=$(BANK)/6_final.spef STAGE_PICTURE=$(BANK)/final_layout.png KIT_FINAL_TCL=$(BANK)/kit_final.tcl)
+$(BANK)/6_final.odb $(BANK_FINAL_FILES) &: $(call hashes,$(BANK)/5_5_vt.odb $(BANK_FLOW)/final.tcl flow/common/cts.tcl $(BANK_FLOW)/func.sdc $(BANK_COMMON)) $(BANK)/kit_final.tcl
+	$(call bank_session,6_final,$(BANK_FLOW)/final.tcl,STAGE_IN=$(BANK)/5_5_vt.odb STAGE_OUT=$(BANK)/6_final.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/final STAGE_DEF=$(BANK)/6_final.def STAGE_NETLIST=$(BANK)/6_final.v STAGE_SPEF=$(BANK)/6_final.spef STAGE_PICTURE=$(BANK)/final_layout.png KIT_FINAL_TCL=$(BANK)/kit_final.tcl)
 	@cat $(BANK)/reports/final.ss.txt $(BANK)/reports/final.ff.txt
 
 # The platform's filler cells and extraction rules, apart from kit.tcl so that earlier stages don't depend on them
@@ -260,7 +266,7 @@ slice-%:
 .PHONY: help test ci bench signoff
 
 help:
-	@echo "make bank-synth | bank-floorplan | bank-place | bank-cts | bank-groute | bank-route | bank-final | bank-abstract | bank-check | bank-early"
+	@echo "make bank-synth | bank-floorplan | bank-place | bank-cts | bank-groute | bank-route | bank-eco | bank-vt | bank-final | bank-abstract | bank-check | bank-early"
 	@echo "make slice-*    (flow/llc_slice/stages.mk)"
 	@echo "make test | bench | flat-sta | signoff (signoff-bank, signoff-slice)"
 

@@ -193,3 +193,37 @@ commit 86ff453). Global route before repair: setup SS -219.4 ps (TNS -111.6 ns),
 -38.7 ps; FF setup +7.5 ps, hold -33.4 ps (265.5 s). After the global-route repair
 (1,261.9 s on 8 threads): setup SS -263.0 ps (TNS -102.5 ns), hold SS -9.1 ps; setup FF
 -36.0 ps, hold FF -33.0 ps. Detailed route, final and sign-off of this run were not run.
+
+Probe: where the top's setup goes after the tree
+================================================
+
+The flow of commit 0ff339f run through the tree in a scratch build folder (``make slice-cts
+SLICE_BUILD=build/scratch_slice SLICE_BANK_DIR=build/llc_bank/cts_views``), on the bank's views of
+its clock-tree stage, since the bank was still routing. Its figures are estimates of the same flow
+on the final views: placed -86.6 ps (TNS -1.1 ns), after the tree setup at SS -229.3 ps (TNS
+-79.5 ns), hold at SS +10.0 ps, at FF -1.9 ps. Paths read with ``report_checks -format
+full_clock_expanded`` on that database.
+
+The fill channel's gates. ``mem_fill_valid`` reaches the enables 320 ps after its 515 ps budget:
+152 ps of port buffer and wire from the south edge to the memory port (placed 117 to 177 um up
+the spine, drawn north by its write-back queue), then an AND3 and an AND2. The gate sees the clock
+242 ps before the register that anchors the port budget (720 ps against 962.5 ps at SS, 114
+registers three buffer levels below gate 0), and the ICGx1's setup is 68.4 ps. Slack -232.2 ps.
+With the memory port at the south edge and a subtree of one level the path would still miss by
+some 80 ps: an input with a 515 ps budget cannot enable a clock gate in a 941 ps cycle. The
+enables have to come from registers, which is an RTL change (gate on a registered "fills
+expected" condition, load on every gated edge), and it must keep idle power under its limit
+(14.2% against 15%, runs/power_final.rst).
+
+The banks' outputs. ``u_bank1/rt_data[140]`` into ``rk_wdata[140]_reg`` misses by 93.2 ps: the
+bank's pin sees the clock at 527.6 ps, its view gives 882.2 ps to the output, the return network
+adds 396 ps of buffers and logic down the spine, and the capturing register sees the clock at
+835 ps. The launch and capture paths part at the clk port (reconvergence pessimism 0.0), so the
+5% derates cost the whole of both latencies, about 85 ps. The top's registers carry 360 ps of
+delay buffers at the root (``bank_clk_delay0`` to ``11``) to meet the banks' own insertion of some
+440 ps. A shorter insertion inside the bank, or the top's tree tapped from the spine trunk so
+that the two share it, is where that time comes back.
+
+The bank balance. ``cts_block_balance`` chased the registers' mean, which moves with the delay it
+adds: banks 832.4 ps against 851.9 ps, then 864.5 against 847.3, 895.6 against 910.1, and 927.3
+against 910.1 when it stopped, 17 ps late.
