@@ -171,8 +171,9 @@ $(BANK)/5_4_eco.odb: $(call hashes,$(BANK)/5_3_route.odb $(BANK_FLOW)/eco.tcl fl
 	@cat $(BANK)/reports/eco.before.ss.txt $(BANK)/reports/eco.txt
 
 # Vt swap on the routed bank: the last setup misses go to LVT twins of the same footprint
-$(BANK)/5_5_vt.odb: $(call hashes,$(BANK)/5_4_eco.odb $(BANK_FLOW)/vt_swap.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(BANK_FLOW)/func.sdc $(BANK_FLOW)/shift.sdc $(BANK_COMMON)) $(BANK)/kit_final.tcl
-	$(call bank_session,5_5_vt,$(BANK_FLOW)/vt_swap.tcl,STAGE_IN=$(BANK)/5_4_eco.odb STAGE_OUT=$@ STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/vt STAGE_SPEF=$(BANK)/5_4_eco.spef KIT_FINAL_TCL=$(BANK)/kit_final.tcl)
+$(BANK)/5_5_vt.odb: $(call hashes,$(BANK)/5_4_eco.odb $(BANK_FLOW)/vt_swap.tcl flow/common/vt_swap.tcl flow/common/vt_apply.tcl flow/common/eco.tcl $(BANK_FLOW)/func.sdc $(BANK_FLOW)/shift.sdc $(BANK_COMMON)) $(BANK)/kit_final.tcl
+	$(call bank_session,5_5_vt,$(BANK_FLOW)/vt_swap.tcl,STAGE_IN=$(BANK)/5_4_eco.odb STAGE_SDC=$(BANK_FLOW)/func.sdc STAGE_REPORT=$(BANK)/reports/vt STAGE_SPEF=$(BANK)/5_4_eco.spef STAGE_SWAPS=$(BANK)/reports/vt.swaps KIT_FINAL_TCL=$(BANK)/kit_final.tcl)
+	$(call bank_session,5_5_vt_apply,flow/common/vt_apply.tcl,STAGE_IN=$(BANK)/5_4_eco.odb STAGE_OUT=$@ STAGE_SWAPS=$(BANK)/reports/vt.swaps)
 	@cat $(BANK)/reports/vt.before.txt $(BANK)/reports/vt.after.txt $(BANK)/reports/vt.txt
 
 # Filler cells, the DEF and netlist, extraction and the timing of both corners on it

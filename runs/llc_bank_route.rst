@@ -253,3 +253,55 @@ of the tree (flow/llc_bank/cts.tcl, lead 120 ps), which run 5's worst path start
   hold FF +7.4 ps. Registers at 366.6 to 504.5 ps (mean 484.1) at SS.
 
 Sign-off: runs/llc_bank_signoff.rst (slack open at -19.9 ps, record open).
+
+Run 7: the machine rebuilt, and a Vt swap after the ECO
+=======================================================
+
+The build folder was lost with the machine, so ``make bank-abstract`` ran again from synthesis on
+the flow of run 6. Every stage repeated run 6's figures (groute 12 gcells over after repair,
+-56.6 ps; ECO repaired to +10.6 ps and routed clean again; -19.9 ps, TNS -72.3 ps on the new
+routes), which shows the chain repeats at 8 threads.
+
+The nine failing endpoints were short paths that the new routes had moved by some 30 ps, so a
+new stage (``flow/llc_bank/vt_swap.tcl``, ``make bank-vt``) takes the routed database as it is,
+extracts it, and moves every RVT logic cell on a path under 5 ps of setup to its LVT twin. The
+twins share the footprint, so no wire moves and no routing is redone. Clock-tree cells, gates and
+flops keep their flavor. Its log::
+
+    [INFO FLW-0352] Vt swap round 1: 13 endpoints under 5.0 ps (worst -19.9 ps), 27 cells to LVT; setup SS now -5.9 ps, hold FF 7.4 ps
+    [INFO FLW-0352] Vt swap round 2: 2 endpoints under 5.0 ps (worst -5.9 ps), 1 cells to LVT; setup SS now 3.6 ps, hold FF 7.4 ps
+    [INFO FLW-0350] Vt swap round 3: 2 endpoints under 5 ps (worst 3.6 ps), no RVT logic cell left on them
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final, extracted
+     - Run 6
+     - Run 7
+   * - Setup SS (ps)
+     - -19.9 (TNS -72.3)
+     - +3.6 (TNS 0)
+   * - Hold SS (ps)
+     - +16.9
+     - +16.9
+   * - Setup FF (ps)
+     - +182.0
+     - +182.0
+   * - Hold FF (ps)
+     - +7.4
+     - +7.4
+   * - Cells to LVT
+     - none
+     - 28
+
+The first version saved the database of the session that had extracted it, and sign-off then
+failed routing, drc and lvs (8,255 M2 minimum-area markers, 2,675 M3 corner-spacing markers,
+9,427 V1 enclosures, one wire missing from the GDS). The extraction had re-encoded every wire of
+the database in memory: a net's M2 jog between two vias came out on M3. The swaps are therefore
+chosen in the extracting session and written to a list, and a second session
+(``flow/common/vt_apply.tcl``) puts them onto the ECO's database as read. Its nets section then
+equals the ECO's, and 28 components differ.
+
+Stage times on 8 threads, with a second job beside it: detailed route 2,885 s, ECO about 2,700 s,
+Vt swap 79 s, final 65 s. The two endpoints left under 5 ps have no RVT logic cell on their
+paths.

@@ -22,10 +22,20 @@ stage_report_timing $::env(STAGE_REPORT).after.txt
 
 read_sdc $here/shift.sdc
 set shift_hold [worst_slack -min -corner ff]
-stage_signoff_sdc $::env(STAGE_SDC)
-stage_save $::env(STAGE_OUT)
 
 set out [open $::env(STAGE_REPORT).txt w]
 puts $out "vt_swapped_cells $swapped"
 puts $out [format "shift_hold_ff_ps %.1f" $shift_hold]
+close $out
+
+# Extraction re-encodes every wire of this database (a jog between two vias lost its layer, and
+# sign-off then read 13,000 spacing and area markers), so the swaps go onto the routed database
+# as it was read, in a second session (flow/common/vt_apply.tcl)
+set out [open $::env(STAGE_SWAPS) w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_L $master]} {
+    puts $out "[$inst getName] $master"
+  }
+}
 close $out
