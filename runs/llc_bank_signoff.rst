@@ -1,6 +1,29 @@
 ==========================
-llc_bank: sign-off run 6
+llc_bank: sign-off run 7
 ==========================
+
+``signoff run signoff/llc_bank.toml -j 4 --record`` (signoff 1.6d) on the bank of run 7
+(runs/llc_bank_route.rst): run 6's flow rebuilt from synthesis, with the Vt swap after the ECO.
+Verdict::
+
+    SIGNOFF PASS llc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+- slack: 36 of 36 items; setup +3.6 ps at SS (the figure ``setup_slack_ns=0.003551``), hold
+  +7.4 ps (``hold_slack_ns=0.00738``), both modes, every corner.
+- routing, drc and lvs pass on the database whose swaps were put on in a session of their own.
+  The run before, on the database saved by the extracting session, failed all three (the
+  extraction had re-encoded the wires; runs/llc_bank_route.rst, run 7).
+- mutants: 80% and 65% by the design's bench alone, the bars met with the bank's own bench
+  (survivors 14, 91, 92 and 107, as in run 6).
+- record: the run's 26 figures are in runs/signoff.csv.
+- Notes the run gives, among others: paths that touch ``fakeram_256x128`` are estimates, since
+  its timing view is typical only; equivalence is not a full proof for 446 of 9,676 compare
+  points, which rest on 20,000 random cycles; ASAP7 has no LVS deck, so the GDS's metal and vias
+  were traced to the cells' pins without device extraction; one set of RC rules serves both
+  corners.
+
+Run 6
+=====
 
 ``signoff run signoff/llc_bank.toml -j 4`` (signoff 1.6d) on the bank of run 6
 (runs/llc_bank_route.rst), rebuilt from synthesis with the FVB read-select registers on a branch
