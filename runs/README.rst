@@ -228,6 +228,60 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - 8 after round 4
      - 54,715 cells (synthesis), 63,756 placed, 5,306 hold buffers
      - llc_slice_place.rst, run 8; llc_slice_cts.rst, run 4; llc_slice_route.rst
+   * - llc_bank, ECO on run 4's routed bank, whole bank routed again (run 5)
+     - ECO, final, views, sign-off
+     - +5.2 after the ECO's repair, -51.4 extracted
+     - not read
+     - +7.7 extracted
+     - 16
+     - 0
+     - 52.4% placed
+     - llc_bank_route.rst, run 5; llc_bank_signoff.rst, run 5
+   * - llc_bank, read-select registers on their own branch, from synthesis (run 6)
+     - ECO, final, views, sign-off
+     - -1.8 after the tree, -56.6 after global-route repair, -19.9 extracted
+     - -99.9 after global-route repair, -72.3 extracted
+     - +7.4 extracted
+     - 12 (none in the gaps)
+     - 0
+     - 11,792 cells (synthesis)
+     - llc_bank_route.rst, run 6; llc_bank_signoff.rst, run 6
+   * - llc_bank, run 6 rebuilt, Vt swap after the ECO (run 7)
+     - Vt swap, final, views, sign-off (PASS)
+     - -19.9 before the swap, +3.6 extracted
+     - 0 extracted
+     - +7.4 extracted
+     - 12 (none in the gaps)
+     - 0
+     - 2,501 (sign-off), 28 cells to LVT
+     - llc_bank_route.rst, run 7; llc_bank_signoff.rst, run 7
+   * - llc_slice, leaves with their bus registers (place run 9, CTS run 5)
+     - clock tree
+     - -293.6 after the tree
+     - -100,400 after the tree
+     - -43.2 after the tree
+     - not run
+     - not run
+     - not read
+     - llc_slice_cts.rst, run 5
+   * - llc_slice on the bank's run-6 views (CTS run 6)
+     - global route and repair
+     - -219.4 at global route, -263.0 after repair
+     - -111,600 at global route, -102,500 after repair
+     - -33.0 after repair
+     - not read
+     - not run
+     - not read
+     - llc_slice_cts.rst, run 6
+   * - llc_slice, probe on the bank's tree-stage views (scratch build)
+     - clock tree
+     - -86.6 placed, -229.3 after the tree
+     - -1,109 placed, -79,547 after the tree
+     - -1.9 after the tree
+     - not run
+     - not run
+     - not read
+     - llc_slice_cts.rst, probe
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

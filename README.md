@@ -11,12 +11,13 @@ project's own Tcl stages.
 
 The bank's own layout, routed: runs/llc_bank_layout.png.
 
-**Status: first full pass, not signed off; RTL frozen at commit bcc95c1.** Both levels are
-placed within the placed timing target, routed in detail, with GDS and full sign-off runs. The
-bank routes clean and its sign-off is OPEN with 25 checks passing (slack, electrical and record
-open, each in `signoff/pending`). The slice has 8 router markers left on two nets of the scan
-enable's tree and misses setup by 262 ps at SS after extraction, at the fill channel's clock
-gates and on paths from the banks; its open checks are in `signoff/pending`.
+**Status: llc_bank signed off, llc_slice not; RTL frozen at commit bcc95c1.** The bank gives
+SIGNOFF PASS at its own level (run 7, runs/llc_bank_signoff.rst): every check, both modes, setup
++3.6 ps and hold +7.4 ps. The slice is placed, clock-tree built and globally routed on the bank's
+final views, and misses setup by some 230 to 260 ps at SS: the fill channel's clock gates take
+their enables from a 515 ps input, and the banks' outputs share no clock path with the top's
+registers (runs/llc_slice_cts.rst, probe). Its last detailed route, GDS and sign-off ran on the
+bank's run-4 views; its open checks are in `signoff/pending`.
 
 RTL freeze: the RTL of commit bcc95c1 is frozen. The last changes, each from a report: the
 response, write-back and memory-request registers got clock gates of their own opened by
@@ -31,8 +32,8 @@ um, doc/plan.rst, Floorplan) holds 52.4% at placement with its SRAM input buffer
 ## Targets and results
 
 Figures come from the RTL of commit bcc95c1 and the flow as committed with this README, unless a
-row names another; the bank is its run 4 (runs/llc_bank_route.rst), the slice the run of
-runs/llc_slice_route.rst on that RTL. Timing is at SS with 5% derates and 28 ps setup
+row names another; the bank is its run 7 (runs/llc_bank_route.rst), the slice the runs of
+runs/llc_slice_cts.rst and runs/llc_slice_route.rst named in each row. Timing is at SS with 5% derates and 28 ps setup
 uncertainty. "Placed" means placement parasitics and ideal clocks; later stages have propagated
 clocks. Every figure that rests on the SRAM, which has only a typical timing view (derated 10%),
 is an estimate.
@@ -44,12 +45,12 @@ is an estimate.
 | Hit latency, farthest bank (`bench_hit_latency`) | 16 cycles | 14 (2 and 3) | `test=latency` |
 | Hit latency while rekeying (`bench_hit_latency_rekey`) | 17 cycles | 16 (2 and 3) | `test=rekey` |
 | Throughput while rekeying (`bench_req_interval_rekey`) | 4.6 cycles | 4.49 (2 and 3) | `test=rekey` |
-| llc_bank placed WNS at SS | -47 ps (5% of 941) | +22.5 ps | `make bank-place`, run 4 |
-| llc_bank after the clock tree, SS / FF | 0 ps setup and hold | setup -1.1 / +204.2 ps, hold +19.7 / +6.0 ps | `make bank-cts`, run 4 |
-| llc_bank global route after repair | 0 gcells over | 16 gcells over by one track (14 on M4), none in the SRAM pin gaps (2,738 in run 2); SS -69.2 ps | `make bank-groute`, runs/llc_bank_route.rst, run 4 |
-| llc_bank detailed route, final | 0 violations, 0 ps | 0 violations (470 in run 2); extracted SS setup -67.9 ps (TNS -2.8 ns), FF hold -9.3 ps; GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, run 4 |
-| llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc and lvs among them); slack, electrical and record open, each in `signoff/pending` | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst |
-| llc_bank static IR drop | 3% | 0.62% VDD, 0.65% VSS | sign-off ir, run 4 |
+| llc_bank placed WNS at SS | -47 ps (5% of 941) | +22.5 ps | `make bank-place`, runs 4 to 7 |
+| llc_bank after the clock tree, SS / FF | 0 ps setup and hold | setup -1.8 / +204 ps, hold +18.7 / +6.0 ps; registers 356.8 to 493.3 ps at SS | `make bank-cts`, runs 6 and 7 |
+| llc_bank global route after repair | 0 gcells over | 12 gcells over by one track, none in the SRAM pin gaps (2,738 in run 2); SS -56.6 ps; the detailed route is clean | `make bank-groute`, runs/llc_bank_route.rst, runs 6 and 7 |
+| llc_bank detailed route, final | 0 violations, 0 ps | 0 violations; extracted SS setup +3.6 ps, hold +16.9 ps; FF setup +182.0 ps, hold +7.4 ps (ECO, whole bank routed again, then 28 cells to LVT without new wires); GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, run 7 |
+| llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 7 |
+| llc_bank static IR drop | 3% | 0.60% VDD, 0.64% VSS | sign-off ir, run 7 |
 | llc_slice placed WNS at SS | -47 ps | -25.8 ps, TNS -2.7 ns | `make slice-place`, runs/llc_slice_place.rst, run 8 |
 | llc_slice after the clock tree | 0 ps | setup -241.0 ps SS (the fill channel's clock gates), hold +9.6 ps FF, 4,297 hold buffers; registers 829.2 ps from the clk pin | `make slice-cts`, runs/llc_slice_cts.rst, run 4 |
 | llc_slice global route and repair | 0 gcells over | 0 gcells over; SS -268.7 ps, hold SS -15.5 ps, FF -21.5 ps, 1,009 more hold buffers | `make slice-groute`, runs/llc_slice_cts.rst, run 4 |
@@ -66,7 +67,7 @@ is an estimate.
 | Mutants | 85% and 70% | bank 29/30 and 17/20 with its own bench (80% and 65% by the slice bench alone); slice 26/30 and 14/20 | sign-off mutants |
 | SLVT share | at most 25% | 0.03% of both levels' 210,167 routed cells (63 in the top's cipher paths); bank 0% | `scripts/power_estimate.sh` (SLVT count) |
 | Idle / sustained standard-cell power at SS | at most 15% | 14.2% with leakage, 12.8% without (both levels routed, extracted, propagated clocks; the top alone 19.1%) | `scripts/power_estimate.sh` on both final databases, runs/power_final.rst |
-| Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (the slice's 1.80% and 1.88% at the bank pins plus the bank's own 0.62% and 0.65%); the slice's grid below M7 doubled over the banks, M7 to M9 straps at half the pitch (runs/llc_slice_route.rst, IR) | `scripts/ir_combined.py` on both sign-off runs |
+| Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (the slice's 1.80% and 1.88% at the bank pins plus the bank's own 0.62% and 0.65% of run 4, 0.60% and 0.64% in run 7); the slice's grid below M7 doubled over the banks, M7 to M9 straps at half the pitch (runs/llc_slice_route.rst, IR) | `scripts/ir_combined.py` on both sign-off runs |
 | Flat timing across both levels | 0 ps | SS: setup -282.7 ps (TNS -160 ns), hold -26.4 ps; FF: setup -41.0 ps, hold -38.1 ps; the banks' registers 10.5 to 32.7 ps after the top's mean | `make flat-sta`, runs/llc_slice_flat.rst |
 
 `FVB_DEPTH` is 2 (runs/llc_bank_synth.rst); the bench gives the same figures at 3. The top's
@@ -106,7 +107,7 @@ nothing, illegal macros, open supply pins), the floorplan check and the scan shi
 placed bank, and early sign-off of the placed bank and of the slice's synthesised netlist.
 
 Stages, one target each, redone when an input's content changes: `make bank-synth`, `bank-place`,
-`bank-cts`, `bank-groute`, `bank-route`, `bank-eco` (not in the chain yet), `bank-final` (GDS), `bank-abstract` (LEF, Liberty at SS,
+`bank-cts`, `bank-groute`, `bank-route`, `bank-eco`, `bank-vt` (LVT twins on the routed bank), `bank-final` (GDS), `bank-abstract` (LEF, Liberty at SS,
 TT and FF, insertion delay), `bank-scan-final`; `slice-synth`, `slice-place`, `slice-cts`,
 `slice-groute` (global route, then repair on its parasitics in a session of its own), `slice-route`, `slice-final` (GDS), `slice-scan-final`; `flat-sta` (both levels' final netlists and
 SPEF, one corner a session); `model` (Murphi, outside CI). `make signoff` builds every level from a
