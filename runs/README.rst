@@ -282,6 +282,15 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - not run
      - not read
      - llc_slice_cts.rst, probe
+   * - llc_slice on the bank's run-7 views, rebuilt from synthesis (CTS run 7)
+     - global route and repair
+     - -233.8 after the tree, -219.4 at global route, -263.0 after repair
+     - -65,083 after the tree, -111,575 at global route, -102,539 after repair
+     - -33.0 after repair
+     - 0
+     - not run
+     - not read
+     - llc_slice_cts.rst, run 7
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

@@ -227,3 +227,38 @@ that the two share it, is where that time comes back.
 The bank balance. ``cts_block_balance`` chased the registers' mean, which moves with the delay it
 adds: banks 832.4 ps against 851.9 ps, then 864.5 against 847.3, 895.6 against 910.1, and 927.3
 against 910.1 when it stopped, 17 ps late.
+
+Run 7: on the bank's run-7 views, global route
+==============================================
+
+The machine was replaced, so ``make slice-groute`` ran from synthesis on the flow of commit
+0ff339f. Synthesis to placement read the bank's views as first written in its run 7, from the
+database whose wires the extraction had re-encoded (runs/llc_bank_route.rst, run 7); global route
+read the views of the corrected database. The two carry the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS unless named)
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - Tree, after repair
+     - -233.8
+     - -65.1
+     - +10.0; FF -6.3
+   * - Global route, before repair
+     - -219.4
+     - -111.6
+     - -38.7; FF -33.4
+   * - Global route, after repair
+     - -263.0
+     - -102.5
+     - -9.1; FF -33.0
+
+Global route and its repair gave run 6's figures to the tenth of a picosecond, so the bank's Vt
+swap changed nothing that the top's worst paths see. The repair trades hold for setup: 2,299
+hold endpoints in, and the worst setup falls from -219.4 to -263.0 ps on the fill gates, where
+no repair reaches. Stage times on 8 threads, with the bank's jobs beside them: placement
+1,458 s, tree 1,886 s, global route 540 s, repair 2,274 s. Detailed route, final and sign-off
+were not run on these views: the causes in the probe above need a change first.

@@ -52,8 +52,8 @@ is an estimate.
 | llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 7 |
 | llc_bank static IR drop | 3% | 0.60% VDD, 0.64% VSS | sign-off ir, run 7 |
 | llc_slice placed WNS at SS | -47 ps | -25.8 ps, TNS -2.7 ns | `make slice-place`, runs/llc_slice_place.rst, run 8 |
-| llc_slice after the clock tree | 0 ps | setup -241.0 ps SS (the fill channel's clock gates), hold +9.6 ps FF, 4,297 hold buffers; registers 829.2 ps from the clk pin | `make slice-cts`, runs/llc_slice_cts.rst, run 4 |
-| llc_slice global route and repair | 0 gcells over | 0 gcells over; SS -268.7 ps, hold SS -15.5 ps, FF -21.5 ps, 1,009 more hold buffers | `make slice-groute`, runs/llc_slice_cts.rst, run 4 |
+| llc_slice after the clock tree | 0 ps | setup -233.8 ps SS (the fill channel's clock gates), hold +10.0 ps SS, -6.3 ps FF | `make slice-cts`, runs/llc_slice_cts.rst, run 7 |
+| llc_slice global route and repair | 0 gcells over | 0 gcells over; SS -219.4 ps before repair, -263.0 ps (TNS -102.5 ns) after it; hold SS -9.1 ps, FF -33.0 ps | `make slice-groute`, runs/llc_slice_cts.rst, run 7 |
 | llc_slice detailed route | 0 violations | 8 markers after five rounds (27,300, 4,460, 3,192, 103, 8), on two nets of the scan enable's tree | `make slice-route`, runs/llc_slice_route.rst |
 | llc_slice final, extracted, bank's run-4 views | 0 ps setup and hold | SS setup -262.4 ps (TNS -119 ns), hold -42.1 ps; FF setup -37.3 ps, hold -47.1 ps; GDS written (merged with the bank's) | `make slice-final`, runs/llc_slice_route.rst |
 | llc_slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass and drc passes in its own run (682 sampled windows); lvs, ir, structure and macros failed only on pending rows left from the run before, now removed; routing (2 markers on a scan-enable net), levels (the bank is OPEN) and record are now pending, slack, clocks and electrical open (runs/llc_slice_signoff.rst) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst |
