@@ -243,6 +243,10 @@ read the views of the corrected database. The two carry the same cells.
      - Setup (ps)
      - TNS (ns)
      - Hold (ps)
+   * - Placed (ideal clocks, gate enables with their subtree lead)
+     - -101.4
+     - -0.9
+     - not read
    * - Tree, after repair
      - -233.8
      - -65.1

@@ -51,7 +51,7 @@ is an estimate.
 | llc_bank detailed route, final | 0 violations, 0 ps | 0 violations; extracted SS setup +3.6 ps, hold +16.9 ps; FF setup +182.0 ps, hold +7.4 ps (ECO, whole bank routed again, then 28 cells to LVT without new wires); GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, run 7 |
 | llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 7 |
 | llc_bank static IR drop | 3% | 0.60% VDD, 0.64% VSS | sign-off ir, run 7 |
-| llc_slice placed WNS at SS | -47 ps | -25.8 ps, TNS -2.7 ns | `make slice-place`, runs/llc_slice_place.rst, run 8 |
+| llc_slice placed WNS at SS | -47 ps | -101.4 ps, TNS -0.9 ns: the fill channel's clock-gate enables, checked with the 100 ps lead that their subtrees take after the tree (run 8 read -25.8 ps without that lead) | `make slice-place`, runs/llc_slice_cts.rst, run 7 |
 | llc_slice after the clock tree | 0 ps | setup -233.8 ps SS (the fill channel's clock gates), hold +10.0 ps SS, -6.3 ps FF | `make slice-cts`, runs/llc_slice_cts.rst, run 7 |
 | llc_slice global route and repair | 0 gcells over | 0 gcells over; SS -219.4 ps before repair, -263.0 ps (TNS -102.5 ns) after it; hold SS -9.1 ps, FF -33.0 ps | `make slice-groute`, runs/llc_slice_cts.rst, run 7 |
 | llc_slice detailed route | 0 violations | 8 markers after five rounds (27,300, 4,460, 3,192, 103, 8), on two nets of the scan enable's tree | `make slice-route`, runs/llc_slice_route.rst |
