@@ -90,7 +90,8 @@ mem_wb_data       out  256    beat 0 bytes 0-31, beat 1 bytes 32-63
 mem_wb_last       out  1      beat 1
 mem_wb_poison     out  1      the line holds an uncorrectable error
 mem_fill_valid    in   1      fill beat valid
-mem_fill_ready    out  1      fill beat taken
+mem_fill_ready    out  1      fill beat taken; high only in the cycle after
+                              a beat was offered, or between a fill's beats
 mem_fill_id       in   12     ID of the miss
 mem_fill_addr     in   34     line address of the miss
 mem_fill_dom      in   4      domain of the miss
@@ -140,6 +141,13 @@ Memory controller:
 * It may hold ``mem_req_ready`` low while it cannot take misses; it returns one
   fill for every miss, in any order, with the miss's ID, line address and
   domain.
+* It holds a fill beat and ``mem_fill_valid`` until the beat is taken. The
+  slice raises ``mem_fill_ready`` only in the cycle after a beat was offered
+  (when one of its two fill entries is free), and keeps it high between the two
+  beats of a fill: a fill offered after a cycle without an offered beat waits
+  one cycle, and a fill offered right after another's last beat is taken at
+  once. The bench's controller model fails on ``mem_fill_ready`` high in any
+  other cycle.
 
 Where requests meet
 ===================

@@ -246,7 +246,9 @@ Each hazard below is decided here and tested by the bench (``doc/review.rst``).
 * A D write never overtakes an earlier D read of the same set and way: reads
   are in B3 and writes in B8, both in issue order.
 * Fills never wait on another channel. A fill that cannot install (line
-  present, ``mem_fill_err``) only answers its requester.
+  present, ``mem_fill_err``) only answers its requester. The first beat of a
+  fill offered after a cycle without one waits one cycle for ``mem_fill_ready``
+  (see Clocks and resets, the fill channel's clock gates).
 
 Rekeying
 ========
@@ -314,7 +316,15 @@ decides whether an output register keeps its beat (``rsp``, ``mem_wb``,
 ``mem_req``), the register has a gate of its own in the RTL, opened by the
 beat to load or the one in the skid register, and ``ready`` only selects its D
 input. Beat 0 of a fill lands in the entry that registers chose beforehand, in
-four gates of about 64 registers opened by ``mem_fill_valid`` and that choice.
+four gates of about 64 registers opened by that choice alone: the entry loads at
+every edge while it is chosen, and the beat taken is its last load.
+``mem_fill_valid`` (a 515 ps input budget) enables no gate, since the gates see
+the clock some 240 ps ahead of the registers that anchor the budget and the
+ICG's own setup is 68 ps (runs/llc_slice_cts.rst, "Probe"). So that the gates
+stay shut in idle, ``mem_fill_ready`` rises only in the cycle after a beat is
+offered, and stays high between a fill's beats: a fill that follows a cycle
+without an offered beat waits one cycle, and one that follows another's last
+beat is taken at once.
 
 In the bank, the SRAMs' clock pins hang on a branch of their own that leads the
 registers' mean arrival by 35 ps at SS (hold at the SRAM inputs), and so do the

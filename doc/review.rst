@@ -43,8 +43,11 @@ First review
      - high
      - Three memory channels; victims go to a write-back queue whose space is
        reserved at issue; the return network never stalls; a fill never waits
-       on another channel.
-     - bench ``test=memory``
+       on another channel. Its first beat after a cycle without one waits one
+       cycle for ``mem_fill_ready``, which wakes the fill buffer (its clock
+       gates take their enables from registers).
+     - bench ``test=memory``; the controller model's check of
+       ``mem_fill_ready`` in every run
      - pass (bench)
    * - DR-3
      - WRITEBACK Y meets Y's departing victim and is acknowledged while DRAM

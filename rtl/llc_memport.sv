@@ -403,11 +403,14 @@ module llc_memport (
     end
 
     // Beat 0 and the fill's fields. The entry that beat 0 lands in is known from registers
-    // (beat0_sel), so mem_fill_valid is one AND in front of the clock gates, which see the clock
-    // ahead of their registers. Four gates of about 64 registers each keep each gate's tree
-    // short, and with it the gate's lead on its registers.
+    // (beat0_sel), and its registers load at every edge that it is selected: the beat taken is
+    // the last load, since taking it ends the selection, and nothing reads a free entry. The
+    // clock gates' enables thus come from registers only; mem_fill_valid, an input with most of
+    // the cycle spent outside, cannot meet a gate that sees the clock ahead of its registers.
+    // mem_fill_ready is low while no fill is offered (below), so the gates stay shut in idle.
+    // Four gates of about 64 registers each keep each gate's tree short.
     assign beat0_sel[i] = mem_fill_ready && !recv && new_idx == 1'(i);
-    assign beat0_en[i] = mem_fill_valid && beat0_sel[i];
+    assign beat0_en[i] = beat0_sel[i];
 
     for (genvar g = 0; g < 4; g++) begin : g_gate
       icg u_fill_gate (
@@ -436,7 +439,9 @@ module llc_memport (
     end
   end
 
-  // ready for beat 1 of a fill in progress, or for a new fill while an entry is free
+  // Ready for beat 1 of a fill in progress, or for a new fill while an entry is free and a beat
+  // was offered in this cycle: a fill that follows a cycle without an offered beat waits one
+  // cycle for mem_fill_ready, and one that follows the last beat of another is taken at once.
   assign f_free_next[0] = (f_state[0] == F_FREE && !(fill_take && !recv && new_idx == 1'b0))
                           || (fb_free && fb_free_idx == 1'b0);
   assign f_free_next[1] = (f_state[1] == F_FREE && !(fill_take && !recv && new_idx == 1'b1))
@@ -446,7 +451,7 @@ module llc_memport (
     if (!rst_n)
       mem_fill_ready <= 1'b0;
     else
-      mem_fill_ready <= (recv && !(fill_take && mem_fill_last)) || (fill_take && !recv && !mem_fill_last) || |f_free_next;
+      mem_fill_ready <= (recv && !(fill_take && mem_fill_last)) || (fill_take && !recv && !mem_fill_last) || (mem_fill_valid && |f_free_next);
   end
 
   assign fe_err = f_err[fe_idx];

@@ -291,6 +291,15 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - not run
      - not read
      - llc_slice_cts.rst, run 7
+   * - llc_slice, fill gates enabled from registers (place run 10)
+     - placement
+     - -37.2
+     - -11,275
+     - not read
+     - not run
+     - not run
+     - not read
+     - llc_slice_place.rst, run 10
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

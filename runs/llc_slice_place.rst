@@ -203,3 +203,34 @@ Outside the -47 ps target, and by intent nearer what the tree leaves: the worst 
 at ``mem_fill_valid``, whose pin is on the south edge while the fill channel's gates and its
 ready logic sit some 170 to 265 um north of it (run 8's routed database), 515 ps of the period
 outside and 155 ps in one repeated wire before any logic.
+
+Run 10: fill gates enabled from registers
+=========================================
+
+RTL change in ``rtl/llc_memport.sv``, from the probe of runs/llc_slice_cts.rst: the fill channel's
+eight clock gates take ``beat0_sel`` alone (the entry chosen for beat 0, from registers), and the
+chosen entry loads at every edge while chosen, so the beat taken is its last load. So that the
+gates stay shut in idle, ``mem_fill_ready`` now rises only in the cycle after a beat is offered
+and stays high between a fill's beats (doc/interface.rst, memory controller contract). The
+bench's controller model fails on ``mem_fill_ready`` high in any other cycle; on the RTL before
+the change every run failed on it at cycle 12 (``signoff run --only bench`` in a scratch copy).
+
+``make slice-place`` from synthesis on the bank's run-7 views, 8 threads; synthesis 54,762 cells
+(50,872 as sign-off's size check counts them, 13,915 flops, 82 clock gates), placement 1,225 s,
+1.9 GB, 63,012 standard cells, 506 cipher cells to SLVT (0.8%)::
+
+    wns_ps -37.2
+    tns_ps -11275.1
+    (top)        -37.2  rsp_data[198]_reg/D     (rsp_ready, 425 ps budget, 190 ps to the logic)
+    port:mem_     -5.2  mem_fill_ready          (the register 300 ps of repeated wire from its pin)
+    u_memport    -24.9  u_memport.f_state[0]_reg/D
+    u_cipher      +5.1
+    u_decide      +7.4
+
+Within the -47 ps target; the fill gates are gone from the worst paths (run 7: -101.4 ps there).
+TNS grew from -0.9 to -11.3 ns: the response registers, whose D inputs ``rsp_ready`` selects,
+read -30 to -37 ps here, where run 7 had them at +15.6 ps; the logic sits in the middle of the
+spine (runs/llc_slice_place.png, 500 pixels of build/llc_slice/place_density.png), 190 ps of
+wire from the north pins. The sign-off bench gives every locked figure as before;
+``bench_miss_interval`` reads 8.04 cycles (8.0 before). Mutants: 26 of 30 and 14 of 20, the same
+six survivors in control logic as on bcc95c1.

@@ -92,6 +92,7 @@ module llc_mem_ctrl (
   bit sample_req_take = 1'b0;
   bit sample_wb_take = 1'b0;
   bit sample_fill_take = 1'b0;
+  bit prev_fill_valid = 1'b0;
   logic [33:0] sample_req_addr;
   logic [3:0] sample_req_dom;
   logic [11:0] sample_req_id;
@@ -279,7 +280,12 @@ module llc_mem_ctrl (
         fail("a valid or ready of the memory port is unknown");
       if (mem_wb_valid && !mem_wb_ready)
         wb_stall_cycles++;
+      // The slice's fill buffer wakes on an offered beat: mem_fill_ready is high only in the
+      // cycle after one (mem_fill_valid), or between the two beats of a fill
+      if (mem_fill_ready && !prev_fill_valid && !(sending && fill_beat))
+        fail("mem_fill_ready high with no fill beat offered in the cycle before and no fill between its beats");
     end
+    prev_fill_valid = mem_fill_valid;
     held_req = enabled && mem_req_valid && !mem_req_ready;
     held_req_addr = mem_req_addr;
     held_req_id = mem_req_id;

@@ -11,28 +11,32 @@ project's own Tcl stages.
 
 The bank's own layout, routed: runs/llc_bank_layout.png.
 
-**Status: llc_bank signed off, llc_slice not; RTL frozen at commit bcc95c1.** The bank gives
+**Status: llc_bank signed off, llc_slice placed within target, not signed off.** The bank gives
 SIGNOFF PASS at its own level (run 7, runs/llc_bank_signoff.rst): every check, both modes, setup
-+3.6 ps and hold +7.4 ps. The slice is placed, clock-tree built and globally routed on the bank's
-final views, and misses setup by some 230 to 260 ps at SS: the fill channel's clock gates take
-their enables from a 515 ps input, and the banks' outputs share no clock path with the top's
-registers (runs/llc_slice_cts.rst, probe). Its last detailed route, GDS and sign-off ran on the
-bank's run-4 views; its open checks are in `signoff/pending`.
++3.6 ps and hold +7.4 ps. The slice is placed at -37.2 ps at SS (run 10 of
+runs/llc_slice_place.rst, target -47 ps) since the fill channel's clock gates take their enables
+from registers. After the clock tree it misses setup by some 230 to 260 ps at SS in the runs on
+the RTL before that change, where the fill gates and the banks' outputs, which share no clock path
+with the top's registers, are the worst paths (runs/llc_slice_cts.rst, probe). Its last detailed
+route, GDS and sign-off ran on the bank's run-4 views; its open checks are in `signoff/pending`.
 
-RTL freeze: the RTL of commit bcc95c1 is frozen. The last changes, each from a report: the
-response, write-back and memory-request registers got clock gates of their own opened by
-registers, the return network's merge register is gated by the decision's own slot record, and
-beat 0 of a fill lands in gates opened by `mem_fill_valid` and a registered choice (clock-gate
-enables from ports and bank outputs, -297 ps in the routed top of 14a79fa; runs/llc_slice_cts.rst).
-Commit 40689a2 changed two of those assertions (=== for the four-state run), which synthesis
-drops. The bank's RTL has not changed since 3913f09. A later RTL change needs a reason from a report, a
+RTL: the last change, from the probe of runs/llc_slice_cts.rst, is recorded in
+runs/llc_slice_place.rst (run 10): the fill channel's clock gates are opened by the registered
+choice of the entry alone, and `mem_fill_ready` rises only in the cycle after a fill beat is
+offered (doc/interface.rst). The changes before it, each from a report: the response, write-back
+and memory-request registers got clock gates of their own opened by registers, and the return
+network's merge register is gated by the decision's own slot record (clock-gate enables from ports
+and bank outputs, -297 ps in the routed top of 14a79fa; runs/llc_slice_cts.rst). Commit 40689a2
+changed two assertions (=== for the four-state run), which synthesis drops. The bank's RTL has not
+changed since 3913f09. A later RTL change needs a reason from a report, a
 review finding or a failing test. The bank's outline for 52% utilization (core 250.02 x 124.764
 um, doc/plan.rst, Floorplan) holds 52.4% at placement with its SRAM input buffers.
 
 ## Targets and results
 
 Figures come from the RTL of commit bcc95c1 and the flow as committed with this README, unless a
-row names another; the bank is its run 7 (runs/llc_bank_route.rst), the slice the runs of
+row names another (rows that name run 10 of the slice's placement are on the RTL committed with
+this README); the bank is its run 7 (runs/llc_bank_route.rst), the slice the runs of
 runs/llc_slice_cts.rst and runs/llc_slice_route.rst named in each row. Timing is at SS with 5% derates and 28 ps setup
 uncertainty. "Placed" means placement parasitics and ideal clocks; later stages have propagated
 clocks. Every figure that rests on the SRAM, which has only a typical timing view (derated 10%),
@@ -51,20 +55,20 @@ is an estimate.
 | llc_bank detailed route, final | 0 violations, 0 ps | 0 violations; extracted SS setup +3.6 ps, hold +16.9 ps; FF setup +182.0 ps, hold +7.4 ps (ECO, whole bank routed again, then 28 cells to LVT without new wires); GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, run 7 |
 | llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 7 |
 | llc_bank static IR drop | 3% | 0.60% VDD, 0.64% VSS | sign-off ir, run 7 |
-| llc_slice placed WNS at SS | -47 ps | -101.4 ps, TNS -0.9 ns: the fill channel's clock-gate enables, checked with the 100 ps lead that their subtrees take after the tree (run 8 read -25.8 ps without that lead) | `make slice-place`, runs/llc_slice_cts.rst, run 7 |
+| llc_slice placed WNS at SS | -47 ps | -37.2 ps, TNS -11.3 ns (rsp_ready into the response registers); clock-gate enables checked with their subtrees' lead. Run 7, before the fill gates took their enables from registers: -101.4 ps | `make slice-place`, runs/llc_slice_place.rst, run 10 |
 | llc_slice after the clock tree | 0 ps | setup -233.8 ps SS (the fill channel's clock gates), hold +10.0 ps SS, -6.3 ps FF | `make slice-cts`, runs/llc_slice_cts.rst, run 7 |
 | llc_slice global route and repair | 0 gcells over | 0 gcells over; SS -219.4 ps before repair, -263.0 ps (TNS -102.5 ns) after it; hold SS -9.1 ps, FF -33.0 ps | `make slice-groute`, runs/llc_slice_cts.rst, run 7 |
 | llc_slice detailed route | 0 violations | 8 markers after five rounds (27,300, 4,460, 3,192, 103, 8), on two nets of the scan enable's tree | `make slice-route`, runs/llc_slice_route.rst |
 | llc_slice final, extracted, bank's run-4 views | 0 ps setup and hold | SS setup -262.4 ps (TNS -119 ns), hold -42.1 ps; FF setup -37.3 ps, hold -47.1 ps; GDS written (merged with the bank's) | `make slice-final`, runs/llc_slice_route.rst |
 | llc_slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass and drc passes in its own run (682 sampled windows); lvs, ir, structure and macros failed only on pending rows left from the run before, now removed; routing (2 markers on a scan-enable net), levels (the bank is OPEN) and record are now pending, slack, clocks and electrical open (runs/llc_slice_signoff.rst) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst |
 | llc_bank cells (synthesis) | about 22,000 | 11,792 (2,644 flops, 15 clock gates) | `make bank-synth` |
-| llc_slice top cells (synthesis) | about 17,000; sign-off's ceiling 51,000 (buffers and ties aside) | 54,715 in all, 50,872 as sign-off counts (13,916 flops, 82 clock gates) | `make slice-synth`, runs/llc_slice_place.rst, run 8 |
+| llc_slice top cells (synthesis) | about 17,000; sign-off's ceiling 51,000 (buffers and ties aside) | 54,762 in all, 50,872 as sign-off counts (13,915 flops, 82 clock gates) | `make slice-synth`, sign-off size, runs/llc_slice_place.rst, run 10 |
 | Bank utilization | 52% | 52.4% at placement (core 250.02 x 124.764 um, SRAM input buffers included) | `make bank-check` |
 | Scan chains, at most 1,000 flops, one clock each | both levels | bank 4 x 661; top 15 on clk (up to 992) and 1 x 86 on hclk (scan_in[47:32]) | `make bank-check`, placement log |
 | Scan shift through every chain | every chain | bank placed netlist: 4 of 4 pass, fails as it must with one chain broken (CI); final netlists of both levels (`make slice-scan-final`, Icarus): 48 of 48 chains pass (35,064 flops), fails as it must with chain 32 broken | `make bank-scan`, `make slice-scan-final` |
 | No control output unknown after reset | none | none, rst_n in mid-traffic included | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% | sign-off coverage (both runs above) |
-| Mutants | 85% and 70% | bank 29/30 and 17/20 with its own bench (80% and 65% by the slice bench alone); slice 26/30 and 14/20 | sign-off mutants |
+| Mutants | 85% and 70% | bank 29/30 and 17/20 with its own bench (80% and 65% by the slice bench alone); slice 26/30 and 14/20 (run 10's RTL) | sign-off mutants |
 | SLVT share | at most 25% | 0.03% of both levels' 210,167 routed cells (63 in the top's cipher paths); bank 0% | `scripts/power_estimate.sh` (SLVT count) |
 | Idle / sustained standard-cell power at SS | at most 15% | 14.2% with leakage, 12.8% without (both levels routed, extracted, propagated clocks; the top alone 19.1%) | `scripts/power_estimate.sh` on both final databases, runs/power_final.rst |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (the slice's 1.80% and 1.88% at the bank pins plus the bank's own 0.62% and 0.65% of run 4, 0.60% and 0.64% in run 7); the slice's grid below M7 doubled over the banks, M7 to M9 straps at half the pitch (runs/llc_slice_route.rst, IR) | `scripts/ir_combined.py` on both sign-off runs |
