@@ -300,6 +300,15 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - not run
      - not read
      - llc_slice_place.rst, run 10
+   * - llc_slice, fill gates enabled from registers (CTS run 8)
+     - global route and repair
+     - -146.7 after the tree, -229.2 at global route, -212.5 after repair
+     - -134,043 after the tree, -254,717 at global route, -234,883 after repair
+     - -12.3 after repair
+     - 3
+     - not run
+     - not read
+     - llc_slice_cts.rst, run 8
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

@@ -266,3 +266,72 @@ hold endpoints in, and the worst setup falls from -219.4 to -263.0 ps on the fil
 no repair reaches. Stage times on 8 threads, with the bank's jobs beside them: placement
 1,458 s, tree 1,886 s, global route 540 s, repair 2,274 s. Detailed route, final and sign-off
 were not run on these views: the causes in the probe above need a change first.
+
+Run 8: the fill gates enabled from registers (placement run 10), global route
+============================================================================
+
+``make slice-groute`` on placement run 10 (runs/llc_slice_place.rst), the bank's run-7 views, the
+flow of commit 0af72ea. Stage times on 8 threads: tree 2,084 s (3.1 GB), global route 609 s,
+repair 2,311 s (5.6 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS unless named)
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - Placed (ideal clocks)
+     - -37.2
+     - -11.3
+     - not read
+   * - Tree, before setup repair
+     - -281.3 (``_90951_/ENA``)
+     - -145.0
+     - not read
+   * - Tree, after repair
+     - -146.7; FF +59.2
+     - -134.0
+     - +12.1; FF -8.6
+   * - Global route, before repair
+     - -229.2; FF -15.4
+     - -254.7
+     - -28.9; FF -57.8
+   * - Global route, after repair
+     - -212.5; FF -4.9
+     - -234.9
+     - +15.4; FF -12.3
+
+Against run 7 (the RTL before the change): -146.7 ps after the tree (-233.8), -212.5 ps after
+the global-route repair (-263.0), hold at FF -12.3 ps (-33.0). Global route: 1 gcell over before
+repair and 3 after it (two on M4, one on M6), where run 7 had none; the router's note
+(GRT-0704) offers a derating of 22% in place of 25%.
+
+The fill gates are gone from the worst paths. Before setup repair after the tree the worst
+endpoint was the clock gate ``_90951_`` (ICGx1, 656 registers of ``u_decide.h_ent1``; enable
+``|m_valid``, from registers), whose subtree gives it the clock far ahead of its registers;
+repair took it off the list.
+
+Probe of the tree's database (``4_cts.odb`` copied to a scratch file; SS only, placement
+parasitics, propagated clocks, ``report_checks -format full_clock_expanded``): worst -134.6 ps,
+on ``rsp_ready`` into the response registers (``rsp_data[*]_reg``, some 250 endpoints between
+-113 and -135 ps), then the banks' outputs into ``rk_wdata`` and the ``ev_*`` event registers
+(-122 to -130 ps), two inferred gates' enables (-129 and -119 ps) and ``mem_req_id`` (-119 ps).
+
+- ``rsp_ready`` to ``rsp_data[231]_reg``: the input budget (425 ps) counts from the reference
+  register that ``at_mean_arrival`` picks, ``u_decide.m_ent0[190]_reg``, at its late arrival,
+  903.7 ps; the capturing register sees the clock at 781.2 ps, early. The timer gives a
+  reference pin's path no reconvergence credit, so the 5% derates take some 86 ps at this
+  latency (about 860 ps at SS), and the response registers sit about 40 ps before the mean. The
+  path itself is 477 ps: 152 ps of one repeated wire from the north pin into the spine, a
+  buffer tree to some 270 mux selects, then the mux.
+- ``u_bank0/rt_valid`` to ``rk_wdata[161]_reg``: the bank's pin sees the clock at 425.8 ps, its
+  view gives 757.9 ps to the output, the top adds 591 ps of buffers and logic down the spine,
+  and the capturing register (behind the return network's merge gate) sees the clock at 774.2
+  ps. Slack -122.4 ps.
+- Latency: the top's registers are delayed to meet the banks' (pin 400 ps plus the bank's own
+  445.3 ps at SS), with seven BUFx4 (262 ps) at the root and three repeaters (150 ps) from the
+  clk port to the tree's root. Every 100 ps less latency gives some 10 ps back on each port and
+  bank path under the 5% derates.
+
+Detailed route, final and sign-off were not run on this RTL.

@@ -108,3 +108,29 @@ Caveats
   probabilistic propagation from the annotated registers and ports.
 * The top's RTL in the simulation is newer than the placed top database; names that no longer match
   are among the unannotated flops above.
+
+Run on the RTL with the fill gates enabled from registers
+=========================================================
+
+``scripts/power_estimate.sh`` with its defaults: the top's placement of run 10
+(runs/llc_slice_place.rst, build/llc_slice/3_place.odb) and the bank's placement of its run 7
+(build/llc_bank/3_3_place.odb), placement estimates, ideal clocks, SS, the same windows of
+``+test=workload``. Excerpt of its output (mW)::
+
+    level                      window             leakage           clock  other internal other switching           total
+    llc_slice top cells        idle                 0.318           0.112           3.185           1.284           4.899
+    llc_bank x8 cells          idle                 0.594           0.003           0.017           0.028           0.642
+    llc_slice standard cells   idle                 0.912           0.115           3.202           1.312           5.541
+    llc_slice top cells        sustained            0.224           0.280          21.275          14.341          36.121
+    llc_bank x8 cells          sustained            0.507           0.210           7.190           9.040          16.948
+    llc_slice standard cells   sustained            0.732           0.490          28.466          23.381          53.068
+    idle_over_sustained_pct 10.4 with leakage (limit 15%: met)
+    idle_over_sustained_dynamic_pct 8.8 without leakage
+    annotation: dut: 504 VCD signals, 12869 flop outputs and 100 clock-gate outputs annotated
+
+The top idles at 4.899 mW here (5.228 mW in the first estimate above, on older RTL and an older
+placement; the two differ in more than the fill gates). In the idle window's VCD
+(build/power/idle.vcd), ``mem_fill_ready``, ``u_memport.beat0_sel`` and the eight fill gates'
+outputs (``u_memport.fill_gclk``) hold their first value throughout: the gates stay shut. Ideal clocks carry no tree; after the tree the routed ratio was
+14.2% on the RTL before this change (runs/power_final.rst), and it has not been measured on this
+RTL after the tree.

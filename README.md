@@ -56,8 +56,8 @@ is an estimate.
 | llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 7 |
 | llc_bank static IR drop | 3% | 0.60% VDD, 0.64% VSS | sign-off ir, run 7 |
 | llc_slice placed WNS at SS | -47 ps | -37.2 ps, TNS -11.3 ns (rsp_ready into the response registers); clock-gate enables checked with their subtrees' lead. Run 7, before the fill gates took their enables from registers: -101.4 ps | `make slice-place`, runs/llc_slice_place.rst, run 10 |
-| llc_slice after the clock tree | 0 ps | setup -233.8 ps SS (the fill channel's clock gates), hold +10.0 ps SS, -6.3 ps FF | `make slice-cts`, runs/llc_slice_cts.rst, run 7 |
-| llc_slice global route and repair | 0 gcells over | 0 gcells over; SS -219.4 ps before repair, -263.0 ps (TNS -102.5 ns) after it; hold SS -9.1 ps, FF -33.0 ps | `make slice-groute`, runs/llc_slice_cts.rst, run 7 |
+| llc_slice after the clock tree | 0 ps | setup -146.7 ps SS (rsp_ready into the response registers; the banks' outputs), FF +59.2 ps; hold +12.1 ps SS, -8.6 ps FF (run 7, before the fill gates' change: -233.8 ps) | `make slice-cts`, runs/llc_slice_cts.rst, run 8 |
+| llc_slice global route and repair | 0 gcells over | 1 gcell over before repair, 3 after it (run 7: 0); SS -229.2 ps before repair, -212.5 ps (TNS -234.9 ns) after it; hold SS +15.4 ps, FF -12.3 ps | `make slice-groute`, runs/llc_slice_cts.rst, run 8 |
 | llc_slice detailed route | 0 violations | 8 markers after five rounds (27,300, 4,460, 3,192, 103, 8), on two nets of the scan enable's tree | `make slice-route`, runs/llc_slice_route.rst |
 | llc_slice final, extracted, bank's run-4 views | 0 ps setup and hold | SS setup -262.4 ps (TNS -119 ns), hold -42.1 ps; FF setup -37.3 ps, hold -47.1 ps; GDS written (merged with the bank's) | `make slice-final`, runs/llc_slice_route.rst |
 | llc_slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass and drc passes in its own run (682 sampled windows); lvs, ir, structure and macros failed only on pending rows left from the run before, now removed; routing (2 markers on a scan-enable net), levels (the bank is OPEN) and record are now pending, slack, clocks and electrical open (runs/llc_slice_signoff.rst) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst |
@@ -70,7 +70,7 @@ is an estimate.
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% | sign-off coverage (both runs above) |
 | Mutants | 85% and 70% | bank 29/30 and 17/20 with its own bench (80% and 65% by the slice bench alone); slice 26/30 and 14/20 (run 10's RTL) | sign-off mutants |
 | SLVT share | at most 25% | 0.03% of both levels' 210,167 routed cells (63 in the top's cipher paths); bank 0% | `scripts/power_estimate.sh` (SLVT count) |
-| Idle / sustained standard-cell power at SS | at most 15% | 14.2% with leakage, 12.8% without (both levels routed, extracted, propagated clocks; the top alone 19.1%) | `scripts/power_estimate.sh` on both final databases, runs/power_final.rst |
+| Idle / sustained standard-cell power at SS | at most 15% | 14.2% with leakage, 12.8% without (both levels routed, extracted, propagated clocks; the top alone 19.1%; RTL before the fill gates' change); at placement on this RTL, ideal clocks: 10.4% with leakage, 8.8% without | `scripts/power_estimate.sh` on both final databases, runs/power_final.rst; on both placements, runs/power_placement.rst (last section) |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (the slice's 1.80% and 1.88% at the bank pins plus the bank's own 0.62% and 0.65% of run 4, 0.60% and 0.64% in run 7); the slice's grid below M7 doubled over the banks, M7 to M9 straps at half the pitch (runs/llc_slice_route.rst, IR) | `scripts/ir_combined.py` on both sign-off runs |
 | Flat timing across both levels | 0 ps | SS: setup -282.7 ps (TNS -160 ns), hold -26.4 ps; FF: setup -41.0 ps, hold -38.1 ps; the banks' registers 10.5 to 32.7 ps after the top's mean | `make flat-sta`, runs/llc_slice_flat.rst |
 
