@@ -1819,6 +1819,33 @@ module llc_tb;
     set_seed(32'h0badcafe);
   endtask
 
+  // A candidate way whose entry is invalid reads no line and sends no beats (the specification, Victim choice). The way at
+  // bank, set still holds the poisoned line that a FLUSH invalidated; a new line placed there with r on that candidate
+  // (a FILL for clean, a WRITEBACK miss for dirty) must not read it: CNT_DATA_CE and CNT_DATA_UE stay. The new line
+  // then reads back its own data without rsp_err.
+  task automatic check_stale_candidate(int bank, int way, int set, logic [3:0] dom, bit dirty);
+    la_t la;
+    logic [31:0] ce_before;
+    logic [31:0] ue_before;
+    logic [31:0] ce_after;
+    logic [31:0] ue_after;
+    string kind;
+    kind = dirty ? "WRITEBACK" : "fill";
+    la = line_at(bank, set, dom);
+    line_domain[la] = dom;
+    reg_read(REG_CNT_DATA_CE, ce_before);
+    reg_read(REG_CNT_DATA_UE, ue_before);
+    place(la, dom, bank, way, dirty, random_line());
+    reg_read(REG_CNT_DATA_CE, ce_after);
+    reg_read(REG_CNT_DATA_UE, ue_after);
+    if (ce_after[15:0] != ce_before[15:0] || ue_after[15:0] != ue_before[15:0])
+      fail($sformatf("%s of line %h into bank %0d row %0d way %0d, an invalid candidate over a poisoned line: CNT_DATA_CE rose by %0d, CNT_DATA_UE by %0d; an invalid candidate reads no line",
+                     kind, la, bank, set, way, ce_after[15:0] - ce_before[15:0],
+                     ue_after[15:0] - ue_before[15:0]));
+    drained_read(la, dom, ERR_NO);
+    reg_expect(REG_CNT_DATA_UE, ue_before, 32'hFFFF);
+  endtask
+
   task automatic test_errors();
     la_t first_probe;
     la_t second_probe;
@@ -1985,6 +2012,8 @@ module llc_tb;
     expect_counters(0, 0, 2, 1);
     drained_flush(la, dom);
     expect_counters(0, 0, 2, 2);
+    // Way 0 of the row keeps the poisoned line in D: a WRITEBACK miss with r on it allocates there and reads nothing
+    check_stale_candidate(6, 0, model.set_of(la, dom, 6), dom, 1'b1);
     drained_read(la, dom, ERR_YES);
     drained_writeback(la, dom, random_line());
     drained_read(la, dom, ERR_NO);
@@ -1997,6 +2026,8 @@ module llc_tb;
     model.golden_poison[la] = 1'b1;
     drained_read(la, dom, ERR_YES);
     drained_flush(la, dom);
+    // Way 1 of the row keeps the poisoned line in D: a fill with r on it installs there and reads nothing
+    check_stale_candidate(7, 1, model.set_of(la, dom, 7), dom, 1'b0);
     model.golden_poison[la] = 1'b0;
     drained_read(la, dom, ERR_NO);
     // The FLUSH reads the line through the beat path too, so its UE counts
@@ -2034,6 +2065,27 @@ module llc_tb;
     end
     u_req.wait_all();
     wait_quiet();
+
+    // The same beats held in the egress queue: rsp_ready low for 40 cycles and high for 3, so that the queue fills and
+    // each entry holds a beat while beats of the other kind are written behind it. Every op 3 response keeps rsp_err
+    // and every READ beat keeps none (the requester checks each response against its expected rsp_err).
+    $display("errors: op 3 and READ hits under rsp_ready 40 cycles low and 3 high, from cycle %0d", cycle);
+    u_req.ready_mode = 2;
+    u_req.low_min = 40;
+    u_req.low_max = 40;
+    u_req.high_min = 3;
+    u_req.high_max = 3;
+    for (int index = 0; index < 60; index++) begin
+      while (u_req.send_queue.size() > 4)
+        clocks(1);
+      if (index % 3 == 1)
+        void'(send(OP_RESERVED, bystander, dom, '0, ERR_YES));
+      else
+        void'(send(OP_READ, la, dom));
+    end
+    u_req.wait_all();
+    wait_quiet();
+    u_req.ready_mode = 0;
 
     // Failed fills answered while READ hits return and rsp_ready comes and goes, so that error responses wait in the egress queue
     u_req.ready_mode = 1;
@@ -2122,7 +2174,7 @@ module llc_tb;
         void'(send(OP_READ, line, line_domain[line]));
     u_req.wait_all();
     end_of_run();
-    $display("%s %s", test, "checked: tag CE and UE, data CE and UE in every bank and way, STATUS location of each tag UE against the model index, ahb_irq, counters, rsp_err only when nothing hit, mem_fill_err, op 3, a poisoned line moved by rekeying");
+    $display("%s %s", test, "checked: tag CE and UE, data CE and UE in every bank and way, STATUS location of each tag UE against the model index, ahb_irq, counters, rsp_err only when nothing hit, mem_fill_err, op 3, rsp_err of op 3 and READ beats held in the egress queue under rsp_ready low, a poisoned line moved by rekeying, no ECC event from an allocation whose invalid candidate way still holds a poisoned line (WRITEBACK into way 0, fill into way 1)");
   endtask
 
   // Test: stuck, and the stuck-bit check of any run

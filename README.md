@@ -56,6 +56,7 @@ is an estimate.
 | llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 7 |
 | llc_bank static IR drop | 3% | 0.60% VDD, 0.64% VSS | sign-off ir, run 7 |
 | llc_slice placed WNS at SS | -47 ps | -37.2 ps, TNS -11.3 ns (rsp_ready into the response registers); clock-gate enables checked with their subtrees' lead. Run 7, before the fill gates took their enables from registers: -101.4 ps | `make slice-place`, runs/llc_slice_place.rst, run 10 |
+| Early sign-off (`signoff run --early`) | PASS at both levels | bank placed: PASS (CI); slice placed, run 10: PASS (lock, placement, exceptions, constrained, sdc; 63,948 timed endpoints, 21 exceptions) | CI; `make slice-early` |
 | llc_slice after the clock tree | 0 ps | setup -146.7 ps SS (rsp_ready into the response registers; the banks' outputs), FF +59.2 ps; hold +12.1 ps SS, -8.6 ps FF (run 7, before the fill gates' change: -233.8 ps) | `make slice-cts`, runs/llc_slice_cts.rst, run 8 |
 | llc_slice global route and repair | 0 gcells over | 1 gcell over before repair, 3 after it (run 7: 0); SS -229.2 ps before repair, -212.5 ps (TNS -234.9 ns) after it; hold SS +15.4 ps, FF -12.3 ps | `make slice-groute`, runs/llc_slice_cts.rst, run 8 |
 | llc_slice detailed route | 0 violations | 8 markers after five rounds (27,300, 4,460, 3,192, 103, 8), on two nets of the scan enable's tree | `make slice-route`, runs/llc_slice_route.rst |
@@ -68,7 +69,7 @@ is an estimate.
 | Scan shift through every chain | every chain | bank placed netlist: 4 of 4 pass, fails as it must with one chain broken (CI); final netlists of both levels (`make slice-scan-final`, Icarus): 48 of 48 chains pass (35,064 flops), fails as it must with chain 32 broken | `make bank-scan`, `make slice-scan-final` |
 | No control output unknown after reset | none | none, rst_n in mid-traffic included | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% | sign-off coverage (both runs above) |
-| Mutants | 85% and 70% | bank 29/30 and 17/20 with its own bench (80% and 65% by the slice bench alone); slice 26/30 and 14/20 (run 10's RTL) | sign-off mutants |
+| Mutants | 85% and 70% | bank 29/30 and 17/20 with its own bench (25/30 and 13/20, 83.3% and 65%, by the slice bench alone; the other survivors need behaviours the slice never drives, `signoff/pending`); slice 26/30 and 14/20 (run 10's RTL) | sign-off mutants |
 | SLVT share | at most 25% | 0.03% of both levels' 210,167 routed cells (63 in the top's cipher paths); bank 0% | `scripts/power_estimate.sh` (SLVT count) |
 | Idle / sustained standard-cell power at SS | at most 15% | 14.2% with leakage, 12.8% without (both levels routed, extracted, propagated clocks; the top alone 19.1%; RTL before the fill gates' change); at placement on this RTL, ideal clocks: 10.4% with leakage, 8.8% without | `scripts/power_estimate.sh` on both final databases, runs/power_final.rst; on both placements, runs/power_placement.rst (last section) |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (the slice's 1.80% and 1.88% at the bank pins plus the bank's own 0.62% and 0.65% of run 4, 0.60% and 0.64% in run 7); the slice's grid below M7 doubled over the banks, M7 to M9 straps at half the pitch (runs/llc_slice_route.rst, IR) | `scripts/ir_combined.py` on both sign-off runs |
