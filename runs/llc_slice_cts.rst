@@ -334,4 +334,8 @@ on ``rsp_ready`` into the response registers (``rsp_data[*]_reg``, some 250 endp
   clk port to the tree's root. Every 100 ps less latency gives some 10 ps back on each port and
   bank path under the 5% derates.
 
-Detailed route, final and sign-off were not run on this RTL.
+Detailed route: ``make slice-route`` on this database, 8 threads, beside the bench's and mutants'
+jobs (load about 10 on 15 cores, 46 GB of memory and 1.5 GB of swap in use). Round 0 left 26,539
+violations (27,300 on the route of runs/llc_slice_route.rst); round 1 had reached 40% (14,648)
+after 100 minutes in all, and the run was stopped for time, with nothing saved. Final and
+sign-off were not run on this RTL.
