@@ -15,10 +15,12 @@ The bank's own layout, routed: runs/llc_bank_layout.png.
 SIGNOFF PASS at its own level (run 7, runs/llc_bank_signoff.rst): every check, both modes, setup
 +3.6 ps and hold +7.4 ps. The slice is placed at -37.2 ps at SS (run 10 of
 runs/llc_slice_place.rst, target -47 ps) since the fill channel's clock gates take their enables
-from registers. After the clock tree it misses setup by some 230 to 260 ps at SS in the runs on
-the RTL before that change, where the fill gates and the banks' outputs, which share no clock path
-with the top's registers, are the worst paths (runs/llc_slice_cts.rst, probe). Its last detailed
-route, GDS and sign-off ran on the bank's run-4 views; its open checks are in `signoff/pending`.
+from registers. After the clock tree it misses setup by 146.7 ps at SS, and by 212.5 ps after the
+global-route repair (run 8 of runs/llc_slice_cts.rst; 233.8 and 263.0 ps on the RTL before):
+`rsp_ready` into the response registers and the banks' outputs into the top's registers are the
+worst paths, where the 5% derates take some 86 ps at the top's 860 ps of clock latency. Its last
+detailed route, GDS and sign-off ran on the bank's run-4 views and the RTL before; its open checks
+are in `signoff/pending`.
 
 RTL: the last change, from the probe of runs/llc_slice_cts.rst, is recorded in
 runs/llc_slice_place.rst (run 10): the fill channel's clock gates are opened by the registered
