@@ -37,8 +37,8 @@ um, doc/plan.rst, Floorplan) holds 52.4% at placement with its SRAM input buffer
 ## Targets and results
 
 Figures come from the RTL of commit bcc95c1 and the flow as committed with this README, unless a
-row names another (rows that name run 10 of the slice's placement are on the RTL committed with
-this README); the bank is its run 7 (runs/llc_bank_route.rst), the slice the runs of
+row names another (rows that name the slice's placement run 10 or tree run 8 are on the RTL of
+commit 0af72ea, the RTL committed with this README); the bank is its run 7 (runs/llc_bank_route.rst), the slice the runs of
 runs/llc_slice_cts.rst and runs/llc_slice_route.rst named in each row. Timing is at SS with 5% derates and 28 ps setup
 uncertainty. "Placed" means placement parasitics and ideal clocks; later stages have propagated
 clocks. Every figure that rests on the SRAM, which has only a typical timing view (derated 10%),
