@@ -233,7 +233,7 @@ On run 4's repaired database (``5_2_repair.odb``), in scratch sessions:
 - The other global router (``global_route -use_cugr``): 86,927 tracks of overflow on this design.
 
 The overflow sits where the data SRAMs' read data come down their gaps and turn into the band,
-one track over on M4 at the platform's 25% derating. It stays open (signoff/pending, bank_groute).
+one track over on M4 at the platform's 25% derating. It stayed open until run 8 (below).
 
 Run 6: the whole bank rebuilt, read-select registers on their own branch
 ========================================================================
@@ -305,3 +305,53 @@ equals the ECO's, and 28 components differ.
 Stage times on 8 threads, with a second job beside it: detailed route 2,885 s, ECO about 2,700 s,
 Vt swap 79 s, final 65 s. The two endpoints left under 5 ps have no RVT logic cell on their
 paths.
+
+Run 8: the supply straps one to a gcell column; global route without overflow
+=============================================================================
+
+Run 7's global route after repair left 12 gcells one track over, and a query of its database put
+every one of them in the gcell column of an M5 strap pair: x = 59.3, 63.3, 72.0, 108.9 and
+112.9 um, at heights all over the band. Each strap drops a via stack onto every rail of its net
+in the band, and the stacks' M4 and M2 pads take horizontal tracks in the column they lie in. The
+two straps of a pair stood 0.072 um apart, so both stacks shared one 0.57 um column, the band's
+whole height, and the horizontal wires running west to the pins cross every such column.
+
+Trials first, each from run 7's floorplan in a scratch folder, through the global-route repair:
+
+- Placement density 0.25 in place of 0.30 (the band's east third, under D(0,2) to D(1,3), holds
+  few cells at 0.30): placed +22.9 ps. The tree stage then stopped with a segmentation fault in
+  repair_design (below). With that fixed, the global route was still in its rip-up rounds after
+  19 minutes, and had taken the non-default rule off four clock nets to make room; stopped.
+  Spreading the logic east adds wires that cross the western columns.
+- Routability-driven global placement at 0.30: the placer's three routability rounds each
+  inflated some 2% of the cell area and went back to their snapshot; placed +26.9 ps; after the
+  tree +21.1 ps; global route 8 gcells over before repair (-25.6 ps) and 14 after (-64.1 ps),
+  again in the strap pairs' columns (59.3, 63.3, 108.9, 112.9 um). Not adopted.
+- Both together: as the first, stopped in global route after 25 minutes.
+
+The tree stage's fault: every trial stopped in repair_design after the scan chains were ordered
+again by clock leaf. That order leaves some buffers that setup repair had just put on a scan net
+without a load, and ``scan_link`` (flow/common/scan.tcl) removes them; removed in the session
+that made them, they leave the resizer with a net that no longer exists. Keeping the tree's
+dummy loads alone (the check also took every buffer with no output net, which are the tree's
+dummy loads) did not cure it; ordering the chains ahead of setup repair did. Both changes are in
+(flow/llc_bank/cts.tcl, and flow/llc_slice/cts.tcl, where the same order stood and has not
+faulted so far).
+
+Run 8 itself, ``make bank-abstract`` from the floorplan, with the straps of each pair 1.98 um
+apart (flow/llc_bank/settings.tcl; the eight straps over an SRAM now lie 2.1 um apart, one to a
+column, with as many vias as before), density 0.30 and the placer as in run 7:
+
+- Placement as run 7 (+22.5 ps). Tree: setup +21.0 ps at SS, +203.0 ps at FF; hold +19.4 ps at
+  SS, +5.9 ps at FF (run 7: -1.8 ps setup at SS, with setup repair ahead of the chains' order).
+- Global route, ten rounds: 12 gcells over (run 7: 10), none in a strap column now: ten in two
+  short rows of M4 at the feet of the gaps of D(1,0) and D(0,1), two on M3 at SRAM corners;
+  -37.3 ps.
+- After repair, ten rounds: 8 gcells one track over (M4 at y = 15.4 to 16.0 um between x = 62 and
+  117 um, M3 and M4 at D(0,1)'s south-west corner), with 30 to 39% of each layer's capacity in
+  use; -3.3 ps. The same database routed again with thirty rounds, and with sixty, in a scratch
+  session: none over (300 s). The stage's final global route now takes thirty rounds
+  (flow/llc_bank/groute_repair.tcl) and stops once none is over.
+- After repair, thirty rounds: **0 gcells over**, none in the gaps (gap usage 47.5% mean, 100%
+  worst), setup -2.9 ps at SS on one endpoint (run 7: 12 over, -56.6 ps). Congestion map:
+  runs/llc_bank_congestion.png.

@@ -406,7 +406,9 @@ proc scan_centroid {members} {
 }
 
 # Links a chain: the first flop's scan input on in_net, each other's on the previous flop's QN net.
-# The last flop keeps its link to the scan output. Buffers left with no load go.
+# The last flop keeps its link to the scan output. Buffers whose output net the new order has left
+# with no load go; a buffer with no output net at all is the clock tree's dummy load and stays
+# (the check once took both, and so removed dummy loads that the tree had built with buffers).
 proc scan_link {order in_net} {
   set previous $in_net
   foreach inst $order {
@@ -420,11 +422,9 @@ proc scan_link {order in_net} {
     foreach inst [$block getInsts] {
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       set net [[$inst findITerm Y] getNet]
-      if {$net eq "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0)} {
+      if {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
         odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-          odb::dbNet_destroy $net
-        }
+        odb::dbNet_destroy $net
         incr removed
       }
     }

@@ -61,14 +61,17 @@ detailed_placement
 estimate_parasitics -placement
 cts_report_arrivals $::env(STAGE_REPORT).clock.txt [concat $srams $selects]
 
-# Setup on the functional paths as sign-off reads them; then hold at both corners with the scan
-# enable free, so that shift paths get hold repair too
-stage_signoff_sdc $::env(STAGE_SDC)
-repair_timing -setup -setup_margin $bank::setup_margin
-
-# Each chain again, leaf by clock leaf (shift hold), and the slew of the new scan wires
+# Each chain again, leaf by clock leaf (shift hold). It goes ahead of setup repair: a buffer
+# that setup repair has put on a scan net, left without a load by the new order, is removed, and
+# removing it in the session that made it stopped repair_design with a segmentation fault (a
+# placement at density 0.25, runs/llc_bank_route.rst, run 8).
 scan_reorder_by_clock $::env(STAGE_CHAINS) $::env(STAGE_CHAINS_OUT)
 estimate_parasitics -placement
+
+# Setup on the functional paths as sign-off reads them; the slew of the new scan wires; then hold
+# at both corners with the scan enable free, so that shift paths get hold repair too
+stage_signoff_sdc $::env(STAGE_SDC)
+repair_timing -setup -setup_margin $bank::setup_margin
 repair_design -slew_margin $bank::slew_margin
 detailed_placement
 estimate_parasitics -placement

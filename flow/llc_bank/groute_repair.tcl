@@ -79,7 +79,11 @@ check_placement -verbose
 # A whole global route, not an incremental one: in a new session the incremental route counts only the nets
 # it reroutes (9% of the capacity in use, against 32%), so its overflow means nothing. In the global-route
 # session instead, repair_timing rerouting with the full usage had not ended after 19 minutes.
-global_route -allow_congestion -congestion_iterations $bank::groute_iterations -verbose \
+# Thirty rip-up rounds: with the supply straps one to a gcell column, ten rounds left 8 gcells one
+# M4 or M3 track over (30 to 39% of each layer in use), and thirty ended with none in 300 s on the
+# same database (runs/llc_bank_route.rst, run 8); the router stops once none is over.
+set final_iterations 30
+global_route -allow_congestion -congestion_iterations $final_iterations -verbose \
   -congestion_report_file $::env(STAGE_REPORT).congestion.rpt
 stage_save $::env(STAGE_OUT)
 stage_signoff_sdc $::env(STAGE_SDC)

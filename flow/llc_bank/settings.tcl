@@ -60,9 +60,16 @@ namespace eval bank {
   variable tap_master TAPCELL_ASAP7_75t_R
   variable tap_distance 25
 
-  # Supply: M5 straps over the SRAMs only, in pairs (VDD, VSS), offsets from each SRAM's west edge
+  # Supply: M5 straps over the SRAMs only, in pairs (VSS, then VDD), offsets from each SRAM's west
+  # edge. Each strap drops a via stack onto every rail of its net in the band, and the stacks' M4
+  # and M2 pads take horizontal tracks in the gcell column they lie in. With the two straps of a
+  # pair 0.072 um apart, both stacks fell into one 0.57 um gcell column: every gcell that the
+  # global route left one track over after repair in runs 6 and 7 (x = 59.3, 63.3, 72.0, 108.9
+  # and 112.9 um) was the column of such a pair, across the band's whole height
+  # (runs/llc_bank_route.rst, run 8). At 1.98 um the eight straps over an SRAM lie 2.1 um apart,
+  # one column each, with as many vias as before.
   variable strap_width 0.12
-  variable strap_spacing 0.072
+  variable strap_spacing 1.98
   variable strap_offsets {1.5 5.7 9.9 14.1}
 
   # Routing. Clock nets on M4 and M5, where the tree's wire estimate (M5) holds: routed on M2 and

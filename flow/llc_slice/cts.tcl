@@ -132,13 +132,16 @@ detailed_placement
 estimate_parasitics -placement
 cts_report_arrivals [slice_report_file cts clock] $banks
 
-# Setup on the functional paths as sign-off reads them; hold at both corners with the scan
-# enable free, so that shift paths get hold repair too
+# Each chain again, leaf by clock leaf (shift hold), ahead of setup repair: a buffer that setup
+# repair has put on a scan net and the new order leaves without a load is removed, and removing
+# it in the session that made it stopped the bank's repair_design with a segmentation fault
+# (runs/llc_bank_route.rst, run 8)
+scan_reorder_by_clock $build_dir/scan_chains.txt $build_dir/scan_chains_cts.txt
+
+# Setup on the functional paths as sign-off reads them; the slew of the new scan wires; hold at
+# both corners with the scan enable free, so that shift paths get hold repair too
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_pin_swap -repair_tns 100
-
-# Each chain again, leaf by clock leaf (shift hold), and the slew of the new scan wires
-scan_reorder_by_clock $build_dir/scan_chains.txt $build_dir/scan_chains_cts.txt
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -53,7 +53,7 @@ is an estimate.
 | Throughput while rekeying (`bench_req_interval_rekey`) | 4.6 cycles | 4.49 (2 and 3) | `test=rekey` |
 | llc_bank placed WNS at SS | -47 ps (5% of 941) | +22.5 ps | `make bank-place`, runs 4 to 7 |
 | llc_bank after the clock tree, SS / FF | 0 ps setup and hold | setup -1.8 / +204 ps, hold +18.7 / +6.0 ps; registers 356.8 to 493.3 ps at SS | `make bank-cts`, runs 6 and 7 |
-| llc_bank global route after repair | 0 gcells over | 12 gcells over by one track, none in the SRAM pin gaps (2,738 in run 2); SS -56.6 ps; the detailed route is clean | `make bank-groute`, runs/llc_bank_route.rst, runs 6 and 7 |
+| llc_bank global route after repair | 0 gcells over | 0 gcells over, SS -2.9 ps (one endpoint); run 7: 12 over by one track, all in the columns of the supply straps' via stacks, -56.6 ps | `make bank-groute`, runs/llc_bank_route.rst, run 8 |
 | llc_bank detailed route, final | 0 violations, 0 ps | 0 violations; extracted SS setup +3.6 ps, hold +16.9 ps; FF setup +182.0 ps, hold +7.4 ps (ECO, whole bank routed again, then 28 cells to LVT without new wires); GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, run 7 |
 | llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 7 |
 | llc_bank static IR drop | 3% | 0.60% VDD, 0.64% VSS | sign-off ir, run 7 |
