@@ -255,6 +255,24 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - 0
      - 2,501 (sign-off), 28 cells to LVT
      - llc_bank_route.rst, run 7; llc_bank_signoff.rst, run 7
+   * - llc_bank, trials on run 7's floorplan: density 0.25; routability-driven placement; both
+     - global route (stopped, or overflowing)
+     - +22.9 / +26.9 / +22.6 placed; routability-driven -64.1 after global-route repair
+     - -311 after global-route repair (routability-driven)
+     - +6.0 after the tree (FF)
+     - 14 after repair (routability-driven); the other two still ripping up after 19 and 25 minutes
+     - not run
+     - not read
+     - llc_bank_route.rst, run 8
+   * - llc_bank, each supply strap in a gcell column of its own, thirty rip-up rounds after repair (run 8)
+     - ECO, final, views, sign-off (PASS)
+     - +21.0 after the tree, -2.9 after global-route repair, +5.2 extracted
+     - -2.9 after global-route repair, 0 extracted
+     - +9.8 extracted
+     - 0
+     - 0
+     - 2,509 (sign-off), no cell to LVT
+     - llc_bank_route.rst, run 8; llc_bank_signoff.rst, run 8
    * - llc_slice, leaves with their bus registers (place run 9, CTS run 5)
      - clock tree
      - -293.6 after the tree
@@ -309,6 +327,15 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - not run
      - not read
      - llc_slice_cts.rst, run 8
+   * - llc_slice on the bank's run-8 views (place run 11)
+     - placement
+     - -25.9
+     - -3,818
+     - not read
+     - not run
+     - not run
+     - not read
+     - llc_slice_place.rst, run 11
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

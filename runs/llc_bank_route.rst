@@ -355,3 +355,38 @@ column, with as many vias as before), density 0.30 and the placer as in run 7:
 - After repair, thirty rounds: **0 gcells over**, none in the gaps (gap usage 47.5% mean, 100%
   worst), setup -2.9 ps at SS on one endpoint (run 7: 12 over, -56.6 ps). Congestion map:
   runs/llc_bank_congestion.png.
+- Detailed route: 7,416, 1,488, 1,236, 89, 7, 7, 1, 1 and 0 violations: clean (2,915 s on 8
+  threads).
+- ECO on extracted parasitics: before it setup SS -18.2 ps (TNS -42.7 ps), hold FF -7.6 ps
+  (44 endpoints); the SRAM branch led by 34.2 ps (target 35, left as it was); repaired to setup
+  +10.1 ps (19 cells resized, 17 of them to LVT, 3 pin swaps) and hold +10.0 ps at FF (49 hold
+  buffers); 89 instances changed, 177 nets to route again, the whole bank routed again: 7,442,
+  1,527, 1,136, 63, 28, 1, 1, 0 (2,823 s).
+- Vt swap: no endpoint under 5 ps, no cell swapped.
+- Final, extracted: **setup SS +5.2 ps** (TNS 0), hold SS +13.8 ps; setup FF +187.2 ps, hold FF
+  +9.8 ps; shift hold at FF +289.7 ps. Registers at 364.3 to 504.9 ps at SS (mean 481.0); the
+  SRAM clock pins 403.2 to 442.3 ps. Insertion delay 442.7 ps at SS, 312.5 ps at TT, 238.8 ps at
+  FF (run 7: 445.3, 315.1, 241.2).
+- The abstract's LEF differs from run 7's in the supply pins only (the VDD straps' positions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 8
+   * - Global route after repair, gcells over
+     - 12
+     - 0
+   * - Setup SS after the global-route repair (ps)
+     - -56.6
+     - -2.9
+   * - Setup SS / hold, extracted, before the ECO (ps)
+     - -64.3 / +15.0
+     - -18.2 / -7.6 (FF)
+   * - Setup SS, final (ps)
+     - +3.6 (28 cells to LVT)
+     - +5.2 (no swap)
+   * - Hold SS / FF, final (ps)
+     - +16.9 / +7.4
+     - +13.8 / +9.8

@@ -1,6 +1,25 @@
 ==========================
-llc_bank: sign-off run 7
+llc_bank: sign-off run 8
 ==========================
+
+``signoff run signoff/llc_bank.toml -j 4 --record`` (signoff 1.6d) on the bank of run 8
+(runs/llc_bank_route.rst): the supply straps one to a gcell column, thirty rip-up rounds in the
+final global route, the scan chains ordered ahead of setup repair. Verdict::
+
+    SIGNOFF PASS llc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+- slack: 36 of 36 items; setup +5.2 ps at SS (``setup_slack_ns=0.005241``), hold +9.8 ps
+  (``hold_slack_ns=0.0098``), both modes, every corner.
+- ir: VDD 0.753% (4.74 mV at an input buffer at (0.78, 12.69) um, by the west pins), VSS 0.641%;
+  run 7: 0.60% and 0.64%. The VDD straps lie 1.9 um further east over each SRAM than in run 7.
+- mutants: 96.7% and 85% with the bank's own bench; 83.3% and 65% by the design's bench alone,
+  which binds at a release (signoff/pending, bank_mutants_release).
+- record: the run's 26 figures are in runs/signoff.csv (cell area 2,508.6 um2, wire length
+  402,496 um, power 43.0 mW).
+- Run time 2,051 s with -j 4, beside the slice's placement on 8 threads.
+
+Run 7
+=====
 
 ``signoff run signoff/llc_bank.toml -j 4 --record`` (signoff 1.6d) on the bank of run 7
 (runs/llc_bank_route.rst): run 6's flow rebuilt from synthesis, with the Vt swap after the ECO.

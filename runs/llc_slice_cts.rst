@@ -339,3 +339,12 @@ jobs (load about 10 on 15 cores, 46 GB of memory and 1.5 GB of swap in use). Rou
 violations (27,300 on the route of runs/llc_slice_route.rst); round 1 had reached 40% (14,648)
 after 100 minutes in all, and the run was stopped for time, with nothing saved. Final and
 sign-off were not run on this RTL.
+
+Flow change after run 8
+=======================
+
+The tree stage now orders the scan chains again ahead of setup repair, not after it
+(flow/llc_slice/cts.tcl), and the chain linker keeps buffers with no output net, which are the
+tree's dummy loads (flow/common/scan.tcl). The same order made the bank's repair_design fault
+(runs/llc_bank_route.rst, run 8). Run 8's figures above come from the flow before this change;
+the slice's tree has not run since.

@@ -234,3 +234,24 @@ spine (runs/llc_slice_place.png, 500 pixels of build/llc_slice/place_density.png
 wire from the north pins. The sign-off bench gives every locked figure as before;
 ``bench_miss_interval`` reads 8.04 cycles (8.0 before). Mutants: 26 of 30 and 14 of 20, the same
 six survivors in control logic as on bcc95c1.
+
+Run 11: the bank's run-8 views
+==============================
+
+``make slice-place`` from synthesis on the bank's run-8 views (runs/llc_bank_route.rst, run 8:
+the supply straps moved, insertion delay 442.7 ps at SS against 445.3), the RTL and flow of run 10,
+8 threads. Synthesis as run 10 (54,762 cells, 13,915 flops, 82 clock gates); placement 1,172 s,
+1.9 GB, 63,036 standard cells, 631 cipher cells to SLVT (1.0%)::
+
+    wns_ps -25.9
+    tns_ps -3817.7
+    (top)        -25.9  rsp_data[244]_reg/D     (rsp_ready, 425 ps budget)
+    port:mem_     -5.9  mem_fill_ready
+    u_memport     -6.1  u_memport.f_state[1]_reg/D
+    u_cipher      +1.0
+    u_decide      +6.2
+
+Within the -47 ps target (run 10: -37.2 ps, TNS -11.3 ns). The worst path is run 10's:
+``rsp_ready`` from its north pin through 152 ps of buffered wire to the response registers' select
+logic. Only the bank's views changed, so the gain is the placer's and the repair's different
+outcome on them, not a design change.

@@ -12,13 +12,15 @@ project's own Tcl stages.
 The bank's own layout, routed: runs/llc_bank_layout.png.
 
 **Status: llc_bank signed off, llc_slice placed within target, not signed off.** The bank gives
-SIGNOFF PASS at its own level (run 7, runs/llc_bank_signoff.rst): every check, both modes, setup
-+3.6 ps and hold +7.4 ps. The slice is placed at -37.2 ps at SS (run 10 of
-runs/llc_slice_place.rst, target -47 ps) since the fill channel's clock gates take their enables
-from registers. After the clock tree it misses setup by 146.7 ps at SS, and by 212.5 ps after the
-global-route repair (run 8 of runs/llc_slice_cts.rst; 233.8 and 263.0 ps on the RTL before):
-`rsp_ready` into the response registers and the banks' outputs into the top's registers are the
-worst paths, where the 5% derates take some 86 ps at the top's 860 ps of clock latency. Its last
+SIGNOFF PASS at its own level (run 8, runs/llc_bank_signoff.rst): every check, both modes, setup
++5.2 ps and hold +9.8 ps, and its global route after repair has no gcell over (run 8 of
+runs/llc_bank_route.rst: each supply strap now has a gcell column of its own). The slice is placed
+at -25.9 ps at SS on the bank's run-8 views (run 11 of runs/llc_slice_place.rst, target -47 ps).
+After the clock tree, on the bank's run-7 views, it misses setup by 146.7 ps at SS, and by
+212.5 ps after the global-route repair (run 8 of runs/llc_slice_cts.rst; 233.8 and 263.0 ps on
+the RTL before): `rsp_ready` into the response registers and the banks' outputs into the top's
+registers are the worst paths, where the 5% derates take some 86 ps at the top's 860 ps of clock
+latency. The slice's tree and later stages have not run on the bank's run-8 views. Its last
 detailed route, GDS and sign-off ran on the bank's run-4 views and the RTL before; its open checks
 are in `signoff/pending`.
 
@@ -38,7 +40,7 @@ um, doc/plan.rst, Floorplan) holds 52.4% at placement with its SRAM input buffer
 
 Figures come from the RTL of commit bcc95c1 and the flow as committed with this README, unless a
 row names another (rows that name the slice's placement run 10 or tree run 8 are on the RTL of
-commit 0af72ea, the RTL committed with this README); the bank is its run 7 (runs/llc_bank_route.rst), the slice the runs of
+commit 0af72ea, the RTL committed with this README); the bank is its run 8 (runs/llc_bank_route.rst), the slice the runs of
 runs/llc_slice_cts.rst and runs/llc_slice_route.rst named in each row. Timing is at SS with 5% derates and 28 ps setup
 uncertainty. "Placed" means placement parasitics and ideal clocks; later stages have propagated
 clocks. Every figure that rests on the SRAM, which has only a typical timing view (derated 10%),
@@ -51,14 +53,14 @@ is an estimate.
 | Hit latency, farthest bank (`bench_hit_latency`) | 16 cycles | 14 (2 and 3) | `test=latency` |
 | Hit latency while rekeying (`bench_hit_latency_rekey`) | 17 cycles | 16 (2 and 3) | `test=rekey` |
 | Throughput while rekeying (`bench_req_interval_rekey`) | 4.6 cycles | 4.49 (2 and 3) | `test=rekey` |
-| llc_bank placed WNS at SS | -47 ps (5% of 941) | +22.5 ps | `make bank-place`, runs 4 to 7 |
-| llc_bank after the clock tree, SS / FF | 0 ps setup and hold | setup -1.8 / +204 ps, hold +18.7 / +6.0 ps; registers 356.8 to 493.3 ps at SS | `make bank-cts`, runs 6 and 7 |
+| llc_bank placed WNS at SS | -47 ps (5% of 941) | +22.5 ps | `make bank-place`, runs 4 to 8 |
+| llc_bank after the clock tree, SS / FF | 0 ps setup and hold | setup +21.0 / +203.0 ps, hold +19.4 / +5.9 ps; registers 356.8 to 493.3 ps at SS | `make bank-cts`, run 8 |
 | llc_bank global route after repair | 0 gcells over | 0 gcells over, SS -2.9 ps (one endpoint); run 7: 12 over by one track, all in the columns of the supply straps' via stacks, -56.6 ps | `make bank-groute`, runs/llc_bank_route.rst, run 8 |
-| llc_bank detailed route, final | 0 violations, 0 ps | 0 violations; extracted SS setup +3.6 ps, hold +16.9 ps; FF setup +182.0 ps, hold +7.4 ps (ECO, whole bank routed again, then 28 cells to LVT without new wires); GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, run 7 |
-| llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 7 |
-| llc_bank static IR drop | 3% | 0.60% VDD, 0.64% VSS | sign-off ir, run 7 |
-| llc_slice placed WNS at SS | -47 ps | -37.2 ps, TNS -11.3 ns (rsp_ready into the response registers); clock-gate enables checked with their subtrees' lead. Run 7, before the fill gates took their enables from registers: -101.4 ps | `make slice-place`, runs/llc_slice_place.rst, run 10 |
-| Early sign-off (`signoff run --early`) | PASS at both levels | bank placed: PASS (CI); slice placed, run 10: PASS (lock, placement, exceptions, constrained, sdc; 63,948 timed endpoints, 21 exceptions) | CI; `make slice-early` |
+| llc_bank detailed route, final | 0 violations, 0 ps | 0 violations; extracted SS setup +5.2 ps, hold +13.8 ps; FF setup +187.2 ps, hold +9.8 ps (ECO, whole bank routed again; the Vt swap found nothing to swap); GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, run 8 |
+| llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 8 |
+| llc_bank static IR drop | 3% | 0.75% VDD, 0.64% VSS (run 7: 0.60%, 0.64%) | sign-off ir, run 8 |
+| llc_slice placed WNS at SS | -47 ps | -25.9 ps, TNS -3.8 ns (rsp_ready into the response registers), on the bank's run-8 views; run 10, the same RTL on the run-7 views: -37.2 ps; run 7, before the fill gates took their enables from registers: -101.4 ps | `make slice-place`, runs/llc_slice_place.rst, run 11 |
+| Early sign-off (`signoff run --early`) | PASS at both levels | bank placed: PASS (CI); slice placed, run 11: PASS (lock, placement, exceptions, constrained, sdc; 63,948 timed endpoints, 21 exceptions) | CI; `make slice-early` |
 | llc_slice after the clock tree | 0 ps | setup -146.7 ps SS (rsp_ready into the response registers; the banks' outputs), FF +59.2 ps; hold +12.1 ps SS, -8.6 ps FF (run 7, before the fill gates' change: -233.8 ps) | `make slice-cts`, runs/llc_slice_cts.rst, run 8 |
 | llc_slice global route and repair | 0 gcells over | 1 gcell over before repair, 3 after it (run 7: 0); SS -229.2 ps before repair, -212.5 ps (TNS -234.9 ns) after it; hold SS +15.4 ps, FF -12.3 ps | `make slice-groute`, runs/llc_slice_cts.rst, run 8 |
 | llc_slice detailed route | 0 violations | 8 markers after five rounds (27,300, 4,460, 3,192, 103, 8), on two nets of the scan enable's tree | `make slice-route`, runs/llc_slice_route.rst |
@@ -74,7 +76,7 @@ is an estimate.
 | Mutants | 85% and 70% | bank 29/30 and 17/20 with its own bench (25/30 and 13/20, 83.3% and 65%, by the slice bench alone; the other survivors need behaviours the slice never drives, `signoff/pending`); slice 26/30 and 14/20 (run 10's RTL) | sign-off mutants |
 | SLVT share | at most 25% | 0.03% of both levels' 210,167 routed cells (63 in the top's cipher paths); bank 0% | `scripts/power_estimate.sh` (SLVT count) |
 | Idle / sustained standard-cell power at SS | at most 15% | 14.2% with leakage, 12.8% without (both levels routed, extracted, propagated clocks; the top alone 19.1%; RTL before the fill gates' change); at placement on this RTL, ideal clocks: 10.4% with leakage, 8.8% without | `scripts/power_estimate.sh` on both final databases, runs/power_final.rst; on both placements, runs/power_placement.rst (last section) |
-| Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (the slice's 1.80% and 1.88% at the bank pins plus the bank's own 0.62% and 0.65% of run 4, 0.60% and 0.64% in run 7); the slice's grid below M7 doubled over the banks, M7 to M9 straps at half the pitch (runs/llc_slice_route.rst, IR) | `scripts/ir_combined.py` on both sign-off runs |
+| Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (the slice's 1.80% and 1.88% at the bank pins plus the bank's own 0.62% and 0.65% of run 4; the bank's own is 0.75% and 0.64% in run 8, and the script has not run on it, since the slice's sign-off has not run on the run-8 views); the slice's grid below M7 doubled over the banks, M7 to M9 straps at half the pitch (runs/llc_slice_route.rst, IR) | `scripts/ir_combined.py` on both sign-off runs |
 | Flat timing across both levels | 0 ps | SS: setup -282.7 ps (TNS -160 ns), hold -26.4 ps; FF: setup -41.0 ps, hold -38.1 ps; the banks' registers 10.5 to 32.7 ps after the top's mean | `make flat-sta`, runs/llc_slice_flat.rst |
 
 `FVB_DEPTH` is 2 (runs/llc_bank_synth.rst); the bench gives the same figures at 3. The top's
