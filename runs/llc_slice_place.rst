@@ -326,3 +326,24 @@ floorplan 37 s, placement 2,104 s (2.2 GB).
 
 The miss-rate change (four fill entries, a 20-entry in-flight table, commit 52e84cc) came after
 this placement; it has not been synthesised.
+
+Run 14: the miss-rate RTL
+=========================
+
+``make slice-synth slice-place`` on the RTL of commit 52e84cc (run 13's RTL plus four fill
+entries and the 20-entry in-flight table), the bank's run-8 views (a copy of its LEF, Liberty
+and insertion files, ``SLICE_BANK_DIR=build/bank_run8_views``), the flow of run 13. 8 threads;
+synthesis 271 s, floorplan 43 s, placement 1,418 s (2.2 GB).
+
+- Synthesis: 69,191 cells (run 13: 63,515), 19,666 flops, 126 clock gates.
+- Scan: 23 clk chains of 832 to 852 flops and one of 86 on hclk.
+- Pins: 677 ports on the north edge (430 on M5, 247 on M7), 656 on the south edge (422, 234).
+- Trees: scan_en 1,047 leaves, 307 nodes; test_mode 8 leaves, 7 nodes.
+- SLVT: 24 of 76,144 cells after one round of the cipher's swap.
+- Design area 266,341 um2, 80% of the core rows' free area.
+- Setup at SS before the stage's repair -123.0 ps (686 endpoints), after it WNS -20.1 ps, TNS
+  -51.0 ps (target -47 ps). Only five ``u_memport.f_state`` registers miss (-20.1 to -4.1 ps):
+  ``mem_fill_last`` arrives at 515 ps and takes 180 ps of port buffer and wire to the memory
+  port's logic, then five levels to the register. ``mem_wb_data`` now ends at +8.0 ps
+  (``mem_req_addr[20]``), the read-pointer path of run 13 having moved with the new
+  placement; the fanout fix named there was not made.

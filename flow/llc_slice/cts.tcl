@@ -176,6 +176,12 @@ cts_report_arrivals [slice_report_file cts clock] $banks
 cts_report_taps [slice_report_file cts taps] $rows $tap_nets \
   [list ss [slice_bank_insertion SS] ff [slice_bank_insertion FF]]
 
+# The worst paths before repair, on the tree's clocks
+set before [slice_report_file cts before]
+report_checks -path_delay max -group_path_count 40 -format end > $before
+report_checks -path_delay max -group_path_count 6 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 >> $before
+
 # Each chain again, leaf by clock leaf (shift hold), ahead of setup repair: a buffer that setup
 # repair has put on a scan net and the new order leaves without a load is removed, and removing
 # it in the session that made it stopped the bank's repair_design with a segmentation fault
