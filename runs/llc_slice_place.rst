@@ -340,7 +340,7 @@ synthesis 271 s, floorplan 43 s, placement 1,418 s (2.2 GB).
 - Pins: 677 ports on the north edge (430 on M5, 247 on M7), 656 on the south edge (422, 234).
 - Trees: scan_en 1,047 leaves, 307 nodes; test_mode 8 leaves, 7 nodes.
 - SLVT: 24 of 76,144 cells after one round of the cipher's swap.
-- Design area 266,341 um2, 80% of the core rows' free area.
+- Design area 266,341 um2 with the banks, 80% of the core area (OpenROAD's report).
 - Setup at SS before the stage's repair -123.0 ps (686 endpoints), after it WNS -20.1 ps, TNS
   -51.0 ps (target -47 ps). Only five ``u_memport.f_state`` registers miss (-20.1 to -4.1 ps):
   ``mem_fill_last`` arrives at 515 ps and takes 180 ps of port buffer and wire to the memory
