@@ -492,3 +492,41 @@ The same placement, views and flow as run 9, with the tap chains named ``clk_tap
 of a picosecond: setup at SS -152.6 ps (TNS -116.4 ns), at FF +53.9 ps; hold at SS +7.9 ps, at
 FF -3.0 ps (TNS -15.1 ps). The clock reports at TT and FF and a check of the saved instance
 names were not run on this database before the record was written.
+
+Runs 11 and 12: the revised RTL, before repair
+==============================================
+
+Run 11 (placement run 13) and run 12 (placement run 14, the miss-rate RTL) were stopped in the
+stage's setup repair. Both balanced the taps as run 9 did (banks' registers 717.2 to 717.5 ps
+at SS) and both started repair from the same worst path, -185.0 ps at SS into
+``u_decide.act_twr_reg``. Run 12's worst paths before repair (``reports/cts_before.rpt``, a
+report the stage now writes) show the cause:
+
+- The path launches from ``u_decide.m_ue[15]_reg``, which sees the clock at 932.6 ps, 213 ps
+  after the mean of 719.5 ps, and is captured at 628 ps.
+- The launching register sits below clock gate ``_113610_`` (704 registers), which hangs on a
+  leaf of tap 1's tree at 622 ps and drives a subtree of six levels of its own (310 ps). Gate
+  ``_113603_`` (656 registers) is built the same way.
+- The stage only delays early groups and early leaves toward the mean, so nothing brings such
+  a group back.
+
+Run 12's tap 1 spread from 666.7 to 884.7 ps at SS (19,578 registers, mean 719.5 ps).
+
+Run 13: late gated groups moved up their tree
+=============================================
+
+A gate whose registers see the clock more than 15 ps late as a group now moves up its tap's
+tree (``slice_advance_gates`` in ``flow/llc_slice/cts.tcl``). Its clock pin goes up through the
+tree builder's buffers and the gate delays, never through a tap's own chain or an inverter, to
+the highest net that still reaches it no earlier than the group's lateness allows. Run 13
+moved both gates, ``_113603_`` (145.7 ps late) and ``_113610_`` (163.2 ps late), to the tap 1
+tree's first net. Same placement (run 14) and bank views as run 12, 8 threads.
+
+- Tap 1 now spreads from 677.2 to 800.4 ps at SS (884.7 in run 12). The mean is 720.1 ps.
+- Worst setup before repair: -128.9 ps at SS (run 12: -185.0). ``u_decide`` has left the list.
+- What remains is skew between taps and leaves. ``u_cipher.stage1_state[46]_reg`` on tap 0
+  (789 ps late, behind four leaf delays) launches into ``stage2_state[39]_reg`` on tap 1 (619
+  ps early). That is 872 ps of XOR logic, with only 37 ps of reconvergence credit because the
+  two taps part at the root. Next come the response gates' enables in ``u_egress`` (the ICGx1
+  setup of 68 ps, -128.4 ps) and ``mem_fill_last`` into ``u_memport.f_state`` (-114.9 ps).
+- The scan chains' reorder ahead of repair took the worst to -150.7 ps, where repair started.

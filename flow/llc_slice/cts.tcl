@@ -158,11 +158,75 @@ proc slice_balance_gates {block corner delay_master step tolerance prefix} {
   return $added
 }
 
+# Clock gates whose registers see the clock late as a group hang higher up their tap's tree. A
+# gate with hundreds of registers gets a deep subtree of its own: in tree run 12 the registers of
+# u_decide's wide entries saw the clock at up to 885 ps at SS against a mean of 720, and launched
+# the worst setup paths (-185 ps). Such a gate's clock pin moves up through the clock buffers
+# above it, to the highest net that reaches it no earlier than the group's lateness allows.
+proc slice_advance_gates {block corner tolerance} {
+  lassign [::clock_arrival::measure clk] name registers means
+  set mean [expr {[dict get $means $corner] * 1e12}]
+  set arrival [dict create]
+  dict for {pin corners} $registers {
+    dict set arrival [sta::get_full_name $pin] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sum 0.0
+    set count 0
+    foreach pin [slice_gate_registers $gated] {
+      if {[dict exists $arrival $pin]} {
+        set sum [expr {$sum + [dict get $arrival $pin]}]
+        incr count
+      }
+    }
+    if {$count == 0} continue
+    set late [expr {$sum / $count - $mean}]
+    if {$late < $tolerance} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set target [expr {[cts_pin_arrival $clock_pin $corner] - $late}]
+    # Up through the tree builder's buffers and the gate delays only. An inverter would turn the
+    # clock over, and a tap's own chain drives one load next to the tap, far from most gates.
+    set best $net
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_name [[$driver getInst] getName]
+      if {![string match clkbuf* $driver_name] && ![string match clk_gate_delay* $driver_name]} break
+      if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set input [[$driver getInst] findITerm A]
+      set above [$input getNet]
+      if {$above eq "NULL"} break
+      set above_driver [$above getFirstOutput]
+      if {$above_driver eq "NULL"} break
+      set above_name [[$above_driver getInst] getName]
+      if {![string match clkbuf* $above_name] && ![string match clk_gate_delay* $above_name]} break
+      if {[cts_pin_arrival $input $corner] < $target} break
+      set best $above
+      set net $above
+    }
+    if {$best eq [$clock_pin getNet]} continue
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+    utl::info FLW 365 "gate [$inst getName]: $count registers [format %.1f $late] ps late at $corner, clock pin moved to [$best getName]"
+  }
+  utl::info FLW 366 "$moved clock gates moved up their tree at $corner"
+  return $moved
+}
+
 # Each tap's registers against its banks' registers first (the taps stand equal, the stretches'
-# trees do not); then gated groups, delay ahead of their gates, and early leaves, both toward the
-# registers' mean at SS; then the taps again, since those delays move the mean
+# trees do not); then late gated groups moved up, early ones delayed ahead of their gates, and
+# early leaves, all toward the registers' mean at SS; then the taps again, since those moves
+# shift the mean
 estimate_parasitics -placement
 cts_tap_balance $block $rows $tap_nets [slice_bank_insertion SS] ss 8 clk_tap
+estimate_parasitics -placement
+slice_advance_gates $block ss 15
 estimate_parasitics -placement
 slice_balance_gates $block ss BUFx2_ASAP7_75t_R 20 15 clk_gate_delay
 detailed_placement
