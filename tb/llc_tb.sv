@@ -1643,9 +1643,10 @@ module llc_tb;
     if (!result.hit)
       fail("bench: the model misses the filled line");
 
-    // The same with up to fifteen other misses in flight ahead of it, so that it takes every other entry of the in-flight
-    // table and each entry's same-line compare holds the WRITEBACK once
-    for (int others = 1; others < 16; others++) begin
+    // The same with up to nineteen other misses in flight ahead of it, so that it takes every other entry of the 20-entry
+    // in-flight table and each entry's same-line compare holds the WRITEBACK once; with nineteen ahead the table is full
+    // and the WRITEBACK is accepted into the first entry that a fill frees
+    for (int others = 1; others < 20; others++) begin
       la_t ahead [$];
       set_seed(SEED_R0);
       u_mem.clear_logs();
