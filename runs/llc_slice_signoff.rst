@@ -104,3 +104,89 @@ on; the four control runs with no fault on pass. Caught:
   that is not outstanding), mem_wb at the memory controller (beat 1 without mem_wb_last); row
   3's gate enable cut fails at the requester (READ data against the model). No assertion
   watches a gate enable: the entry's valid flag is right and its data stale.
+
+Mutants on the revised RTL
+==========================
+
+RTL of 52e84cc (four fill entries, the 20-entry in-flight table). Four cores.
+
+``signoff run signoff/llc_slice.toml --only mutants -j 4 --out build/signoff_mut_base`` (signoff
+1.6d, bench of d23a27a, 944 s)::
+
+    OPEN  mutants      1 of 2 items passed, 944 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+* All: 25 of 30 (83.3%, bar 85%, 26 needed). Control: 14 of 20 (70%, bar 70%), 1 set aside by
+  rule (107), survivors 90, 98, 100, 104, 108 and 109.
+* The same survivors as CI's run on this RTL: 1, 9, 14, 23 and 24.
+
+The same on the bench of a2bc1f2 (the hazards run below), ``--out build/signoff_mut``, 1,012 s:
+25 of 30 and 14 of 20, the same survivors in both sets, 107 set aside.
+
+``signoff run signoff/llc_slice.toml --only design,bench,coverage -j 4 --out
+build/signoff_bench`` on a2bc1f2::
+
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  bench        16 of 16 items passed, 264 s
+    PASS  coverage     3 of 3 items passed, 288 s
+
+* Lines 99.94% (1,776 of 1,777), branches 99.49% (782 of 786).
+* Bench figures, from the workload, latency and rekey runs, which this commit leaves as they were:
+  req_interval, line_interval, mixed_req_interval and wb_line_interval 2 cycles, miss_interval 4.4
+  cycles, hit_latency 15 cycles, req_interval_rekey 4.52 cycles, hit_latency_rekey 17 cycles.
+
+``make test`` on a2bc1f2, four cores: every part passed; the slice bench 12 of 12 runs at
+FVB_DEPTH 2 and 3 (9.83 s and 9.64 s of CPU in all; the hazards run 0.79 s and 0.74 s).
+
+Survivors, each read against the RTL. None changes an output of the slice:
+
+- 1 (rtl/secded_pkg.sv:125, in bank 3's ``corrected``: the correction's condition without
+  ``syndrome[6]``): it differs only for an even number of flipped bits whose Hamming syndrome
+  names an entry bit, a tag UE. The mutant then flips one more bit of that way's corrected
+  entry. That entry counts as invalid everywhere it goes: the bank's replay compare and line
+  read mask it with ``lk_ue``, and the decision's ``vld``, ``hitm``, ``q_sel0`` and ``q_sel1``
+  mask it with ``m_ue``. The errors run makes this case three times: fix lookups in bank 3 with
+  a double error of syndrome 0x06 (the injected bits 0 and 1, positions 3 and 5; 6 is entry
+  bit 2).
+- 9 (rtl/llc_inflight.sv:372): the pending row read it as "entry 6 never marked a miss". The
+  mutated term is ``miss[6]`` as the decision branch holds it: a decision on entry 6 that is not
+  a miss clears the flag (the RTL keeps it). The miss is still set by the miss decision. It acts
+  only if an entry that holds a READ miss is decided again before its fill retires it. No
+  operation does that: a request's probes, replays and second probe are all decided before its
+  miss, and a fill is decided as a FILL, which ``dt_valid`` leaves out. A probe on the bench's 12
+  runs (a copy of the bench of a2bc1f2, not committed) saw 1,633 miss decisions, 86 of them in
+  entry 6, and no decision on an entry that held a miss.
+- 14 (rtl/bank_tag.sv:216, bank 6's ``res_rdc`` stuck at 1): every lookup result of bank 6
+  then reads C in B3 and loads the image of its own slot in B4 (``cmd_lk_img`` is the slot
+  plus 1 for every lookup, whether or not ``cmd_lk_rdc`` is set). A write reads its own
+  operation's image in B8. The next lookup with the same image is four slots later and loads
+  it in its own B4, eight cycles after the first; a replay runs two cycles late and the top
+  issues nothing in the slot after it. So no extra load lands between an image's load and its
+  write, and the extra C reads reach nothing else.
+- 23 (rtl/llc_bank.sv:119, bank 1's ``enable_in`` stuck at 1) and 24 (rtl/icg.sv:9, the return
+  network's merge gate enable stuck at 1): clock gates held open, so the registers behind them
+  also load in cycles where the RTL holds them. For 24, ``s1_data`` is read only under
+  ``r3_eg == EG_READ`` or ``s1_valid``, and each of those follows a cycle with ``mid_exp``, in
+  which the RTL loads it too. For 23, bank 1's registers run in cycles without ``cmd_en``; the
+  traces below show no output change. Power only: only the clock pins of the gated registers or
+  their power show them, and the bench may not look inside the design.
+
+How this was seen: a copy of the bench, not committed, that folds every output of the slice
+into a hash at every clk edge and prints it every 500 cycles, with the AHB outputs. Built with
+the bench of d23a27a on the mutated netlist of build/signoff_mut_base, each survivor on, the 12
+runs of design.json and the random run at seeds 3 to 10: every survivor gives the unmutated
+design's hashes in all 20 runs. Mutant 0, which sign-off catches, changes the hashes in 19 of
+the 20 (first at 1,000 to 10,500 cycles); the stuck run, 900 ns long, does not reach it. A
+run that does not reach a survivor's case shows nothing: the probes above show that the runs
+reach mutant 1's case and hold READ misses in entry 6; 14, 23 and 24 act in every lookup or
+idle cycle of their bank or gate.
+
+By this reading no test at the ports can catch these five; sign-off's proof did not decide them
+within its time. The bar of 26 of 30 is not met on this draw.
+
+Hazards run: the late-fill case (READ X misses, WRITEBACK X waits for the fill) ran with 1 to 15
+misses ahead, sized for the 16-entry table, so the READ held entries 1 to 15 only. It now runs
+with 1 to 19 ahead (a2bc1f2): a probe saw the READ miss in entries 1 to 19 and the WRITEBACK
+answered after X's fill each time; with 19 ahead the table is full and the WRITEBACK was accepted
+292 cycles after the READ, into entry 0 when the first fill freed it, 600 cycles before X's fill.
+The hazards run takes 17 us of simulated time (13 us before).
