@@ -90,7 +90,7 @@ is an estimate.
 | Scan shift through every chain | every chain | bank placed netlist: 4 of 4 pass, fails as it must with one chain broken (CI); final netlists of both levels (`make slice-scan-final`, Icarus): 48 of 48 chains pass (35,064 flops), fails as it must with chain 32 broken | `make bank-scan`, `make slice-scan-final` |
 | No control output unknown after reset | none | none, rst_n in mid-traffic included | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% | sign-off coverage (both runs above) |
-| Mutants | 85% and 70% | bank, by its own bench (the design's since this change): 27/30 and 17/20 (90%, 85%), 29/30 with the scan run of its extra bench, RTL only; survivors 14, 92, 107, 91, and 5 and 6 at a release, each read against the RTL in runs/llc_bank_signoff.rst (the slice bench alone: 25/30 and 13/20); slice 25/30 (83.3%, under the 85% bar; `signoff/pending`, llc_slice:mutants) on the revised RTL of 52e84cc, 26/30 and 14/20 on the RTL before (0af72ea) | sign-off mutants, build/so_bank |
+| Mutants | 85% and 70% | bank, by its own bench (the design's since this change): 27/30 and 17/20 (90%, 85%), 29/30 with the scan run of its extra bench, RTL only; survivors 14, 92, 107, 91, and 5 and 6 at a release, each read against the RTL in runs/llc_bank_signoff.rst (the slice bench alone: 25/30 and 13/20); slice 25/30 and 14/20 (83.3%, under the 85% bar; `signoff/pending`, llc_slice:mutants) on the revised RTL of 52e84cc with the bench of a2bc1f2, its five survivors read against the RTL and seen in no output (runs/llc_slice_signoff.rst, Mutants on the revised RTL); 26/30 and 14/20 on the RTL before (0af72ea) | sign-off mutants, build/so_bank; slice build/signoff_mut |
 | SLVT share | at most 25% | 0.03% of both levels' 210,167 routed cells (63 in the top's cipher paths); bank 0% | `scripts/power_estimate.sh` (SLVT count) |
 | Idle / sustained standard-cell power at SS | at most 15% | 14.2% with leakage, 12.8% without (both levels routed, extracted, propagated clocks; the top alone 19.1%; RTL before the fill gates' change); at placement on this RTL, ideal clocks: 10.4% with leakage, 8.8% without | `scripts/power_estimate.sh` on both final databases, runs/power_final.rst; on both placements, runs/power_placement.rst (last section) |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (the slice's 1.80% and 1.88% at the bank pins plus the bank's own 0.62% and 0.65% of run 4; the bank's own is 0.75% and 0.64% in run 8, and the script has not run on it, since the slice's sign-off has not run on the run-8 views); the slice's grid below M7 doubled over the banks, M7 to M9 straps at half the pitch (runs/llc_slice_route.rst, IR) | `scripts/ir_combined.py` on both sign-off runs |
