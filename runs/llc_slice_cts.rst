@@ -530,3 +530,19 @@ tree's first net. Same placement (run 14) and bank views as run 12, 8 threads.
   two taps part at the root. Next come the response gates' enables in ``u_egress`` (the ICGx1
   setup of 68 ps, -128.4 ps) and ``mem_fill_last`` into ``u_memport.f_state`` (-114.9 ps).
 - The scan chains' reorder ahead of repair took the worst to -150.7 ps, where repair started.
+
+After the stage's repair (4,074 s on 8 threads, 3.6 GB):
+
+- Setup at SS -96.6 ps (TNS -9.6 ns, 463 endpoints; ``u_cipher.stage2_state[7]_reg``), at FF
+  +65.7 ps. Repair resized 2,912 cells (2,500 of them Vt swaps), inserted 319 buffers and
+  cloned 22 cells.
+- Hold at SS -43.7 ps, at FF -62.5 ps (TNS -13.3 ns). Hold repair inserted 854 buffers and
+  stopped with misses left (RSZ-0064). The worst is a shift path into
+  ``u_decide.h_ent1[231]_reg/SI``.
+- Delays: 113 buffers ahead of 69 clock gates, 1,304 on early leaves.
+- Port registers: none outside 47 ps of the mean at SS, TT or FF (run 9: 23). The worst is
+  +44.5 ps at SS (``u_inflight.mq_rp_reg``, ``mem_req_ready``).
+- Clock slew at TT is over 60 ps at 18 register pins, the worst 164.4 ps at
+  ``u_decide.m_ent0[320]_reg``. These are the tree builder's upper nets in the spine, whose
+  BUFx12f drivers each reach nine loads over up to 143 um of height. The global-route repair
+  now gives each such net a copy of its driver beside the far half of its loads.

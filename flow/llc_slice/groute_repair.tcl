@@ -94,10 +94,11 @@ proc slice_split_clock_nets {block limit prefix} {
   return $split
 }
 
-# Slew at SS runs some 5 to 10 ps above TT on these nets; 50 ps leaves room for the routes
+# Both changes inside an incremental route: the resizer stops on cells without routes (EST-0104).
+# Slew at SS runs some 5 to 10 ps above TT on these nets; 50 ps leaves room for the routes.
+global_route -start_incremental
 slice_split_clock_nets $block 50 clk_split
 detailed_placement
-estimate_parasitics -global_routing
 
 # Early leaves again, on the routes' parasitics. On tree run 13's global route,
 # u_cipher.stage2_state[7]_reg on tap 1 saw the clock at 586 ps (early edge, derated) and the
@@ -105,6 +106,7 @@ estimate_parasitics -global_routing
 # (-141.0 ps at SS).
 cts_balance_leaves $block ss BUFx2_ASAP7_75t_R 20 15 clk_leaf_groute
 detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 cts_report_corners [file rootname [slice_report_file groute_balanced timing]]
 
