@@ -137,6 +137,82 @@ proc slice_pull_late {block corner tolerance reach room} {
   return $moved
 }
 
+# Clock nets whose registers see a slow edge get a second driver. The tree builder's upper
+# buffers in the spine drive leaves spread over up to 140 um of height: in tree run 13 such nets
+# gave clock pins 60 to 164 ps of slew at TT (sign-off allows 60). The driver is copied beside
+# the half of the loads farther from it, on the same input net, so both halves keep their
+# arrival within a few ps.
+proc slice_split_clock_nets {block limit prefix} {
+  set nets [dict create]
+  foreach clock {clk hclk} {
+    lassign [::clock_arrival::measure $clock] name registers means
+    dict for {pin corners} $registers {
+      if {[get_property $pin slew_max] <= $limit} continue
+      set label [get_full_name $pin]
+      # the database escapes brackets in names, the timer does not
+      set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $label]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [file dirname $label]]
+      }
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm [file tail $label]] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  set split 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set input [[$driver_inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [concat [list $iterm] [cts_pin_center $iterm]]
+      }
+    }
+    if {[llength $loads] < 2} continue
+    # halves along the box's longer side
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] > [$box dy] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    lassign [cts_pin_center $driver] driver_x driver_y
+    set far {}
+    set far_distance -1
+    set far_center {}
+    foreach group $halves {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set center_x [expr {$sum_x / [llength $group]}]
+      set center_y [expr {$sum_y / [llength $group]}]
+      set distance [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far $group
+        set far_distance $distance
+        set far_center [cts_core_point $block $center_x $center_y]
+      }
+    }
+    set new_net [cts_net $block ${prefix}_$split]
+    cts_buffer $block $master ${prefix}_$split {*}$far_center $input $new_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    incr split
+  }
+  utl::info FLW 367 "[dict size $nets] clock nets with register pins over $limit ps of slew; $split split"
+  return $split
+}
+
 # Each tap's banks against the top's registers below it again, on global-route parasitics, one
 # round inside an incremental route (flow/common/cts.tcl, cts_tap_balance)
 set banks [cts_macro_clock_pins $block llc_bank clk]
@@ -144,6 +220,18 @@ lassign [cts_find_taps $block $banks clk_trunk] rows tap_nets
 global_route -start_incremental
 slice_pull_late $block ss 40 60 4
 cts_tap_balance $block $rows $tap_nets [slice_bank_insertion SS] ss 8 clk_tap_groute 1 {}
+detailed_placement
+
+# Slow clock edges split, then early leaves delayed, on the routes' parasitics. On tree run 13's
+# global route, u_cipher.stage2_state[7]_reg on tap 1 saw the clock at 586 ps (early edge,
+# derated) and the stage-1 register feeding it on tap 0 at 782 ps (late edge), so the path lost
+# 196 ps to skew (-141.0 ps at SS). Slew at SS runs some 5 to 10 ps above TT on the split nets,
+# so 50 ps leaves room for the detailed routes.
+estimate_parasitics -global_routing
+slice_split_clock_nets $block 50 clk_split
+detailed_placement
+estimate_parasitics -global_routing
+cts_balance_leaves $block ss BUFx2_ASAP7_75t_R 20 15 clk_leaf_groute
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
