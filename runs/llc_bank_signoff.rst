@@ -73,7 +73,18 @@ llc_bank (bench_hit_latency and the rest), which the bank's bench does not print
 ``--only bench --record`` writes nothing, since the bench gives no figure, so only a whole
 ``--record`` run renews them. ``signoff run signoff/llc_bank.toml --record -j 4 --out
 build/so_bank_rec3`` then gave SIGNOFF PASS (27 passed) and wrote the 13 figures that the run
-measures, without the slice bench's rows. The release run has not been repeated since.
+measures, without the slice bench's rows.
+
+The release run was then repeated on commit 46f5954 (the bank's RTL, flow and run-8 databases
+unchanged), after ``make handoff-bank`` had rebuilt the hand-off views from the run-8 database
+(``HANDOFF_BANK_DB`` pointed at its files, so no flow stage ran). The views' Liberty equals the
+committed views/ line for line below their generator line. ``signoff run signoff/llc_bank.toml
+--release -j 4 --out build/so_bank_rel2`` (four cores, 1,671 s to the last check)::
+
+    SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+
+rebuilt passes 4 of 4, and mutants passes at the release bars with survivors 5 and 6 as noted
+below. Setup +5.2 ps and hold +9.8 ps, as in run 8.
 
 Survivors, each read against the RTL. Caught by nothing at a release:
 
