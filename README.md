@@ -74,9 +74,9 @@ is an estimate.
 | llc_bank after the clock tree, SS / FF | 0 ps setup and hold | setup +21.0 / +203.0 ps, hold +19.4 / +5.9 ps; registers 356.8 to 493.3 ps at SS | `make bank-cts`, run 8 |
 | llc_bank global route after repair | 0 gcells over | 0 gcells over, SS -2.9 ps (one endpoint); run 7: 12 over by one track, all in the columns of the supply straps' via stacks, -56.6 ps | `make bank-groute`, runs/llc_bank_route.rst, run 8 |
 | llc_bank detailed route, final | 0 violations, 0 ps | 0 violations; extracted SS setup +5.2 ps, hold +13.8 ps; FF setup +187.2 ps, hold +9.8 ps (ECO, whole bank routed again; the Vt swap found nothing to swap); GDS and views (LEF, Liberty SS/TT/FF) written | `make bank-abstract`, run 8 |
-| llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 8 |
+| llc_bank sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, figures in runs/signoff.csv; the release run (`--release`, commit 46f5954): SIGNOFF PASS, 30 checks, rebuilt 4 of 4 | `signoff run signoff/llc_bank.toml`, runs/llc_bank_signoff.rst, run 8 |
 | llc_bank static IR drop | 3% | 0.75% VDD, 0.64% VSS (run 7: 0.60%, 0.64%) | sign-off ir, run 8 |
-| llc_slice placed WNS at SS | -47 ps | -22.6 ps, TNS -0.89 ns (RTL of 91ce04a, pins over the spine's edges, scan_en and test_mode trees); run 11 on the RTL before: -25.9 ps, TNS -3.8 ns | `make slice-place`, runs/llc_slice_place.rst, run 13 |
+| llc_slice placed WNS at SS | -47 ps | -20.1 ps, TNS -51 ps (RTL of 52e84cc); run 13 on 91ce04a: -22.6 ps, TNS -0.89 ns | `make slice-place`, runs/llc_slice_place.rst, run 14 |
 | Early sign-off (`signoff run --early`) | PASS at both levels | bank placed: PASS (CI); slice placed, run 11: PASS (lock, placement, exceptions, constrained, sdc; 63,948 timed endpoints, 21 exceptions) | CI; `make slice-early` |
 | llc_slice after the clock tree | 0 ps | setup -146.7 ps SS (rsp_ready into the response registers; the banks' outputs), FF +59.2 ps; hold +12.1 ps SS, -8.6 ps FF (run 7, before the fill gates' change: -233.8 ps) | `make slice-cts`, runs/llc_slice_cts.rst, run 8 |
 | llc_slice global route and repair | 0 gcells over | 1 gcell over before repair, 3 after it (run 7: 0); SS -229.2 ps before repair, -212.5 ps (TNS -234.9 ns) after it; hold SS +15.4 ps, FF -12.3 ps | `make slice-groute`, runs/llc_slice_cts.rst, run 8 |
@@ -84,9 +84,9 @@ is an estimate.
 | llc_slice final, extracted, bank's run-4 views | 0 ps setup and hold | SS setup -262.4 ps (TNS -119 ns), hold -42.1 ps; FF setup -37.3 ps, hold -47.1 ps; GDS written (merged with the bank's) | `make slice-final`, runs/llc_slice_route.rst |
 | llc_slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass and drc passes in its own run (682 sampled windows); lvs, ir, structure and macros failed only on pending rows left from the run before, now removed; routing (2 markers on a scan-enable net), levels (the bank is OPEN) and record are now pending, slack, clocks and electrical open (runs/llc_slice_signoff.rst) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst |
 | llc_bank cells (synthesis) | about 22,000 | 11,792 (2,644 flops, 15 clock gates) | `make bank-synth` |
-| llc_slice top cells (synthesis) | sign-off's ceiling 120,000 | 63,515 (18,201 flops, 100 clock gates), RTL of 91ce04a; the miss-rate change of 52e84cc adds some 1,466 registers, not yet synthesised | `make slice-synth`, runs/llc_slice_place.rst, run 13 |
+| llc_slice top cells (synthesis) | sign-off's ceiling 120,000 | 69,191 (19,666 flops, 126 clock gates), RTL of 52e84cc | `make slice-synth`, runs/llc_slice_place.rst, run 14 |
 | Bank utilization | 52% | 52.4% at placement (core 250.02 x 124.764 um, SRAM input buffers included) | `make bank-check` |
-| Scan chains, at most 1,000 flops, one clock each | both levels | bank 4 x 661; top 23 on clk (775 to 788) and 1 x 86 on hclk (scan_in[55:32]), placement run 13 | `make bank-check`, placement log |
+| Scan chains, at most 1,000 flops, one clock each | both levels | bank 4 x 661; top 23 on clk (832 to 852) and 1 x 86 on hclk, placement run 14 | `make bank-check`, placement log |
 | Scan shift through every chain | every chain | bank placed netlist: 4 of 4 pass, fails as it must with one chain broken (CI); final netlists of both levels (`make slice-scan-final`, Icarus): 48 of 48 chains pass (35,064 flops), fails as it must with chain 32 broken | `make bank-scan`, `make slice-scan-final` |
 | No control output unknown after reset | none | none, rst_n in mid-traffic included | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% | sign-off coverage (both runs above) |
