@@ -546,3 +546,56 @@ After the stage's repair (4,074 s on 8 threads, 3.6 GB):
   ``u_decide.m_ent0[320]_reg``. These are the tree builder's upper nets in the spine, whose
   BUFx12f drivers each reach nine loads over up to 143 um of height. The global-route repair
   now gives each such net a copy of its driver beside the far half of its loads.
+
+Run 13: global route and repair
+===============================
+
+``groute.tcl`` and ``groute_repair.tcl`` on tree run 13, 8 threads; 703 s and 3,553 s
+(6.1 GB). Two tries of the repair session stopped before the flow was changed:
+
+- With the clock split and the leaves' balance in the repair session, repair_timing stopped on
+  EST-0104 (inconsistent parasitics state), whether or not those edits sat inside an incremental
+  route. As the comment in ``groute.tcl`` already warned, the resizer does not run after a global
+  route in the same session. Both edits now run in the first session, inside its incremental
+  route.
+- The first try's balance gave -133.9 ps before repair, against -141.0 ps without it.
+
+The run as committed:
+
+- Clock edits: 9 of 1,351 late registers moved to a leaf on time, 18 clock nets split (every
+  net with a register pin over 50 ps at SS), and 781 delay buffers on early leaves. The top's
+  mean came down to 698.6 ps at SS. The banks' registers stand 10.3 to 30.7 ps after it.
+- ``groute_first_timing`` reads -173.5 ps because the SDC's reference register was chosen
+  before the edits. Read again at the repair session's start, it gives -164.8 ps, TNS -58.1 ns.
+- Setup repair: 1,642 cells resized, 166 buffers, 46 clones. Hold repair: 4,203 buffers, with
+  a few misses left (RSZ-0064).
+- After the second global route there is no overflow on any layer. Wire is 1,711,194 um, with
+  M3 the fullest at 33.2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, run 13
+     - Setup SS (ps)
+     - TNS SS (ns)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - before repair
+     - -164.8
+     - -58.1
+     - -63.4
+     - +103.8
+     - -89.3
+   * - after repair
+     - -94.8
+     - -28.8
+     - -0.8
+     - +117.1
+     - -18.8 (TNS -2.7 ns)
+
+The worst setup paths are u_cipher's stage 1 on tap 0 into its stage 2 on tap 1. The launch
+sees the clock at 816.5 ps and the capture at 611.2 ps, so about 205 ps of the cycle goes to
+skew, of which reconvergence credit gives back 34.8 ps. The ECO stage now delays such capture
+leaves where what they launch can give the time up (``slice_capture_skew``,
+flow/llc_slice/eco.tcl).
