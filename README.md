@@ -11,19 +11,19 @@ project's own Tcl stages.
 
 The bank's own layout, routed: runs/llc_bank_layout.png.
 
-**Status: llc_bank signed off, llc_slice revised (RTL, pins, clock trunk) and placed within
-target, not signed off.** The bank gives SIGNOFF PASS at its own level (run 8,
-runs/llc_bank_signoff.rst), now with its own bench as the design's bench (runs/llc_bank_signoff.rst,
-mutants 27/30 and 17/20 by that bench alone). The slice's RTL was revised (below), its ports now
-stand over the spine's north and south edges, its clock comes down the spine on a trunk with one tap
-a bank row, and the scan enable and test mode have trees built by location from their ports. On the
-RTL of 91ce04a it is placed at -22.6 ps at SS (placement run 13, runs/llc_slice_place.rst, target
--47 ps); its tree stage on that placement (tree run 11, the trunk's first run on the revised RTL) had balanced the
-four taps (the banks' registers at 717.3 to 717.5 ps at SS, the taps' own registers at 710.1 to
-727.0 ps) and stood at -185.1 ps at SS before setup repair when this README was written
-(runs/llc_slice_cts.rst). Global route, detailed route, the new ECO
-stage (flow/llc_slice/eco.tcl, not yet run at the top) and sign-off have not run on this RTL; the
-open checks are in `signoff/pending`.
+**Status: llc_bank signed off (also at its release bars), llc_slice routed on the miss-rate RTL and
+not signed off.** The bank gives SIGNOFF PASS at its own level (run 8), and again with
+`--release`, where rebuilt views and mutants are checked too (runs/llc_bank_signoff.rst). The
+slice's ports stand over the spine's north and south edges. Its clock comes down the spine on a
+trunk with one tap per bank row, and the scan enable and test mode have trees built by location
+from their ports. On the RTL of 52e84cc the slice is placed at -20.1 ps at SS (placement run 14,
+runs/llc_slice_place.rst; target -47 ps). After the tree it stands at -96.6 ps (tree run 13, where
+late gated groups now move up their tap's tree; -185.0 ps before that change). After the
+global-route repair it stands at -94.8 ps, TNS -28.8 ns, with no overflow and hold at -0.8 ps
+(SS) and -18.8 ps (FF) (runs/llc_slice_cts.rst, run 13). What is left is clock skew between the
+cipher's stages on adjacent taps, and the ECO stage now answers it with useful skew at the capture
+leaves. Detailed route, the ECO, the final stage and sign-off of this database are in
+runs/llc_slice_route.rst as far as they ran. The open checks are listed in `signoff/pending`.
 
 RTL: the top was revised for timing, throughput and power, each change from a report or a
 requirement (doc/plan.rst; doc/review.rst, "Review of the top's revision"):
@@ -52,8 +52,8 @@ buffers.
 ## Targets and results
 
 Each row names the RTL and run behind its figure. Bench figures are from the RTL of 52e84cc
-(`make test`, FVB_DEPTH 2 and 3); slice layout figures from placement run 13 and tree run 11
-(RTL of 91ce04a) where the row says so, else from the older run it names (RTL of 0af72ea for the
+(`make test`, FVB_DEPTH 2 and 3); slice layout figures from placement run 14, tree run 13 and its global
+route (RTL of 52e84cc) where the row says so, else from the older run it names (RTL of 0af72ea for the
 slice's placement run 10 and tree run 8, bcc95c1 before); the bank is its run 8
 (runs/llc_bank_route.rst). Timing is at SS with 5% derates and 28 ps setup
 uncertainty. "Placed" means placement parasitics and ideal clocks; later stages have propagated
@@ -78,8 +78,8 @@ is an estimate.
 | llc_bank static IR drop | 3% | 0.75% VDD, 0.64% VSS (run 7: 0.60%, 0.64%) | sign-off ir, run 8 |
 | llc_slice placed WNS at SS | -47 ps | -20.1 ps, TNS -51 ps (RTL of 52e84cc); run 13 on 91ce04a: -22.6 ps, TNS -0.89 ns | `make slice-place`, runs/llc_slice_place.rst, run 14 |
 | Early sign-off (`signoff run --early`) | PASS at both levels | bank placed: PASS (CI); slice placed, run 11: PASS (lock, placement, exceptions, constrained, sdc; 63,948 timed endpoints, 21 exceptions) | CI; `make slice-early` |
-| llc_slice after the clock tree | 0 ps | setup -146.7 ps SS (rsp_ready into the response registers; the banks' outputs), FF +59.2 ps; hold +12.1 ps SS, -8.6 ps FF (run 7, before the fill gates' change: -233.8 ps) | `make slice-cts`, runs/llc_slice_cts.rst, run 8 |
-| llc_slice global route and repair | 0 gcells over | 1 gcell over before repair, 3 after it (run 7: 0); SS -229.2 ps before repair, -212.5 ps (TNS -234.9 ns) after it; hold SS +15.4 ps, FF -12.3 ps | `make slice-groute`, runs/llc_slice_cts.rst, run 8 |
+| llc_slice after the clock tree | 0 ps | setup -96.6 ps SS (u_cipher stage 1 into stage 2, across taps), FF +65.7 ps; hold -43.7 ps SS, -62.5 ps FF (shift paths); no port register outside 47 ps of the mean at SS, TT or FF; 18 clock pins over 60 ps at TT (run 8, older RTL: -146.7 ps) | `make slice-cts`, runs/llc_slice_cts.rst, run 13 |
+| llc_slice global route and repair | 0 gcells over | 0 gcells over; SS -164.8 ps before repair, -94.8 ps (TNS -28.8 ns) after it; hold SS -0.8 ps, FF -18.8 ps (run 8, older RTL: -212.5 ps) | `make slice-groute`, runs/llc_slice_cts.rst, run 13 |
 | llc_slice detailed route | 0 violations | 8 markers after five rounds (27,300, 4,460, 3,192, 103, 8), on two nets of the scan enable's tree | `make slice-route`, runs/llc_slice_route.rst |
 | llc_slice final, extracted, bank's run-4 views | 0 ps setup and hold | SS setup -262.4 ps (TNS -119 ns), hold -42.1 ps; FF setup -37.3 ps, hold -47.1 ps; GDS written (merged with the bank's) | `make slice-final`, runs/llc_slice_route.rst |
 | llc_slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL as run: 19 checks pass and drc passes in its own run (682 sampled windows); lvs, ir, structure and macros failed only on pending rows left from the run before, now removed; routing (2 markers on a scan-enable net), levels (the bank is OPEN) and record are now pending, slack, clocks and electrical open (runs/llc_slice_signoff.rst) | `signoff run signoff/llc_slice.toml`, runs/llc_slice_signoff.rst |
