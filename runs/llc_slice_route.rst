@@ -113,3 +113,17 @@ run-4 views and GDS for the final stage (``make slice-final SLICE_BANK_DIR=build
 
 Against the run before (RTL 14a79fa): setup at SS -297.0 to -262.4 ps, hold at FF -29.7 to
 -47.1 ps, router markers 7 to 8 (now on two nets of the scan enable's tree, which had none).
+
+Run of RTL 52e84cc (placement run 14, tree run 13)
+==================================================
+
+This run starts from the global-route repair of tree run 13 (runs/llc_slice_cts.rst), which has
+no overflow. It uses the bank's run-8 views and 8 threads, with the stages run in order by
+``build/run_rest_b.sh`` in the build folder: route, extraction, ECO, Vt, final.
+
+- Pin access for 60,514 instance groups took 10 min 18 s, and track assignment 51 s.
+- Round 0 of the detailed route took 51 min (peak 47.8 GB) and left 33,652 violations. The
+  run before, on RTL bcc95c1, left 27,300 after round 0.
+- The run was stopped in round 1 at the session's end, with nothing saved, because the stage
+  writes its database only after round 4. The ECO (with
+  its new useful-skew step), the Vt swap, the final stage and sign-off have not run on this RTL.
