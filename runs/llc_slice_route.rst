@@ -118,12 +118,13 @@ Run of RTL 52e84cc (placement run 14, tree run 13)
 ==================================================
 
 This run starts from the global-route repair of tree run 13 (runs/llc_slice_cts.rst), which has
-no overflow. It uses the bank's run-8 views and 8 threads, with the stages run in order by
-``build/run_rest_b.sh`` in the build folder: route, extraction, ECO, Vt, final.
+no overflow. It uses the bank's run-8 views and 8 threads. The stages' Tcl ran directly with
+openroad in a second build folder, with the environment that flow/llc_slice/stages.mk sets, in
+the order route, extraction, ECO, Vt, final.
 
 - Pin access for 60,514 instance groups took 10 min 18 s, and track assignment 51 s.
 - Round 0 of the detailed route took 51 min (peak 47.8 GB) and left 33,652 violations. The
   run before, on RTL bcc95c1, left 27,300 after round 0.
 - The run was stopped in round 1 at the session's end, with nothing saved, because the stage
-  writes its database only after round 4. The ECO (with
-  its new useful-skew step), the Vt swap, the final stage and sign-off have not run on this RTL.
+  writes its database only after round 4. The ECO (with its new useful-skew step), the Vt swap,
+  the final stage and sign-off have not run on this RTL.
