@@ -125,6 +125,6 @@ the order route, extraction, ECO, Vt, final.
 - Pin access for 60,514 instance groups took 10 min 18 s, and track assignment 51 s.
 - Round 0 of the detailed route took 51 min (peak 47.8 GB) and left 33,652 violations. The
   run before, on RTL bcc95c1, left 27,300 after round 0.
-- The run was stopped in round 1 at the session's end, with nothing saved, because the stage
+- The run was stopped in round 1 for time, with nothing saved, because the stage
   writes its database only after round 4. The ECO (with its new useful-skew step), the Vt swap,
   the final stage and sign-off have not run on this RTL.
