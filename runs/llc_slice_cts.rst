@@ -785,3 +785,34 @@ Repair session (``groute_repair.tcl``; 3,118 s, 6.3 GB):
 Run 15 trades 18 ps of setup for a route that finishes (runs/llc_slice_route.rst). Its
 extracted timing after the detailed route, in the route record, is worse again: the worst paths
 lose 150 to 180 ps to launch and capture clocks that part high in the tree.
+
+Global route trial 16: the tree's inner nets on M6 and M7
+---------------------------------------------------------
+
+Cause read first (runs/llc_slice_route.rst, Where the clock wires lie): the tree is balanced at M6
+but routed on M2 to M5. Trial: tree run 15's database (4_cts.odb) through the global-route stage
+and its repair, with one line added after ``set_dont_use`` in flow/llc_slice/groute.tcl and
+flow/llc_slice/groute_repair.tcl: ``set_routing_layers -signal M2-M7 -clock M6-M7``, so that the
+nets that drive no register go on the layers the estimates read. 4 threads, in a build folder of
+its own; groute 504 s (5.7 GB), repair 4,244 s (5.4 GB). Not committed to the stage scripts: the
+figures below do not show a gain at global route, and a detailed route of it has not run.
+
+- After the global route: the top's mean at SS 670.2 ps (run 15: 696.5 ps); tap 1's registers
+  645.0 to 752.0 ps (run 15: 659.3 to 809.6 ps); banks -16.4 to +11.5 ps against the mean at SS
+  (run 15: +10.2 to +40.2 ps) and +2.8 to +21.7 ps at FF (run 15: +17.0 to +36.3 ps).
+- Before repair: setup SS -136.1 ps, TNS -95.0 ns (run 15: -116.5 ps, -87.0 ns); hold SS -7.8 ps,
+  FF -21.2 ps, TNS -1.7 ns (run 15: -19.1 ps; -44.3 ps, -4.6 ns). Worst path
+  ``u_decide.odd_fb_reg`` (clock 782.8 ps, 56 ps of clock slew) into ``u_decide.wd_data[39]``
+  (599.7 ps): the same pair as in run 15.
+- Capture skew: 219 leaves end setup misses, 207 delay buffers ahead of 197 of them; then setup SS
+  -76.5 ps, TNS -1.5 ns, but hold SS -97.3 ps, FF -71.3 ps.
+- After hold repair (1,250 hold buffers) and the second global route: setup SS -90.0 ps, TNS
+  -49.2 ns; hold SS -39.4 ps (TNS -3.8 ns), FF -21.6 ps (TNS -2.0 ns); no overflow, 1,786,582 um.
+  Run 15: -85.2 ps, TNS -4.2 ns; hold SS -26.4 ps, FF -36.7 ps.
+- Reading: the spread of the top's registers and the banks' offset shrank, and hold at FF is
+  better, but the hold repair took back what the capture skew gave setup (TNS -1.5 to -49.2 ns),
+  since the same endpoints are short of both. At global route the inner nets' wires are
+  estimated from their routes either way, so the gain this trial aims at (extracted arrivals
+  close to the tree's) can only show after a detailed route and extraction. The pair
+  ``u_decide.odd_fb_reg`` and ``u_decide.wd_data`` is 180 ps apart in both runs: a single late
+  register on a slow leaf against a gated group that sees the clock early.

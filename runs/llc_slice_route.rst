@@ -234,3 +234,53 @@ detailed route, 28 minutes in, for the session's time. Its repair, read from the
   -65.4 ns); the skew step belongs before routing, where the global-route repair already runs it,
   or it needs hold room checked per leaf at FF. The EST-0027 warnings say the ECO's own timing
   of its new nets is not to be trusted. Not rerun in this session.
+
+ECO of that route, second run, stopped
+--------------------------------------
+
+The same command on the same route and SPEF, 8 threads, with two changes to flow/llc_slice/eco.tcl:
+no capture skew, and the clk port's net (about 1.5 um from the port to the trunk's first inverter)
+taken off the trunk's double-width rule, its wire destroyed so that the router lays it again at
+the default width (the six 'rect only' markers sat on its via stack). Stopped by hand in its
+fourth router run, about 3 h 55 min in, for the session's time. Read from its log:
+
+- Slew: 90 violations, 46 cells resized, 20 buffers in 52 nets.
+- Setup repair: 2,503 endpoints; -113.7 to -107.0 ps (TNS -11.2 ns, 109 endpoints left), 1,084
+  cells resized (1,015 of them to a faster Vt), 23 cloned; worst ``u_memport.f_state[6]``.
+- Hold repair: 4,079 endpoints, 1,015 hold buffers, then RSZ-0064. After it: setup SS -107.0 ps;
+  hold SS -89.4 ps (TNS -43.0 ns), FF -78.7 ps (TNS -59.6 ns). EST-0027 again before each repair.
+- So without capture skew too, hold came out worse than the route the ECO started from (FF -67.3
+  ps, TNS -21.7 ns). The setup repair's Vt swaps speed up short paths as well, and the hold
+  repair stops where a buffer would break setup on the same endpoints, whose launch and capture
+  clocks part by up to 180 ps. Hold cannot be repaired on this tree by logic alone.
+- Incremental route: 3,517 instances changed, 2,734 nets touched, wires of 1,675 destroyed, 4,664
+  nets without wire after the global route.
+- Router: each run's round 0 swept the whole top (25,730, 26,652, 27,397 and 28,038 violations),
+  round 1 left 922, 1,849 and 2,591, and each of the first three runs stopped in round 2 on
+  DRT-1231, a scan pin without access point on a net that no edit touched
+  (``rk_wdata[101]_reg/SI``; ``u_memport.f_data[1785]_reg/SE``; ``cmd_en[2]_reg/SE`` and
+  ``rk_wdata[4]_reg/SE``); the stage took those nets' wires and ran again, about 53 min a run,
+  44 to 46 GB with 5 to 7 GB in swap. The fourth run was in round 1 when stopped.
+- Reading: an ECO route on this top costs about as much as the full route (80 min) and restarts
+  from round 0 after every DRT-1231, so a pin-access failure on untouched scan nets costs an hour
+  each time. The next ECO should take the wires of every net on the scan enable's leaf nets and
+  the chains' SI pins next to a changed cell before the first run, or destroy every wire and keep
+  the guides. The setup and hold figures say that the tree, not the ECO, has to change first.
+
+Where the clock wires lie
+-------------------------
+
+Clock wire by layer in the route of global route run 15, read from 5_2_route.odb with the logic of
+flow/llc_slice/clock_layers.tcl (6,405 clock nets): M2 23.9 mm, M3 27.7 mm, M4 23.4 mm, M5 20.8
+mm, M6 0.50 mm, M7 0.02 mm. The tree was built and balanced on estimates at M6 (12 ohm/um,
+flow/llc_slice/common.tcl), while 52 mm of its 96 mm lie on M2 and M3 (36 to 46 ohm/um) and most
+of the rest on M4 and M5 (19 to 20 ohm/um). The global router gives clock nets the clock layers
+(M4 to M7) only where they drive no register; leaf nets take the signal layers.
+
+Example: ``clknet_3_4_0__064156_``, a level-3 net of the gated subtree of ICG ``_113610_`` (the
+u_decide entries), drives 13 leaf buffers over 222 um of M4 and M5 (5.4 kohm in the SPEF). At FF,
+``clkbuf_leaf_10__064156_`` gets its clock 114.0 ps after its driver's output, of which some 95 ps
+is wire; its register ``u_decide.m_ent1[286]`` then sees the clock at 612.9 ps, where the scan
+port's reference is 400.9 ps, and that is the worst hold path (-67.3 ps, ``scan_in[48]``).
+Read from a timing report of the route on its SPEF (full clock path, SS and FF), outside the
+flow. The trial that follows from this is in runs/llc_slice_cts.rst, Global route trial 16.

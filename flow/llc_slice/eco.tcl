@@ -35,12 +35,13 @@ set eco_antenna_rounds 3
 eco_read_spef $build_dir/5_2_route.spef {ss ff}
 cts_report_corners [file rootname [slice_report_file eco_before timing]]
 
-source $flow_dir/skew.tcl
-
 set state [eco_incremental_begin $block]
 
-# BUFx2 gives some 25 ps at SS; each leaf keeps 15 ps on what it launches
-slice_capture_skew $block BUFx2_ASAP7_75t_R 25 15 4 clk_skew
+# No useful skew here. Delay buffers at the capture leaves (flow/llc_slice/skew.tcl), as the
+# global-route repair adds them, took this stage's one run from hold FF -67.3 ps (TNS -21.7 ns)
+# to -68.9 ps (TNS -65.4 ns) and SS -50.3 to -82.4 ps, for setup -113.7 to -107.0 ps: the leaves
+# that end setup misses also capture hold paths from the scan and fill ports (the route record,
+# ECO of that route).
 
 # Slew first, then setup at SS, then hold at SS and FF with scan_en free, so that shift paths
 # are repaired too (as after the tree and the global route)
@@ -50,6 +51,14 @@ unset_case_analysis [get_ports scan_en]
 slice_repair_hold $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 cts_report_corners [file rootname [slice_report_file eco_repaired timing]]
+
+# The clk port's net runs from the port (M7, north edge) down to the trunk's first inverter, about
+# 1.5 um. Routed under the trunk's double-width rule, its via stack left six 'rect only' markers
+# on M5 and M6 (the route of global route run 15): it goes back to the default width, and
+# its wire goes, so that the router lays it again.
+set clk_root [[$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
+$clk_root setNonDefaultRule NULL
+eco_destroy_wires $block [list [$clk_root getName]]
 
 set result [eco_incremental_end $block $state]
 check_placement -verbose

@@ -137,7 +137,7 @@ $(SLICE_BUILD)/5_2_route.spef: $(SLICE_BUILD)/5_2_route.odb $(SLICE_COMMON) $(SL
 # ECO: slew, setup and hold repair on those parasitics, only the changed nets routed again, the
 # antenna check; the stage fails while router markers or antenna violations remain
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/5_2_route.spef $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
-		$(call hashes,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/hold.tcl $(SLICE_FLOW)/skew.tcl flow/common/eco.tcl flow/common/cts.tcl $(SLICE_FLOW)/report.tcl)
+		$(call hashes,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/hold.tcl flow/common/eco.tcl flow/common/cts.tcl $(SLICE_FLOW)/report.tcl)
 	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/eco.time \
 		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
 		$(SLICE_FLOW)/eco.tcl > $(SLICE_BUILD)/logs/eco.log 2>&1 \

@@ -24,9 +24,7 @@ global-route repair it stands at -85.2 ps, TNS -4.2 ns, hold -26.4 ps (SS) and -
 no overflow (runs/llc_slice_cts.rst, run 15). Its detailed route finished: 32,246 violations after
 round 0, 6 after round 8, all on the clk port's via stack (runs/llc_slice_route.rst). Extracted, it
 stands at -113.7 ps (TNS -46.2 ns) at SS and -67.3 ps of hold at FF; the worst paths lose their
-margin to clock skew. The ECO ran once on it and was stopped in its router for time, its hold worse
-than the route's (FF -68.9 ps, TNS -65.4 ns); the final stage and sign-off have not run on this
-route (runs/llc_slice_route.rst). The open checks are listed in `signoff/pending`.
+margin to clock skew. The ECO ran twice on it and was stopped both times, its hold worse than the route's after repair (second run, without capture skew: FF -78.7 ps, TNS -59.6 ns), its router restarting from round 0 on each pin without access; the tree is balanced on M6 estimates while most of its wire lies on M2 to M5, and a global-route trial with its inner nets on M6 and M7 is recorded, not adopted. The final stage and sign-off have not run on this route (runs/llc_slice_route.rst; runs/llc_slice_cts.rst, Global route trial 16). The open checks are listed in `signoff/pending`.
 
 RTL: the top was revised for timing, throughput and power, each change from a report or a
 requirement (doc/plan.rst; doc/review.rst, "Review of the top's revision"):
