@@ -18,6 +18,8 @@ read_sdc $flow_dir/func.sdc
 set_propagated_clock [all_clocks]
 slice_parasitics
 set_dont_use $slice_dont_use
+# The tree's inner nets on M6 and M7, as in the global route (flow/llc_slice/groute.tcl)
+set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
 # Margins, ps, on extracted parasitics. The wires of every untouched net stay as they are, so

@@ -11,6 +11,13 @@ read_sdc $flow_dir/func.sdc
 set_propagated_clock [all_clocks]
 slice_parasitics
 set_dont_use $slice_dont_use
+# The tree's nets that drive no register go on M6 and M7, the layers that the tree stage's
+# estimates read (set_wire_rc -clock -layer M6, common.tcl): routed on M4 and up, 52 of the
+# routed tree's 96 mm lay on M2 and M3 and most of the rest on M4 and M5, and the extracted
+# arrivals left the tree's balance (runs/llc_slice_route.rst, Where the clock wires lie; global
+# route trial 16 in runs/llc_slice_cts.rst). The router gives -clock layers to those nets only;
+# leaf nets route as signals.
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # The tree's non-default rules (double spacing on its upper nets) go before routing: on the
 # 50 um spine the router dropped them from one clock net after another, a phase each, and had
@@ -26,6 +33,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 330 "non-default rules taken off $rules clock nets"
+# The clk port's own net (the port on M7 at the north edge down to the trunk's first inverter,
+# about 1.5 um) at default width: under the trunk's rule its via stack left the only six markers
+# of the detailed route of global route run 15, 'rect only' on M5 and M6 (runs/llc_slice_route.rst)
+set clk_root [[$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
+$clk_root setNonDefaultRule NULL
 
 # Three rip-up rounds against overflow: each round takes minutes at this size; what overflow is
 # left stands in the report, and detailed routing takes it from there
@@ -460,6 +472,12 @@ detailed_placement
 estimate_parasitics -global_routing
 cts_tap_balance $block $rows $tap_nets [slice_bank_insertion SS] ss 8 clk_tap_groute2 1 {}
 detailed_placement
+# Single late registers once more, after every move above and over a wider reach: on global
+# route trial 16 the worst path launched from u_decide.odd_fb_reg, alone on a slow leaf at
+# 782.8 ps against a mean of 670.2 ps, into u_decide.wd_data (599.7 ps); the pull at the start
+# had not moved it (runs/llc_slice_cts.rst, Global route trial 16).
+estimate_parasitics -global_routing
+slice_pull_late $block ss 40 100 4
 global_route -end_incremental
 estimate_parasitics -global_routing
 cts_report_taps [slice_report_file groute taps] $rows $tap_nets \
