@@ -459,8 +459,10 @@ Estimates: the SRAM's typical-only view
 Measured performance
 ====================
 
-From the slice bench that sign-off runs on the RTL of 0af72ea, as recorded with the bank's sign-off run 8 ("llc_bank:
-sign-off run 8"; the bank's design runs the slice bench):
+From sign-off's bench run on the RTL of 52e84cc with the bench of a2bc1f2 (``signoff run
+signoff/llc_slice.toml --only design,bench,coverage``, the slice's sign-off record, "Mutants on
+the revised RTL"; the project's bench at FVB_DEPTH 2 and 3 gives the same figures, but the
+misses: 4.25 cycles):
 
 .. list-table::
    :header-rows: 1
@@ -470,25 +472,28 @@ sign-off run 8"; the bank's design runs the slice bench):
      - Measured
    * - Hit latency, farthest bank, first beat after acceptance
      - 16 cycles
-     - 14 cycles
+     - 15 cycles
    * - Hit latency while rekeying
      - 17 cycles
-     - 16 cycles
+     - 17 cycles
    * - Saturating hits, cycles a request
      - 2.0
      - 2.0
    * - Line rate from one bank, cycles a line
      - 2.0
      - 2.0
-   * - Saturating hits while rekeying, cycles a request
-     - 4.6
-     - 4.49
-   * - READ misses, cycles a miss
-     - none
-     - 8.04
    * - Write-back lines into one bank, cycles a line
      - 2.0 (a goal of the slice's limits)
-     - 14.0: not met
+     - 2.0
+   * - Write-backs and READ hits mixed, cycles a request
+     - 2.0
+     - 2.0
+   * - Saturating hits while rekeying, cycles a request
+     - 4.6
+     - 4.52
+   * - READ misses, cycles a miss
+     - none
+     - 4.4 (memory at 40 cycles; the cause of the rest is in the slice's pending list)
    * - Idle over sustained standard-cell power at SS
      - 15%
      - 14.2% with leakage, 12.8% without (both levels routed and extracted, RTL bcc95c1, bank

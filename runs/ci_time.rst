@@ -78,3 +78,18 @@ lower load. On a runner with more cores the parts compete less, and the slice's 
 (17.2 minutes at four cores in the run before, with other work beside it) bounds the run. The
 time on the runner that took 24 to 31 minutes was not measured here, so "about 20 minutes"
 there is not shown.
+
+Commit fa84c79, beside the slice's tree stage
+=============================================
+
+``.ci/run`` on a clean clone of commit fa84c79, ``CI_JOBS=6``, with an empty HOME, while the
+slice's tree stage ran on 8 threads beside it: 710 s, and **ci-signoff-slice failed**: mutants 25
+of 30 (83.3%, bar 85%). Mutant 24 (the return network's merge gate enable stuck at 1) stayed
+undecided within the proof's time and counted as a survivor; every other part passed
+(ci-signoff-bank ended at 112 s, test-ci at 322 s, ci-flow at 544 s).
+
+The mutants check alone on the same clone, ``signoff run signoff/llc_slice.toml --only mutants -j 4``,
+with only the tree stage's single-threaded setup repair beside it: PASS, 792 s; 24 and 15 proved
+equivalent, 26 of 30 and 14 of 20. The bar of the all-modules set thus still rests on that proof
+deciding within about a minute, which a loaded machine does not give; no test at the ports shows
+mutants 1, 9, 14, 23 or 24 (runs/llc_slice_signoff.rst, "Mutants on the revised RTL").

@@ -100,6 +100,13 @@ Setup +5.2 ps and hold +9.8 ps (``setup_slack_ns=0.005241``, ``hold_slack_ns=0.0
 timed endpoints, as in run 8. A first run before the hand-off views were built failed rebuilt
 alone ("there is no file build/handoff/views/llc_bank.lef"); the rest passed.
 
+Built once more on another new machine of the same kind, commit 14539a0 (the bank's files
+unchanged since): ``make bank-abstract`` (8 threads, beside the slice's synthesis and placement;
+detailed route 2,505 s, ECO 1,908 s, tree 117 s). Global route gave -2.9 ps on one endpoint, the
+router and the ECO's route left no violation, the LEF and the Liberty of every corner equal the
+committed views/ below their generator line, and the insertion files give 442.7, 312.5 and
+238.8 ps. Sign-off was not run on this build.
+
 Survivors, each read against the RTL. Caught by nothing at a release:
 
 - 14 (all; bank_fvb.sv:74, ``in_avail`` without the entry that the outgoing line takes at the

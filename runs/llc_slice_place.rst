@@ -371,3 +371,20 @@ detailed route left 98% of its violations there (runs/llc_slice_route.rst). 8 th
   -48.3, ``cmd_en[4]_reg/D`` -38.6, ``u_egress.o_data[465]_reg/D`` -36.0. The spread cells cost
   about 40 ps of wire on the spine's long paths; the detailed route decides whether the trade
   holds.
+
+Run 16: run 15 built again on a new machine
+===========================================
+
+``make build/llc_slice/3_place.odb SLICE_BANK_DIR=build/bank_views`` on commit 14539a0, the build
+folder empty (the machine was replaced), the bank's views copied from views/ (equal to those of the
+bank's own build of the same session, run 8 built again, byte for byte after the header line).
+Synthesis, floorplan and placement as run 15's scripts give them; 8 threads, beside the bank's
+build; placement 2,982 s (3.6 GB).
+
+- The same result as run 15: WNS -61.4 ps, TNS -15,121.1 ps, 1,267 SLVT cells (1.6%), 77,579
+  cells legalised.
+- Scan enable and test mode on the finished placement (a scratch script, not committed: the
+  func SDC with the case analysis on both ports lifted, placement parasitics, the slew at every
+  load pin of each tree, followed from the port through its buffers): scan_en 21,086 load pins
+  behind 1,290 buffers and inverters, worst 141.1 ps at ``u_decide.h_ent0[324]_reg/SE``; test_mode
+  27 pins behind 19, worst 172.8 ps at ``test_mode_node_3/A``; none over the 320 ps limit.
