@@ -284,3 +284,26 @@ is wire; its register ``u_decide.m_ent1[286]`` then sees the clock at 612.9 ps, 
 port's reference is 400.9 ps, and that is the worst hold path (-67.3 ps, ``scan_in[48]``).
 Read from a timing report of the route on its SPEF (full clock path, SS and FF), outside the
 flow. The trial that follows from this is in runs/llc_slice_cts.rst, Global route trial 16.
+
+Run of global route run 16 (RTL 52e84cc, commit fa84c79), stopped in round 1
+=============================================================================
+
+Global route run 16 (runs/llc_slice_cts.rst): the tree's inner nets on M6 and M7 and the clk
+port's net at default width. ``make build/llc_slice/5_2_route.spef SLICE_BANK_DIR=build/bank_views``,
+8 threads, nothing else beside it.
+
+- Pin access and track assignment about 5 min. Round 0: 30.5 min, 32,431 violations (run 15:
+  32,246 in 26.5 min), peak 47.7 GB. By layer, as the router counts them: M2 18,439 (end-of-line
+  keep-out 8,445, recheck 4,294, shorts 3,288, end-of-line 1,607, spacing 805), M3 8,381, M4
+  2,449, M5 1,004, M6 501, M7 322; cut spacing on V3 to V6 960. 'Rect only' on M5, M6 and M7:
+  129, 116 and 51, where run 15's route ended with six on M5 and M6 at the clk port's stack;
+  shorts on M6 and M7 254 and 152. The upper layers now carry the tree's inner nets.
+- Round 1 had reached 30% (23,766 violations) after 11.4 min, about three times as slow as run
+  15's round 1, with the machine's memory full (47 of 48 GB, 1 GB of swap). The run was stopped
+  there at the end of the session's time; no database was saved, and nothing of this route was
+  extracted.
+
+Reading: round 0 is no better than run 15's (M2 to M5 as before; run 15's record does not give
+M6 and M7, which hold 823 here); whether the later rounds clear them, and what the extracted
+arrivals of a tree routed on M6 and M7 are, is not known from this run. The route runs again
+from global route run 16's database (5_1_repair.odb), alone on the machine.

@@ -21,9 +21,9 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of an 
   to the committed ones, sign-off not run again) (runs/llc_bank_signoff.rst).
 - llc_slice (RTL of 52e84cc): placed, clocked and globally routed in run 16 (scripts of commit
   fa84c79): after the global-route repair -98.0 ps at SS, hold -40.4 ps (SS) and -30.5 ps (FF),
-  no overflow, the top's clock mean 670.3 ps. Its last detailed route (global route run 15)
-  extracted at -113.7 ps with hold -67.3 ps at FF, and the ECO stage on it has not finished
-  (runs/llc_slice_route.rst). The worst paths now start at the memory fill ports, whose bits
+  no overflow, the top's clock mean 670.3 ps; its detailed route was stopped in round 1. The
+  last finished detailed route (global route run 15) extracted at -113.7 ps with hold -67.3 ps
+  at FF, and the ECO stage on it has not finished (runs/llc_slice_route.rst). The worst paths now start at the memory fill ports, whose bits
   each load eight registers along the spine: the far ones miss setup and the near ones hold; the
   banks sit up to 21.7 ps from the top's mean at FF (runs/llc_slice_cts.rst, run 16).
 - Open on the slice: timing, clocks, electrical, routing, levels and record in its sign-off;
@@ -60,7 +60,7 @@ the bank from its run 8; the slice from the run named.
 | Top's register mean clock arrival, SS | 700 ps | 670.3 ps (715.7 ps after the tree) | global route run 16 (fa84c79), runs/llc_slice_cts.rst |
 | Banks' registers against the top's mean | 15 ps at SS and FF | SS -16.4 to +11.5 ps; FF +2.8 to +21.7 ps | global route run 16 |
 | llc_slice global route and repair | 0 gcells over, 0 ps | 0 over; setup SS -98.0 ps (TNS -52.3 ns); hold SS -40.4 ps, FF -30.5 ps | global route run 16 |
-| llc_slice detailed route | 0 markers | 6 markers (on the clk port's via stack, addressed in run 16's global route); run 16 not routed | route of global route run 15 (81838b4), runs/llc_slice_route.rst |
+| llc_slice detailed route | 0 markers | 6 markers (on the clk port's via stack, addressed in run 16's global route); run 16's route stopped in round 1 (32,431 after round 0) | route of global route run 15 (81838b4), runs/llc_slice_route.rst |
 | llc_slice routed, extracted | 0 ps | setup SS -113.7 ps (TNS -46.2 ns), hold FF -67.3 ps | same |
 | llc_slice sign-off, every check, both modes | SIGNOFF PASS | not run on this RTL's final database; open: slack, clocks, electrical, routing, levels, record | `signoff/pending` |
 | Flat timing, both levels | 0 ps at SS and FF | SS -282.7 ps, FF hold -38.1 ps | an older final database, runs/llc_slice_flat.rst |
