@@ -93,3 +93,7 @@ with only the tree stage's single-threaded setup repair beside it: PASS, 792 s; 
 equivalent, 26 of 30 and 14 of 20. The bar of the all-modules set thus still rests on that proof
 deciding within about a minute, which a loaded machine does not give; no test at the ports shows
 mutants 1, 9, 14, 23 or 24 (runs/llc_slice_signoff.rst, "Mutants on the revised RTL").
+
+``.ci/run`` again on a clean clone of commit c209b3b (records only since fa84c79), ``CI_JOBS=8``,
+empty HOME, nothing else running: **551 s, every part passed** (ci-signoff-bank 93 s, test-ci
+226 s, ci-flow 400 s, ci-signoff-slice 551 s); mutant 24 proved equivalent within its time.
