@@ -465,18 +465,27 @@ test:
 # CI's entry: unit tests and the bench, sign-off's function checks of both levels (coverage and
 # mutants included), the bank through placement with the flow gate and the floorplan check, and early
 # sign-off of the placed bank and of the slice's synthesized netlist.
-# The parts share no output, so they run side by side, CI_JOBS at a time (the cores CI may use);
-# -k lets every part run, and the target fails at the end if one did. Each part prints when it
-# ended, counted from the start of ci (CI_START), and each test its own time.
+# The slice's sign-off runs first and alone: its mutant check replaces a mutant that a proof
+# shows equivalent, and each proof has a fixed CPU-time budget (prlimit in its .cmd file), which
+# a loaded machine stretches. Run beside the other parts, mutant 24's proof ran out of time and
+# the check failed; alone on an idle machine it decided (runs/ci_time.rst). The other parts share
+# no output, so they then run side by side, CI_JOBS at a time (the cores CI may use); -k lets
+# every part run, and the target fails at the end if one did. Each part prints when it ended,
+# counted from the start of ci (CI_START), and each test its own time.
 CI_JOBS ?= $(shell nproc)
+# Sign-off's parallel jobs for the slice's check: at most 8, the count of the idle runs
+SLICE_CI_JOBS := $(shell n=$(CI_JOBS); [ $$n -gt 8 ] && n=8; echo $$n)
 ci_done = echo "ci: $(1) ended at $$(( $$(date +%s) - $${CI_START:-$$(date +%s)} )) s"
-CI_PARTS := test-ci ci-signoff-slice ci-signoff-bank ci-flow
+CI_PARTS := test-ci ci-signoff-bank ci-flow
 .PHONY: ci ci-signoff ci-signoff-bank ci-signoff-slice ci-flow test-ci bank-gate bank-gate-bad slice-early-synth
 ci:
-	@if CI_START=$$(date +%s) $(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_PARTS); then \
+	@export CI_START=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory ci-signoff-slice || failed="ci-signoff-slice"; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_PARTS) || failed="$$failed others"; \
+	if [ -z "$$failed" ]; then \
 		echo "ci: every part passed"; \
 	else \
-		echo "ci failed: the parts above that end in an Error line"; exit 1; \
+		echo "ci failed: the parts above that end in an Error line ($$failed)"; exit 1; \
 	fi
 
 # The tests of make test but tests/run_bench.sh: sign-off's bench check of the slice (ci-signoff-slice)
@@ -499,7 +508,7 @@ ci-signoff-bank:
 	signoff run signoff/llc_bank.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_bank
 	@$(call ci_done,$@)
 ci-signoff-slice:
-	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_slice
+	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants -j $(SLICE_CI_JOBS) --out build/signoff/ci_slice
 	@$(call ci_done,$@)
 
 ci-flow: bank-gate bank-gate-bad bank-check bank-scan bank-early slice-early-synth

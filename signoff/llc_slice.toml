@@ -1,6 +1,10 @@
 include = ["signoff/llc_slice.limits.toml", "signoff/llc_slice.power.toml"]
 design = "design.json"
-patience = 4
+# Time-outs times eight: the mutant check's equivalence proofs get 13 s of CPU per unit of
+# patience (prlimit in mutants/proofs/*.cmd). Mutant 24's proof (the return network's merge gate
+# enable stuck at 1) took 28 s of property-directed reachability on an idle machine and ran out
+# of its 52 s at patience 4 in a CI run beside the other parts (runs/ci_time.rst).
+patience = 8
 
 # The bank's views; CI's early check reads the early abstract of the placed bank (-D bank=build/llc_bank/early)
 [vars]
