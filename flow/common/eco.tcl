@@ -214,9 +214,14 @@ proc eco_unrouted_nets {block} {
 # (and any net it rips up on its own) and writes their guides. The guides of the nets that keep
 # their wires then go: the track assignment lays a route on every guide it finds, over the wire
 # already there (1,389,029 violations after the first round in the bank's run-2 trial).
-proc eco_incremental_end {block state} {
+proc eco_incremental_end {block state {halo_um 0}} {
   eco_detailed_placement $block [dict get $state before]
   set touched [eco_touched_nets $block [dict get $state before] [dict get $state before_nets]]
+  set neighbours {}
+  if {$halo_um > 0} {
+    set neighbours [eco_neighbour_nets $block [dict get $state before] $halo_um $touched]
+    lappend touched {*}$neighbours
+  }
   set destroyed [eco_destroy_wires $block $touched]
   global_route -end_incremental
   set unrouted [eco_unrouted_nets $block]
@@ -229,7 +234,74 @@ proc eco_incremental_end {block state} {
     }
   }
   utl::info FLW 361 "[llength $touched] nets touched, wires of $destroyed destroyed before the global route; [llength $unrouted] nets without wire after it; guides of $cleared routed nets cleared"
-  return [dict create touched [llength $touched] destroyed $destroyed unrouted $unrouted kept_guides_cleared $cleared]
+  return [dict create touched [llength $touched] destroyed $destroyed unrouted $unrouted kept_guides_cleared $cleared neighbours [llength $neighbours]]
+}
+
+# A clock net: CLOCK by type, or one that reaches a clock pin of a cell or of a macro
+proc eco_is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Signal nets, clocks aside, of the unchanged standard cells in the same row as a new, moved or
+# resized cell and within halo_um of it. The router keeps a wired net's pin connection as it
+# finds it; when a new neighbour takes the track that the wire reached the pin by, the pin is left
+# without an access point and the router stops (DRT-1231). Each such stop restarted the top's
+# whole route (runs/llc_slice_route.rst, ECO of that route: SI and SE pins of untouched flops).
+# Taking these nets' wires before the first run lets the router reach those pins afresh.
+proc eco_neighbour_nets {block before halo_um skip} {
+  set halo [ord::microns_to_dbu $halo_um]
+  # Unchanged standard cells by row (their y), as {xlo xhi inst}
+  set rows {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set entry [list [$box xMin] [$box xMax] $inst]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] == $x \
+        && [lindex [dict get $before $name] 2] == $y \
+        && ([lindex [dict get $before $name] 0] eq [$master getName] \
+            || [eco_vt_twins [lindex [dict get $before $name] 0] [$master getName]])} {
+      dict lappend rows [$box yMin] $entry
+    } else {
+      lappend changed [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+  }
+  set skip_set {}
+  foreach name $skip {
+    dict set skip_set $name 1
+  }
+  set nets {}
+  set cells 0
+  foreach item $changed {
+    lassign $item y xlo xhi
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry nxlo nxhi inst
+      if {$nxhi < $xlo - $halo || $nxlo > $xhi + $halo} continue
+      incr cells
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set net_name [$net getName]
+        if {[dict exists $skip_set $net_name] || [dict exists $nets $net_name]} continue
+        if {[eco_is_clock_net $net]} continue
+        dict set nets $net_name 1
+      }
+    }
+  }
+  utl::info FLW 390 "[llength $changed] changed cells; $cells unchanged neighbours within $halo_um um in their rows; [dict size $nets] of their nets (clocks aside) to route again"
+  return [dict keys $nets]
 }
 
 # Markers in a detailed router's report (one "violation type" line each); a missing report counts

@@ -62,7 +62,11 @@ set clk_root [[$block findBTerm [get_full_name [lindex [get_property [get_clocks
 $clk_root setNonDefaultRule NULL
 eco_destroy_wires $block [list [$clk_root getName]]
 
-set result [eco_incremental_end $block $state]
+# Nets of the unchanged cells beside a new, moved or resized one are routed again with the
+# touched nets (flow/common/eco.tcl, eco_neighbour_nets): the route of global route run 15's ECO
+# stopped three times on DRT-1231 at SI and SE pins of untouched flops next to new buffers.
+set eco_neighbour_halo_um 0.5
+set result [eco_incremental_end $block $state $eco_neighbour_halo_um]
 check_placement -verbose
 slice_save 5_3_eco_groute
 
@@ -90,6 +94,7 @@ puts $out "eco_nets_touched [dict get $result touched]"
 puts $out "eco_wires_destroyed_before_groute [dict get $result destroyed]"
 puts $out "eco_nets_unrouted_after_groute [llength [dict get $result unrouted]]"
 puts $out "eco_kept_nets_guides_cleared [dict get $result kept_guides_cleared]"
+puts $out "eco_neighbour_nets_routed_again [dict get $result neighbours]"
 puts $out "eco_droute_runs [dict get $route runs]"
 puts $out "eco_untouched_nets_taken [llength [dict get $route untouched_taken]]"
 puts $out "route_drc_violations $markers"
