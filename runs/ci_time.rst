@@ -97,3 +97,30 @@ mutants 1, 9, 14, 23 or 24 (runs/llc_slice_signoff.rst, "Mutants on the revised 
 ``.ci/run`` again on a clean clone of commit c209b3b (records only since fa84c79), ``CI_JOBS=8``,
 empty HOME, nothing else running: **551 s, every part passed** (ci-signoff-bank 93 s, test-ci
 226 s, ci-flow 400 s, ci-signoff-slice 551 s); mutant 24 proved equivalent within its time.
+
+CI on 9dffe11 failed; the slice's sign-off now runs first and alone
+====================================================================
+
+CI's own run on commit 9dffe11 (its runner, ``CI_JOBS`` its core count, the four parts side by
+side) failed after 487 s: ci-signoff-slice failed on mutants, every other part passed. Its log
+was cut before the mutant lines; the same draw on this machine leaves 26 of 30 only while mutant
+24's proof decides, so that is the reading taken here, not a line seen in CI's log.
+
+How a mutant is proved equivalent, read from sign-off's files (``build/signoff/.../mutants/proofs``,
+each with its ``.cmd``): a combinational miter (``proofN``, 20 s of CPU under ``prlimit``), then a
+sequential one (``spreadN``, property-directed reachability under ``prlimit --cpu=52`` at
+patience 4). On this machine, idle, ``signoff run signoff/llc_slice.toml --only mutants -j 8``:
+``spread24`` proved in 27.95 s of PDR time (its log), ``spread24_strict`` in 8.84 s; the
+combinational miter of 24 alone, rerun by hand from a copy of its inputs, is satisfiable (29.1 s of
+CPU, over its 20 s), so the sequential proof decides it. 28 s of 52 leaves less than a factor of
+two, which a loaded runner takes.
+
+Changes (commit be8d40b): ``make ci`` runs ci-signoff-slice first with nothing beside it and at
+most 8 sign-off jobs, then the other three parts side by side; ``patience = 8`` in
+signoff/llc_slice.toml (104 s of CPU for the sequential proof; time-outs only, no bar changed).
+
+``.ci/run`` on a clean clone of be8d40b, empty HOME, ``CI_JOBS`` unset (15 here), nothing else
+running: **910 s, every part passed**; ci-signoff-slice ended at 533 s (mutants 531 s, 26 of 30
+with 24 proved), ci-signoff-bank at 605 s, test-ci at 737 s, ci-flow at 910 s. The run is 359 s
+longer than the side-by-side run on c209b3b. The survivors 1, 9, 14 and 23 stand as before; no
+test at the ports catches them (runs/llc_slice_signoff.rst, "Mutants on the revised RTL").
