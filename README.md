@@ -103,9 +103,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the unit tests and the bench at FVB_DEPTH 2 and 3 (`make test`, with the bank's own bench
 and the four-state reset check), sign-off's lock, design, bench, coverage and mutant checks of
 both levels, the bank through placement with the flow gate, the floorplan and scan shift checks
-of the placed bank, and early sign-off of the placed bank and of the slice's netlist. Its four
-parts run side by side, `CI_JOBS` at a time; `make ci` fails at the end if one did (CI times:
-runs/ci_time.rst).
+of the placed bank, and early sign-off of the placed bank and of the slice's netlist. The
+slice's sign-off part runs first and alone (its mutant proofs have CPU-time budgets that a loaded
+machine overruns), then the other three parts side by side, `CI_JOBS` at a time; `make ci` fails
+at the end if one did (CI times: runs/ci_time.rst).
 
 Stages, one target each, redone when an input's content changes: `make bank-synth`, `bank-place`, `bank-cts`,
 `bank-groute`, `bank-route`, `bank-eco`, `bank-vt`, `bank-final`, `bank-abstract`, `slice-synth`, `slice-place`, `slice-cts`, `slice-groute`, `slice-route`,
