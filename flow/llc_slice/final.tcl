@@ -4,8 +4,14 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
 source $flow_dir/../common/cts.tcl
 slice_read_libs_corners
-# The ECO's routed database with its Vt swaps (slice-eco, slice-vt)
-read_db $build_dir/5_4_vt.odb
+# The ECO's routed database with its Vt swaps (slice-eco, slice-vt), or the stage that
+# SLICE_FINAL_FROM names (flow/llc_slice/stages.mk)
+set final_from 5_4_vt
+if {[info exists ::env(SLICE_FINAL_FROM)] && $::env(SLICE_FINAL_FROM) ne ""} {
+  set final_from $::env(SLICE_FINAL_FROM)
+}
+utl::info FLW 391 "final stage from $final_from.odb"
+read_db $build_dir/$final_from.odb
 set ::clock_tree_built 1
 read_sdc $flow_dir/func.sdc
 set_propagated_clock [all_clocks]

@@ -158,10 +158,14 @@ $(SLICE_BUILD)/5_4_vt.odb: $(SLICE_BUILD)/5_3_eco.odb $(SLICE_COMMON) $(SLICE_BA
 		|| { tail -25 $(SLICE_BUILD)/logs/vt_apply.log; exit 1; }
 	cat $(SLICE_BUILD)/logs/vt.time $(SLICE_BUILD)/reports/vt.txt $(SLICE_BUILD)/reports/vt_after_timing.ss.txt $(SLICE_BUILD)/reports/vt_after_timing.ff.txt
 
+# The final stage starts from the ECO's database with its Vt swaps. SLICE_FINAL_FROM=5_2_route
+# starts it from the detailed route instead, without ECO and swaps: a finished database to measure
+# and sign off when the ECO has not run; a record that uses it says so.
+SLICE_FINAL_FROM ?= 5_4_vt
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef &: \
-		$(SLICE_BUILD)/5_4_vt.odb $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
+		$(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
 		$(call hashes,$(SLICE_FLOW)/final.tcl flow/common/cts.tcl $(SLICE_FLOW)/report.tcl)
-	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/final.time \
+	$(SLICE_ENV) SLICE_FINAL_FROM=$(SLICE_FINAL_FROM) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/final.time \
 		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
 		$(SLICE_FLOW)/final.tcl > $(SLICE_BUILD)/logs/final.log 2>&1 \
 		|| { tail -25 $(SLICE_BUILD)/logs/final.log; exit 1; }
