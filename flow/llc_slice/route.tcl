@@ -5,7 +5,7 @@ slice_read_libs
 read_db $build_dir/5_1_repair.odb
 slice_parasitics
 
-# Nine search-and-repair rounds (0 to 8): at 61,000 cells on 616 x 547 um the first round took
+# Search-and-repair rounds: at 61,000 cells on 616 x 547 um the first round took
 # 20 minutes and left 19,154 violations (8 threads), and round 4 left 8; the rounds after 4 see
 # only what is left, a few minutes each, and the router stops early once clean. What is left
 # goes to the report and to the ECO stage's router.
@@ -34,8 +34,12 @@ close $regions
 
 # A report after every round (route_drc.rpt-N.rpt), so that round 0's violations can be read
 # while the later rounds run
+# Rounds 0 to 5 (-droute_end_iter 5). The route of global route run 16 held 44 to 48 GB from
+# round 0 on (8 threads; the machine has 48 GB) and was killed for memory by the kernel as round
+# 6 (the router's first "guides tiles" round) began, with 82 markers left after round 5; what is
+# left after round 5 goes to the report and to the ECO stage's router.
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 8 -verbose 1
+  -droute_end_iter 5 -verbose 1
 slice_save 5_2_route
 
 set violations 0
