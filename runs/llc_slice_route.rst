@@ -307,3 +307,31 @@ Reading: round 0 is no better than run 15's (M2 to M5 as before; run 15's record
 M6 and M7, which hold 823 here); whether the later rounds clear them, and what the extracted
 arrivals of a tree routed on M6 and M7 are, is not known from this run. The route runs again
 from global route run 16's database (5_1_repair.odb), alone on the machine.
+
+Route of global route run 16 again, killed for memory as round 6 began
+======================================================================
+
+The same database and command as above (scripts of commit 2a0a305; route.tcl as in fa84c79, nine
+rounds), 8 threads, alone on the machine, 02:24 to 04:03 UTC. Round 0 repeated the run above
+exactly (32,431 violations, 32.4 min, peak 47.8 GB), so the router is deterministic here.
+
+========  ===========  ==========================================================
+Round     Violations   Note
+========  ===========  ==========================================================
+0         32,431       32.4 min; memory from 5.5 GB to 36 GB between 10% and 20%
+1         4,713        about 40 min, in swap (47.6 of 48 GB resident, 1.8 GB swapped)
+2         3,243        14.5 min
+4         101
+5         82           'rect only' 72 on M5 and 9 on M6, one M7 spacing
+========  ===========  ==========================================================
+
+Round 3's count was not kept (the next run rewrote the log). As the router began round 6 (its
+first "guides tiles" round) the kernel killed it for memory (dmesg: anon-rss 48.9 GB, 72 GB of
+virtual memory, with 14.5 GB of swap still free); no database was saved.
+
+Reading: the process held 44 to 48 GB from round 0 to the end, whatever the number of
+violations left, so the memory is the routed design's, not the rounds' work. Run 15's route,
+with its tree's inner nets on M2 to M5, finished at 49.0 GB peak on the same machine kind. The
+route now stops after round 5 (flow/llc_slice/route.tcl, ``-droute_end_iter 5``): what is left
+after it goes to the report; the machine's swap was set to be used earlier (``vm.swappiness``
+100, ``vm.watermark_scale_factor`` 500, not part of the flow).
