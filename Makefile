@@ -564,7 +564,8 @@ signoff: signoff-bank signoff-slice
 # The bank's sign-off holds the committed views equal to the hand-off's (rebuilt)
 signoff-bank: bank-abstract $(HANDOFF_BANK_VIEWS) $(HANDOFF_VIEWS)/llc_bank.lef
 	signoff run signoff/llc_bank.toml
-signoff-slice: slice-final
+# The slice's sign-off holds the committed views equal to the hand-off's too (rebuilt)
+signoff-slice: slice-final $(HANDOFF_SLICE_VIEWS) $(HANDOFF_VIEWS)/llc_slice.lef
 	signoff run signoff/llc_slice.toml
 
 # Murphi models of the message ordering and the slot pipeline (outside CI; Debian package rumur)

@@ -335,3 +335,47 @@ with its tree's inner nets on M2 to M5, finished at 49.0 GB peak on the same mac
 route now stops after round 5 (flow/llc_slice/route.tcl, ``-droute_end_iter 5``): what is left
 after it goes to the report; the machine's swap was set to be used earlier (``vm.swappiness``
 100, ``vm.watermark_scale_factor`` 500, not part of the flow).
+
+Route of global route run 16, rounds 0 to 5, and its final database without ECO
+================================================================================
+
+``make build/llc_slice/5_2_route.spef SLICE_BANK_DIR=build/bank_views`` (route.tcl of commit
+972856f, rounds 0 to 5), 8 threads, alone on the machine, 04:04 to 05:44 UTC: 5,981 s, peak
+47.3 GB resident, up to 9 GB in swap during round 1.
+
+Violations after each round: 32,431; 4,713; 3,243; 209; 101; 82, the same counts as the killed
+run where both were kept. The 82 markers are all on the clock trunk's nets
+(``clk_trunk_root_rep1_net`` 22, ``clk_trunk_rootss_net`` 12, ``clk_trunk_roots_net`` 9,
+``clk_trunk_rootn_net`` 9, six each on ``clk_trunk_rootsn_net``, ``clk_trunk_rootns_net``,
+``clk_trunk_rootnn_net``, ``clk_trunk_root_rep2_net`` and ``clk_trunk_root_net``):
+'rect only' 72 on M5 and 9 on M6, one M7 spacing. They sit at the via stacks where the trunk's
+double-width wires (its non-default rule) drop to M5, whose rule takes rectangles only.
+
+Extraction (flow/llc_slice/extract.tcl), timing at SS and FF:
+
+==========  ==============  ================  ===============  ================
+Corner      Setup WNS (ps)  Setup TNS (ns)    Hold WNS (ps)    Hold TNS (ns)
+==========  ==============  ================  ===============  ================
+SS          -115.0          -75.1             -73.3            -19.8
+FF          +47.8           0                 -52.3            -18.2
+==========  ==============  ================  ===============  ================
+
+The global route's repair had left -98.0 ps, hold SS -40.4 ps and FF -30.5 ps.
+
+The ECO stage was not run on this route: its router costs about as much as the full route (the
+ECO of global route run 15's route), and the session's time went to the final database and its
+measurements. The neighbour-net change in the ECO (commit 2a0a305) is therefore untried.
+
+Final database from the route (``SLICE_FINAL_FROM=5_2_route``): ``make
+build/llc_slice/6_final.odb SLICE_BANK_DIR=build/bank_views SLICE_FINAL_FROM=5_2_route``, 169 s:
+fillers, DEF, netlist, extraction, timing equal to the route's above. Clock arrivals
+(reports/final_clock.rpt; a bank's registers are its clock pin plus its insertion, 442.7 ps at SS
+and 238.8 ps at FF):
+
+- The top's registers: mean 722.9 ps at SS (674.3 to 815.5), 446.1 ps at FF. The global route
+  estimated 670.3 ps: routed, the tree is 52.6 ps later, over the 700 ps target.
+- Bank clock pins 267.1 to 294.2 ps at SS, 211.6 to 225.7 ps at FF. Against the top's mean:
+  SS -13.1 (u_bank7) to +14.0 ps (u_bank4), within 15 ps; FF +4.3 (u_bank7) to +18.4 ps
+  (u_bank4), with u_bank0 +15.8, u_bank4 +18.4 and u_bank5 +16.6 over 15 ps.
+
+runs/llc_slice_layout.png is this final database (flow/llc_slice/common.tcl, slice_image).

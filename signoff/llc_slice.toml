@@ -114,16 +114,16 @@ scheme = "qualified"
 from = ["u_ahb.ack_err_reg", "u_ahb.ack_rdata[*]_reg"]
 reason = "the answer, held on clk from the acknowledge toggle until the next request, captured on hclk when the synchronised acknowledge toggle arrives"
 
-# The slice's views that integration reads (its LEF, and Liberty at each corner, from
-# flow/llc_slice/abstract.tcl) wait for the slice's final database, whose runs move its pins to the
-# spine's north and south edges and rebuild its clock trunk. Once 'make handoff' and 'make views-slice' have run on
-# that database and the views are committed under views/, these entries hold them equal to a
-# fresh build (the LEF byte for byte, against the copy with the generator's line that 'make views'
-# makes; Liberty by its figures).
-# [[rebuilt]]
-# committed = "views/llc_slice.lef"
-# built = "$handoff/views/llc_slice.lef"
-#
-# [[rebuilt]]
-# committed = "views/llc_slice_*.lib"
-# built = "$handoff/llc_slice/llc_slice_*.lib"
+# The slice's views that integration reads: its LEF, and Liberty at each corner, from
+# flow/llc_slice/abstract.tcl on the final database ('make handoff-slice-views', 'make
+# views-slice'), committed under views/. These entries hold them equal to a fresh build (the LEF
+# byte for byte, against the copy with the generator's line that 'make views' makes; Liberty by
+# its figures). The committed ones come from the final database of global route run 16's route,
+# built without the ECO stage (runs/llc_slice_route.rst), which is not signed off.
+[[rebuilt]]
+committed = "views/llc_slice.lef"
+built = "$handoff/views/llc_slice.lef"
+
+[[rebuilt]]
+committed = "views/llc_slice_*.lib"
+built = "$handoff/llc_slice/llc_slice_*.lib"
