@@ -81,34 +81,38 @@ llc_slice
 - The slice routes signals on M2 to M7 and carries supply on M1 to M9; M8 and M9 carry supply
   only. Its LEF obstructs M1 to M9 over the whole die: the chip routes nothing over the slice and
   connects to its signal pins and its M9 supply straps.
-- Pins of the tree-stage database of run 8 (the clock tree runs' record, run 8), *to be updated*
-  (the final runs move every pin to the spine's north and south edges):
+- Pins of the hand-off LEF (views/llc_slice.lef, ``llc_slice_pins.txt`` of ``make
+  handoff-slice-views``) from the final database of global route run 16's route, finished without
+  the ECO stage ("llc_slice: detailed route and final", last section); the ECO moves no pin.
+  1,446 signal pins:
 
   .. list-table::
      :header-rows: 1
 
      * - Edge
-       - Layer
+       - Layers
        - Ports
        - Span along the edge (um)
      * - North
-       - M7
+       - M5, M7
        - ``req_*`` (317), ``rsp_*`` (272), ``ahb_*`` (83), ``clk``, ``rst_n``, ``hclk``,
-         ``hresetn``, ``scan_in[47]`` and ``scan_out[47]`` (the hclk chain)
-       - x 258.6 to 437.8 (``scan_*[47]`` at x 178.0 and 436.8); ``clk`` at x 357.97
+         ``hresetn``, two ``scan_*`` (the hclk chain's)
+       - x 257.9 to 355.6; ``clk`` at x 307.92 (M7)
      * - South
-       - M7
+       - M5, M7
        - ``mem_*`` (656)
-       - x 262.1 to 346.7
+       - x 269.4 to 351.6
      * - West
        - M6
-       - ``scan_in``/``scan_out`` of banks 0, 2, 4, 6 and of the top's chains 32 to 46,
-         ``scan_en``, ``test_mode``
-       - y 33.5 to 442.6
+       - 79 ``scan_*`` (banks 0, 2, 4, 6 and the top's chains), ``test_mode``
+       - y 9.4 to 542.5
      * - East
        - M6
-       - ``scan_in``/``scan_out`` of banks 1, 3, 5, 7
-       - y 33.5 to 442.6
+       - 32 ``scan_*`` (banks 1, 3, 5, 7)
+       - y 133.3 to 413.7
+
+  The spine runs from x 257.9 to 357.9 um, so the north and south ports sit over the spine's
+  own edges.
 
 - The slice's LEF, as ``write_abstract_lef`` gives it, carries every supply shape of the slice
   as a pin (M1 to M9, 19.8 MB on the tree-stage database). Integration connects to M9 only
@@ -135,8 +139,8 @@ llc_slice
   both at 10 ns (100 MHz).
 - Insertion delay: the top's registers' mean clock arrival from the pin, banks' registers apart
   (their own arrival is the bank pins' plus the bank's insertion). From the hand-off's Liberty
-  sessions on the tree-stage database of run 8 (placement parasitics, propagated clocks, the
-  bank's run-8 views), *to be updated* from the final run (the new clock trunk):
+  sessions (one corner a session) on the final database of global route run 16's route,
+  extracted, propagated clocks, the bank's run-8 views (``llc_slice_*.insertion``):
 
   .. list-table::
      :header-rows: 1
@@ -145,16 +149,21 @@ llc_slice
        - ``clk`` (ps)
        - ``hclk`` (ps)
      * - SS
-       - 815.5
-       - 191.5
+       - 702.0
+       - 149.8
      * - TT
-       - 586.8
-       - 141.6
+       - 531.2
+       - 107.3
      * - FF
-       - 455.9
-       - 112.6
+       - 436.9
+       - 83.2
 
-- The tree-stage report of the same run gives the top's registers at SS 821.4 to 932.4 ps (mean
+- The final stage's report of the same database (reports/final_clock.rpt) gives the top's
+  registers at SS 674.3 to 815.5 ps (mean 722.9 ps) and the bank clock pins at 267.1 to 294.2
+  ps; at FF mean 446.1 ps and 211.6 to 225.7 ps. The Liberty sessions' figure is lower than the
+  final report's mean; the two count different register sets, which this note has not resolved.
+- Earlier, on the tree-stage database of run 8: mean 815.5 ps at SS (Liberty session).
+- The tree-stage report of run 8 gave the top's registers at SS 821.4 to 932.4 ps (mean
   840.5 ps) and the bank pins at 400.3 to 400.9 ps; at FF 449.8 to 532.0 ps (mean 466.6 ps)
   and 250.0 to 250.5 ps. The last extracted run (RTL bcc95c1, bank run 4; "llc_slice: detailed
   route and final") gave a mean of 846.6 ps at SS.

@@ -99,3 +99,39 @@ see the clock 10.5 to 32.7 ps after the top's mean (58 to 102 ps before); the ne
 global-route parasitics found them within 12 ps there and added no delay. The command paths into the banks gain 37 ps of setup
 (-76.9 ps) and the result paths out of them lose 55 ps but still meet (+82.2 ps). At FF the
 worst hold into the banks is -22.0 ps, out of them -1.7 ps.
+
+Final database of global route run 16's route (RTL 52e84cc), bank run 8
+=======================================================================
+
+``make flat-sta`` on the slice's final database built from the route of global route run 16
+without the ECO stage (runs/llc_slice_route.rst, last section) and the bank's final database of
+its rebuild at 14539a0 (equal views to run 8's), 06:00 to 06:06 UTC.
+
+==================================  ==============  ==============
+Figure                              SS              FF
+==================================  ==============  ==============
+Setup WNS (ps)                      -193.4          +22.5
+Setup TNS (ns), endpoints           -150.5, 3,907   0, 0
+Hold WNS (ps)                       -62.3           -36.8
+Hold TNS (ns), endpoints            -14.8, 487      -9.4, 944
+Into the banks, setup / hold (ps)   -193.4 / +45.7  +244.8 / -3.2
+Out of the banks, setup / hold      +65.6 / +1.3    +463.7 / -21.1
+Top's register mean (ps)            721.3           445.1
+Banks' registers against it (ps)    +11.0 to +39.8  +15.1 to +29.6
+==================================  ==============  ==============
+
+Against the levels alone on the same databases: the slice's sign-off reads -124.1 ps of setup and
+-67.0 ps of hold at SS, -45.4 ps of hold at FF, with the bank's views (runs/llc_slice_signoff.rst,
+"Final database of global route run 16's route").
+
+- Worst flat path (build/flat/flat_ss.paths.rpt): ``cmd_act_ent1[21]_reg`` into
+  ``u_bank7/u_act.in_ent1[21]_reg``, -193.4 ps: launch at 775.5 ps, a hold buffer of the
+  global-route repair (``hold40889``, HB4xp67, 134.7 ps) on the top's side, 413.3 ps from the
+  top's last buffer through the pin to the bank's input buffer, and a capture register of
+  u_bank7 at 663.9 ps, one of its early ones (its registers 615.5 to 756.2 ps).
+- The banks' registers, flat, are 11 to 40 ps after the top's mean at SS, where the bank pins
+  plus the bank's view insertion (442.7 ps) give -13.1 to +14.0 ps (runs/llc_slice_route.rst):
+  the flat figures are 22.4 to 28.4 ps later for each bank at SS, 9.8 to 12.7 ps at FF (238.8 ps
+  of insertion). The view's insertion is the bank's at its
+  own sign-off's clock slew at the pin; the slice's trunk reaches the bank pins with a slower
+  edge. Not yet measured: the bank pins' clock slew in the slice.

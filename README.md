@@ -9,7 +9,7 @@ Tcl stages.
 
 <img src="runs/llc_slice_layout.png" width="420" alt="llc_slice routed: eight llc_bank copies as four mirrored pairs either side of the 100 um spine that holds the top's logic">
 
-The slice as last finished (runs/llc_slice_layout.png: the final database of an older run, RTL bcc95c1); the bank: runs/llc_bank_layout.png.
+The slice as last finished (runs/llc_slice_layout.png: the final database of run 16, RTL 52e84cc, without the ECO stage); the bank: runs/llc_bank_layout.png.
 
 ## Status
 
@@ -19,16 +19,19 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of an 
   (commit 46f5954: rebuilt views, mutants), and built again from committed files on a new
   machine (commit 6b148d6, SIGNOFF PASS; and at commit 14539a0, views and insertion delays equal
   to the committed ones, sign-off not run again) (runs/llc_bank_signoff.rst).
-- llc_slice (RTL of 52e84cc): placed, clocked and globally routed in run 16 (scripts of commit
-  fa84c79): after the global-route repair -98.0 ps at SS, hold -40.4 ps (SS) and -30.5 ps (FF),
-  no overflow, the top's clock mean 670.3 ps; its detailed route was stopped in round 1. The
-  last finished detailed route (global route run 15) extracted at -113.7 ps with hold -67.3 ps
-  at FF, and the ECO stage on it has not finished (runs/llc_slice_route.rst). The worst paths now start at the memory fill ports, whose bits
-  each load eight registers along the spine: the far ones miss setup and the near ones hold; the
-  banks sit up to 21.7 ps from the top's mean at FF (runs/llc_slice_cts.rst, run 16).
-- Open on the slice: timing, clocks, electrical, routing, levels and record in its sign-off;
-  flat timing; the IR, idle-ratio, SLVT and scan-shift measurements and the hand-off views on a
-  final database of this RTL. The older figures in the table below name their runs.
+- llc_slice (RTL of 52e84cc): placed, clocked, routed and finished in run 16 (scripts of
+  commit 972856f; the route stops after round 5, 82 markers left, all on the clock trunk's via
+  stacks to M5), without the ECO stage: sign-off on that final database reads setup -124.1 ps at
+  SS, hold -67.0 ps (SS) and -45.4 ps (FF), 238 pins over the slew limit, the top's clock mean
+  722.9 ps; grid, macros, placement, structure, equivalence, power, IR drop and the hand-off views
+  pass (runs/llc_slice_signoff.rst, runs/llc_slice_route.rst). The worst paths start at the
+  memory fill ports, whose bits each load eight registers along the spine: the far ones miss
+  setup and the near ones hold.
+- The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from that final
+  database and are held by sign-off's rebuilt check; a clean `make signoff` builds the slice
+  through the ECO stage instead, whose views will differ.
+- Open on the slice: timing, clocks, electrical, routing, levels and record in its sign-off; the
+  ECO stage; flat timing (-193.4 ps at SS). The older figures in the table below name their runs.
 
 What is open stands in `signoff/pending`, one row an item with its best figure and cause. The
 history of every run is in runs/ (runs/README.rst, the run table); the targets table with each
@@ -57,13 +60,13 @@ the bank from its run 8; the slice from the run named.
 | llc_slice top cells (synthesis) | 120,000 | 69,191 | run 16 (fa84c79) |
 | llc_slice placed, SS | -47 ps | -61.4 ps, TNS -15.1 ns | placement run 16 (fa84c79), runs/llc_slice_place.rst |
 | Scan enable and test mode slew, placed, SS | 320 ps | 141.1 and 172.8 ps | placement run 16 |
-| Top's register mean clock arrival, SS | 700 ps | 670.3 ps (715.7 ps after the tree) | global route run 16 (fa84c79), runs/llc_slice_cts.rst |
-| Banks' registers against the top's mean | 15 ps at SS and FF | SS -16.4 to +11.5 ps; FF +2.8 to +21.7 ps | global route run 16 |
+| Top's register mean clock arrival, SS | 700 ps | 722.9 ps routed (670.3 ps at global route) | run 16 final, no ECO (972856f), runs/llc_slice_route.rst |
+| Banks' registers against the top's mean | 15 ps at SS and FF | by the bank's view: SS -13.1 to +14.0 ps, FF +4.3 to +18.4 ps; flat: SS +11.0 to +39.8 ps, FF +15.1 to +29.6 ps | run 16 final; runs/llc_slice_flat.rst |
 | llc_slice global route and repair | 0 gcells over, 0 ps | 0 over; setup SS -98.0 ps (TNS -52.3 ns); hold SS -40.4 ps, FF -30.5 ps | global route run 16 |
-| llc_slice detailed route | 0 markers | 6 markers (on the clk port's via stack, addressed in run 16's global route); run 16's route stopped in round 1 (32,431 after round 0) | route of global route run 15 (81838b4), runs/llc_slice_route.rst |
-| llc_slice routed, extracted | 0 ps | setup SS -113.7 ps (TNS -46.2 ns), hold FF -67.3 ps | same |
-| llc_slice sign-off, every check, both modes | SIGNOFF PASS | not run on this RTL's final database; open: slack, clocks, electrical, routing, levels, record | `signoff/pending` |
-| Flat timing, both levels | 0 ps at SS and FF | SS -282.7 ps, FF hold -38.1 ps | an older final database, runs/llc_slice_flat.rst |
+| llc_slice detailed route | 0 markers | 82 markers after round 5, all on the clock trunk's via stacks to M5 (round 6 was killed for memory at 48.9 GB) | route of global route run 16 (972856f), runs/llc_slice_route.rst |
+| llc_slice routed, extracted | 0 ps | sign-off: setup SS -124.1 ps (TNS -93.1 ns), TT -17.1 ps; hold SS -67.0 ps, FF -45.4 ps; no ECO | run 16 final (972856f), runs/llc_slice_signoff.rst |
+| llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 16's final database: slack and electrical open, placement, grid, macros, structure, equiv, power, ir, corners, parasitics, rebuilt pass; see runs/llc_slice_signoff.rst | `signoff/pending` |
+| Flat timing, both levels | 0 ps at SS and FF | SS setup -193.4 ps, hold -62.3 ps; FF setup +22.5 ps, hold -36.8 ps | run 16 final, runs/llc_slice_flat.rst |
 | Idle over sustained standard-cell power, SS | 15% | 14.2% (final databases of an older RTL); 10.4% placed, this RTL | runs/power_final.rst, runs/power_placement.rst |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (an older final database) | `scripts/ir_combined.py`, runs/llc_slice_route.rst |
 | SLVT share | 25% | 1.6% of the top's cells placed (run 16); bank 0% | placement run 16 |
