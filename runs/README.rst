@@ -364,14 +364,16 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - not read
      - llc_slice_place.rst, run 15; llc_slice_cts.rst, run 15; llc_slice_route.rst
    * - llc_slice, 52e84cc, run 15 built again; inner clock nets on M6 and M7, capture skew within hold room (run 16)
-     - global route and repair; detailed route stopped in round 1
-     - -61.4 placed, -109.9 after the tree, -136.1 at global route, -98.0 after its repair
-     - -15,121 placed, -59,361 after the tree, -52,274 after repair
-     - -30.5 after repair (SS -40.4)
+     - detailed route (rounds 0 to 5; round 6 killed for memory in the first try), extraction,
+       final without ECO, sign-off, hand-off views, flat timing
+     - -61.4 placed, -109.9 after the tree, -136.1 at global route, -98.0 after its repair, -115.0
+       extracted, -124.1 at sign-off
+     - -15,121 placed, -59,361 after the tree, -52,274 after repair, -75,122 extracted
+     - -30.5 after repair (SS -40.4); -52.3 extracted (SS -73.3); sign-off FF -45.4 (SS -67.0)
      - 0
-     - 32,431 after round 0
+     - 32,431 after round 0, 82 after round 5 (all on the clock trunk)
      - not read
-     - llc_slice_place.rst, run 16; llc_slice_cts.rst, run 16; llc_slice_route.rst
+     - llc_slice_place.rst, run 16; llc_slice_cts.rst, run 16; llc_slice_route.rst; llc_slice_signoff.rst; llc_slice_flat.rst
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

@@ -302,3 +302,64 @@ How this was seen:
 
 The control bar holds with no margin on this draw. No test at the ports raises it: only 108
 shows at a port, and only in timing that the specification leaves open.
+
+Final database of global route run 16's route, without the ECO stage
+====================================================================
+
+The slice's final database built from the route of global route run 16 (runs/llc_slice_route.rst,
+last section; ``SLICE_FINAL_FROM=5_2_route``, no ECO, no Vt swap), RTL of 52e84cc, the bank's
+views and GDS of its rebuild at 14539a0 (``bank = "build/llc_bank"``). Two runs side by side
+(signoff 1.6d), the checks that the function runs of this RTL did not already judge:
+
+``signoff run signoff/llc_slice.toml --only placement,macros,grid,parasitics,corners,slack,clocks,electrical,ir,power,structure,size,equiv,levels,goals,sdc,constrained,exceptions -j 4 --out build/signoff/slice_final``::
+
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 66 s
+    PASS  grid         7 of 7 items passed, 177 s
+    PASS  macros       7 of 7 items passed, 368 s
+    PASS  power        4 of 4 items passed, 380 s
+    PASS  parasitics   3 of 3 items passed, 527 s
+    OPEN  electrical   6 of 13 items passed, 527 s
+    OPEN  slack        28 of 36 items passed, 529 s
+    PASS  corners      11 of 11 items passed, 529 s
+    PASS  ir           2 of 2 items passed, 824 s
+    PASS  exceptions   3 of 3 items passed, 1823 s
+    PASS  constrained  19 of 19 items passed, 1823 s
+    OPEN  clocks       11 of 16 items passed, 1823 s
+    PASS  sdc          21 of 21 items passed, 1824 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    ERROR goals        0 of 6 items passed, 0 s
+    SIGNOFF FAIL llc_slice (not signed off): 13 passed; failed: goals; open: slack, clocks, electrical, levels; ...
+
+- slack: setup func SS -124.1 ps (``mem_fill_last`` into ``u_memport.f_state[6]_reg``; 2,912 of
+  42,820 endpoints, -93.05 ns in all), TT -17.1 ps (9), FF met; hold SS -67.0 ps
+  (``mem_fill_data[140]`` into ``u_memport.f_data[140]_reg``, 497 endpoints), TT -49.5 ps (499),
+  FF -45.4 ps (``mem_fill_data[91]`` into ``u_memport.f_data[1115]_reg``, 972); shift the same
+  in hold.
+- electrical: slew over 320 ps on 238 pins at SS (111 at TT, 95 at FF), worst 641.7 ps at
+  ``_088508_/A1`` and ``place28466/A``, the 38 loads of ``net28467`` behind the placement buffer
+  ``place28468``; one port without a buffer (``scan_out[55]``).
+- clocks: port registers outside the window of the mean (47.05 ps): SS 89.5 ps
+  (``u_decide.m_ent1[286]_reg`` at 812.4 ps, mean 722.9 ps; 41 of 6,903), TT 77.3 ps (7), FF
+  68.9 ps (5); clock slew at TT 101.6 ps at ``u_return.row_data[481]_reg/CLK`` (limit 60 ps, 9
+  of 19,666 pins).
+- ir: VDD 0.57% (3.57 mV), VSS 0.47% (2.95 mV) at the worst node. This pass does not stand for
+  the hand-off: the power check gives each of the eight llc_bank instances 0 W (its
+  power/instances.tsv), since the bank's Liberty views carry no power and the configuration sets
+  no ``power.macro_mw`` for it (sign-off's note: "the power of llc_bank is only what Liberty and
+  power.macro_mw state"). The run of bcc95c1 had each bank drawing about 37 mA and read 1.80%
+  and 1.88% at the bank pins. ``scripts/ir_combined.py --top build/signoff/slice_final --bank
+  build/signoff/bank_ir`` (the bank's ir check run alone at the same time) gives 0.82% and 0.65%,
+  with the slice's part at the bank pins 0.10 mV: the same omission.
+- levels: "llc_bank: no run of its own has judged this GDS": the bank's rebuild at 14539a0 has not
+  had a whole sign-off run of its own (its run 8 GDS did, on the machine before).
+- goals: errors only, since this run left out the bench, whose figures the goals read; the goals
+  passed with the bench in the function runs of this RTL (above).
+- power: 20.9 mW at SS on the workload, banks at 0 W as above.
+
+``signoff run signoff/llc_slice.toml --only rebuilt,routing,lvs,drc -j 3 --out build/signoff/slice_final2``:
+rebuilt passed (4 of 4: the committed views/llc_slice.lef and views/llc_slice_*.lib equal the
+ones just built from this database), lvs passed (7 of 7, 745 s; the GDS's metal and vias traced
+to the cells' pins, as the kit has no LVS deck).
