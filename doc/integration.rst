@@ -349,8 +349,8 @@ Power hook-up
        - 2.5%
        - 1.80%
        - 1.88%
-       - slice sign-off ``ir``, RTL bcc95c1, bank run-4 views ("llc_slice: sign-off"); *to be
-         updated* from the final run
+       - slice sign-off ``ir``, RTL bcc95c1, bank run-4 views ("llc_slice: sign-off"); run 16's
+         final database gave the banks no current in the analysis, so this figure stands
      * - each bank, inside
        - 0.5%
        - 0.753%
@@ -429,13 +429,13 @@ of the next tag or data write, for tests.
 Scan
 ====
 
-- Mux-D scan flops (SDFH) replace every flop but the reset synchronisers. 48 chains,
-  ``scan_in[47:0]`` to ``scan_out[47:0]``:
+- Mux-D scan flops (SDFH) replace every flop but the reset synchronisers. 56 chains,
+  ``scan_in[55:0]`` to ``scan_out[55:0]``, 40,814 flops (final netlist of run 16, ``make
+  slice-scan-final``):
 
   - bits 0 to 31: bank b chain c at bit 4b + c; four chains a bank of 661 flops each (bank run 8).
-  - bits 32 to 46: the top's chains on ``clk``, 922 flops each and 917 in bit 46 (tree-stage
-    database of run 8, *to be updated*).
-  - bit 47: the top's chain on ``hclk``, the AHB block's 86 flops.
+  - bits 32 to 54: the top's chains on ``clk``, 852 flops each and 832 in bit 54.
+  - bit 55: the top's chain on ``hclk``, the AHB block's 86 flops.
 
 - ``scan_en`` high shifts every chain. The clock gates pass the clock while ``scan_en`` or
   ``test_mode`` is high; the SRAMs' chip enables are held off while ``scan_en`` is high.
@@ -443,13 +443,14 @@ Scan
   and holds it for the whole session. The shift SDC holds it low (the gates open under
   ``scan_en``).
 - Shift clock: ``clk`` and ``hclk`` at 10 ns (100 MHz), 3 ns outside the slice on every port.
-  The longest chain (922 flops) loads in 9.22 us.
+  The longest chain (852 flops) loads in 8.52 us.
 - Chains are stitched by location and ordered by clock leaf, latest first, so that a flop's scan
   input comes from a flop clocked no earlier than itself.
-- Shift through every chain passed on both final netlists of RTL bcc95c1 (48 of 48 chains, 35,064
-  flops; Icarus, ``make slice-scan-final``), and fails as it must with one chain broken.
-- Scan ports sit on the west and east edges on M6 in run 8, each bank's beside its row, *to be
-  updated* (they move to the north and south edges).
+- Shift through every chain passed on the final netlists of run 16 (RTL 52e84cc, without the
+  ECO stage) and of the bank's rebuild: 56 of 56 chains, 40,814 flops, 1,141 s in Icarus (``make
+  slice-scan-final``); the copy with chain 32 broken fails as it must.
+- Scan ports sit on the west and east edges on M6 (run 16's final database; the plan lets them
+  stay there), each bank's beside its row; the hclk chain's two on the north edge.
 
 Estimates: the SRAM's typical-only view
 =======================================
@@ -509,13 +510,21 @@ misses: 4.25 cycles):
        run 4: "Power of both routed levels: idle ratio"); 10.4% at placement on the current RTL,
        ideal clocks; *to be updated* from the final run
 
-To be updated from the final runs
-=================================
+Taken from run 16's final database, and still to be taken
+=========================================================
 
-- The slice's pins (edges, layers, spans), once the final runs have moved them to the spine's
-  north and south edges.
-- The slice's insertion delay at SS, TT and FF, after the new clock trunk.
-- The slice's Liberty models, LEF and SDCs: built from the final database by ``make handoff``,
-  then committed by ``make views`` with their ``[[rebuilt]]`` entries enabled.
-- The slice's drop at the banks' pins and the idle ratio, on the final databases.
-- The top's chain lengths.
+Taken from the final database of global route run 16's route, finished without the ECO stage
+(not signed off; "llc_slice: detailed route and final", last section):
+
+- The slice's pins (Pins above), its insertion delay at SS, TT and FF (Clocks above), and its
+  Liberty models and LEF (views/llc_slice.lef, views/llc_slice_*.lib; ``make
+  handoff-slice-views``, ``make views-slice``), held by sign-off's ``[[rebuilt]]`` entries.
+  The ECO stage moves no pin, but its repairs change the Liberty models' figures.
+
+Still to be taken:
+
+- The slice's drop at the banks' pins: sign-off's ir check on run 16's final database gave the
+  banks no current ("llc_slice: sign-off", last section), so the figure above stays the older
+  run's.
+- The idle ratio and the top's chain lengths on a final database of the current RTL.
+- All of the above again from the database that passes sign-off.

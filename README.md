@@ -70,7 +70,7 @@ the bank from its run 8; the slice from the run named.
 | Idle over sustained standard-cell power, SS | 15% | 14.2% (final databases of an older RTL); 10.4% placed, this RTL | runs/power_final.rst, runs/power_placement.rst |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (an older final database) | `scripts/ir_combined.py`, runs/llc_slice_route.rst |
 | SLVT share | 25% | 1.6% of the top's cells placed (run 16); bank 0% | placement run 16 |
-| Scan shift through every chain | every chain | 48 of 48 (older final netlists); bank 4 of 4 | `make slice-scan-final`, `make bank-scan` |
+| Scan shift through every chain | every chain | 56 of 56 chains, 40,814 flops (run 16's final netlists, no ECO); bank 4 of 4 | `make slice-scan-final`, `make bank-scan` |
 | No control output unknown after reset | none | none | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | bank 27 and 17 (own bench); slice 26 and 14 (25 of 30 when the proof of mutant 24 does not decide on a loaded machine) | sign-off mutants (fa84c79), runs/ci_time.rst |
