@@ -124,3 +124,8 @@ running: **910 s, every part passed**; ci-signoff-slice ended at 533 s (mutants 
 with 24 proved), ci-signoff-bank at 605 s, test-ci at 737 s, ci-flow at 910 s. The run is 359 s
 longer than the side-by-side run on c209b3b. The survivors 1, 9, 14 and 23 stand as before; no
 test at the ports catches them (runs/llc_slice_signoff.rst, "Mutants on the revised RTL").
+
+``.ci/run`` on a clean clone of fdd7343, empty HOME, ``CI_JOBS=8``, beside sign-off's drc deck
+(three KLayout jobs), two Icarus scan-shift runs and a power estimate (about 13 busy cores of
+15): **786 s, every part passed**; ci-signoff-slice ended at 494 s (mutants 492 s, 26 of 30 with
+24 proved under patience 8), ci-signoff-bank at 560 s, test-ci at 659 s, ci-flow at 786 s.
