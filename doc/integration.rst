@@ -506,9 +506,8 @@ misses: 4.25 cycles):
      - 4.4 (memory at 40 cycles; the cause of the rest is in the slice's pending list)
    * - Idle over sustained standard-cell power at SS
      - 15%
-     - 14.2% with leakage, 12.8% without (both levels routed and extracted, RTL bcc95c1, bank
-       run 4: "Power of both routed levels: idle ratio"); 10.4% at placement on the current RTL,
-       ideal clocks; *to be updated* from the final run
+     - 14.2% with leakage, 12.7% without (both levels' final databases: run 16 of RTL 52e84cc
+       without the ECO stage and the bank's rebuild; "Power of both routed levels: idle ratio")
 
 Taken from run 16's final database, and still to be taken
 =========================================================
@@ -526,5 +525,4 @@ Still to be taken:
 - The slice's drop at the banks' pins: sign-off's ir check on run 16's final database gave the
   banks no current ("llc_slice: sign-off", last section), so the figure above stays the older
   run's.
-- The idle ratio and the top's chain lengths on a final database of the current RTL.
 - All of the above again from the database that passes sign-off.

@@ -60,3 +60,32 @@ clocks. Excerpt::
 Idle is 14.2% of sustained standard-cell power (14.5% before), 12.8% without leakage. Idle power of
 the standard cells went from 9.908 to 9.668 mW; the RTL's own gates on the channel registers and
 the return network open only with traffic. SLVT is 0.03% of 210,167 cells.
+
+Final databases of run 16 (RTL 52e84cc, no ECO) and the bank's rebuild
+======================================================================
+
+``env BANK_ODB=build/llc_bank/6_final.odb BANK_SPEF=build/llc_bank/6_final.spef
+TOP_ODB=build/llc_slice/6_final.odb TOP_SPEF=build/llc_slice/6_final.spef sh
+scripts/power_estimate.sh``: the slice's final database of global route run 16's route, built
+without the ECO stage (runs/llc_slice_route.rst), and the bank's final database of its rebuild at
+14539a0; SS, the bench's ``test=workload`` windows. The script reports 2,327 of the top's drivers
+without parasitics. Excerpt (mW)::
+
+    level                      window             leakage           clock  other internal other switching           total
+    llc_slice top cells        idle                 0.864           4.714           3.778           1.997          11.352
+    llc_bank x8 cells          idle                 0.693           1.121           0.017           0.028           1.859
+    llc_slice standard cells   idle                 1.557           5.835           3.794           2.025          13.211
+    llc_slice top cells        sustained            0.627           8.622          31.466          19.023          59.739
+    llc_bank x8 cells          sustained            0.579           6.957          12.368          13.562          33.466
+    llc_slice standard cells   sustained            1.206          15.580          43.834          32.585          93.205
+    idle over sustained, llc_slice standard cells: 14.2% with leakage, 12.7% without
+    idle_over_sustained_pct 14.2 with leakage (limit 15%: met)
+    slvt_share_pct 1.77 (limit 25%: met)
+
+- The idle ratio, 14.2% with leakage, is met on final databases of the current RTL (10.4% at
+  placement with ideal clocks). The top's cells alone are at 19.0%: its clock tree (4.7 mW idle)
+  runs in idle, the banks' cells are at 5.6%.
+- SLVT: 4,095 of the top's 91,924 cells (4.5%), none in the bank; 1.77% of the slice's 230,740
+  cells counted with each level times its instances.
+- The top's leakage reads higher in the idle window than in the sustained one (0.864 against
+  0.627 mW), state-dependent leakage as report_power gives it; not looked into further.

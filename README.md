@@ -67,9 +67,9 @@ the bank from its run 8; the slice from the run named.
 | llc_slice routed, extracted | 0 ps | sign-off: setup SS -124.1 ps (TNS -93.1 ns), TT -17.1 ps; hold SS -67.0 ps, FF -45.4 ps; no ECO | run 16 final (972856f), runs/llc_slice_signoff.rst |
 | llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 16's final database: slack and electrical open, placement, grid, macros, structure, equiv, power, ir, corners, parasitics, rebuilt pass; see runs/llc_slice_signoff.rst | `signoff/pending` |
 | Flat timing, both levels | 0 ps at SS and FF | SS setup -193.4 ps, hold -62.3 ps; FF setup +22.5 ps, hold -36.8 ps | run 16 final, runs/llc_slice_flat.rst |
-| Idle over sustained standard-cell power, SS | 15% | 14.2% (final databases of an older RTL); 10.4% placed, this RTL | runs/power_final.rst, runs/power_placement.rst |
+| Idle over sustained standard-cell power, SS | 15% | 14.2% (final databases of run 16, no ECO, and the bank's rebuild) | runs/power_final.rst |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (an older final database) | `scripts/ir_combined.py`, runs/llc_slice_route.rst |
-| SLVT share | 25% | 1.6% of the top's cells placed (run 16); bank 0% | placement run 16 |
+| SLVT share | 25% | 1.77% of the slice's cells (run 16's final databases); bank 0% | runs/power_final.rst |
 | Scan shift through every chain | every chain | 56 of 56 chains, 40,814 flops (run 16's final netlists, no ECO); bank 4 of 4 | `make slice-scan-final`, `make bank-scan` |
 | No control output unknown after reset | none | none | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% | sign-off coverage |
