@@ -23,15 +23,17 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   commit 972856f; the route stops after round 5, 82 markers left, all on the clock trunk's via
   stacks to M5), without the ECO stage: sign-off on that final database reads setup -124.1 ps at
   SS, hold -67.0 ps (SS) and -45.4 ps (FF), 238 pins over the slew limit, the top's clock mean
-  722.9 ps; grid, macros, placement, structure, equivalence, power, IR drop and the hand-off views
-  pass (runs/llc_slice_signoff.rst, runs/llc_slice_route.rst). The worst paths start at the
+  722.9 ps; grid, macros, placement, structure, equivalence, power, LVS and the hand-off views
+  pass, and IR drop passes only because the analysis gives the banks no current (pending
+  ir_bank_power) (runs/llc_slice_signoff.rst, runs/llc_slice_route.rst). The worst paths start at the
   memory fill ports, whose bits each load eight registers along the spine: the far ones miss
   setup and the near ones hold.
 - The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from that final
   database and are held by sign-off's rebuilt check; a clean `make signoff` builds the slice
   through the ECO stage instead, whose views will differ.
 - Open on the slice: timing, clocks, electrical, routing, levels and record in its sign-off; the
-  ECO stage; flat timing (-193.4 ps at SS). The older figures in the table below name their runs.
+  ECO stage (a fix for its router's restarts is committed and untried); the clock trunk's via
+  stacks to M5; flat timing (-193.4 ps at SS); the banks' current in the IR analysis. The older figures in the table below name their runs.
 
 What is open stands in `signoff/pending`, one row an item with its best figure and cause. The
 history of every run is in runs/ (runs/README.rst, the run table); the targets table with each
