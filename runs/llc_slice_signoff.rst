@@ -363,3 +363,10 @@ views and GDS of its rebuild at 14539a0 (``bank = "build/llc_bank"``). Two runs 
 rebuilt passed (4 of 4: the committed views/llc_slice.lef and views/llc_slice_*.lib equal the
 ones just built from this database), lvs passed (7 of 7, 745 s; the GDS's metal and vias traced
 to the cells' pins, as the kit has no LVS deck).
+
+- routing: OPEN, 5 of 8 items passed (3,582 s): the three failing items are the router's 82
+  markers and no others: M5 'rect only' 72, M6 'rect only' 9 and one M7 metal spacing, all on
+  the clock trunk's nets (``clk_trunk_root_net`` at (307.9, 443.8) um and the like, the via
+  stacks below the trunk's M7 wires at x 307.9 um); opens and shorts passed.
+- drc: had not ended when the session stopped (the deck over the whole die took 3,340 s in the
+  run of bcc95c1); no result.
