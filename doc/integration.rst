@@ -392,6 +392,11 @@ Reset and the first access
   takes no request until KEY_CUR has been written and EN set again. A fill that arrives after
   the reset answers its requester and installs nothing (the interface document, Where requests
   meet).
+- A reset of ``clk`` alone cuts the transfers in progress. ``req_ready`` and ``mem_fill_ready``
+  are low at every ``clk`` edge while ``rst_n`` is low. A beat offered on ``rsp``, ``mem_req`` or
+  ``mem_wb`` before ``rst_n`` falls may still be taken at the first edge after it, and the rest of
+  that response or write-back is not sent. The requester and the memory controller drop a
+  response, write-back or fill that ``rst_n`` cut, and do not finish it.
 - A reset of ``hclk`` alone ends the AHB transfer in progress and leaves the ``clk`` registers as
   they are. A cut transfer takes effect only if its request had reached the ``clk`` side.
 - Every AHB transfer waits for the ``clk`` side: no transfer completes while ``clk`` is in reset.
@@ -418,8 +423,16 @@ Rekeying:
 2. Write CTRL = 3 (EN and REKEY). Accepted only with EN already set, EN written as 1 in the same
    write, and no rekeying in progress; REKEY reads 0.
 3. Poll STATUS bit 0 (rekey busy) until 0. Meanwhile every request probes twice; saturating
-   hits run at 4.49 cycles a request (limit 4.6) and a hit returns in 16 cycles (limit 17).
-   STATUS bit 1 is the current epoch.
+   hits run at 4.49 cycles a request (limit 4.6) and a hit through the second probe returns in
+   17 cycles (limit 17). STATUS bit 1 is the current epoch.
+4. Rekeying takes 18 cycles for each of the 256 rows and 54 for each resident line that moves
+   (36 for one whose row stays), since the engine issues one operation in nine slots, with
+   traffic or without (the plan, Rekeying). With no traffic: 4,615 cycles (4.3 us)
+   with an empty cache and 68,349 cycles (64.3 us) after 1,281 lines were written (1,182 moved
+   or rewritten), measured on the bench of d09396e with a throwaway test (not committed); at
+   most 225,792 cycles (212 us) with every way valid (derived). Under traffic, each slot in which
+   the issue stage holds an operation adds two cycles (the bench's rekey test: 10,291 cycles,
+   556 of them held).
 
 Errors: a tag UE sets STATUS[3] (write 1 to clear) with bank [6:4], row [14:7] and way [15] of
 the first, and holds ``ahb_irq`` high while set. CNT_TAG_CE, CNT_TAG_UE, CNT_DATA_CE and

@@ -14,7 +14,7 @@ llc_slice ports
 All ``req_*``, ``rsp_*`` and ``mem_*`` ports are on ``clk``. ``ahb_*`` ports are on
 ``hclk``. Every valid/ready channel transfers a beat on a rising edge where
 both are high. A valid, once high, stays high with its payload unchanged until
-the beat is taken.
+the beat is taken, unless ``rst_n`` cuts the transfer (Clocks, resets and test).
 
 Clocks, resets and test
 -----------------------
@@ -31,6 +31,17 @@ test_mode         in   1      test mode, opens every clock gate
 scan_in           in   56     chains 0-31 bank b chain c at 4b+c; 32-55 top
 scan_out          out  56     chain outputs, same order
 ================  ===  =====  ==================================================
+
+A reset of ``clk`` alone cuts the transfers in progress. ``req_ready`` and
+``mem_fill_ready`` are low at every ``clk`` edge while ``rst_n`` is low, so no
+request or fill beat is taken from the first edge after ``rst_n`` falls. A beat
+offered on ``rsp``, ``mem_req`` or ``mem_wb`` before ``rst_n`` falls may still be
+taken at the first edge after it, and the rest of that response or write-back
+is not sent. The requester and the memory controller drop a response,
+write-back or fill that ``rst_n`` cut, and do not finish it.
+
+``hclk`` may stop between transfers; ``ahb_irq`` then keeps its level until
+``hclk`` runs again.
 
 Request channel (north)
 -----------------------
@@ -58,6 +69,10 @@ for a first beat only in the even cycle after an odd cycle in which
 request first offered in an odd cycle is taken in the next cycle at the
 earliest, one first offered in an even cycle two cycles later, and a request
 offered right after the last beat of another is taken in the next even cycle.
+An idle slice (no request, fill or rekeying in progress) with EN set takes a
+first beat at the earliest of these cycles. Beat 1 of a WRITEBACK is taken in
+the cycle it is offered: ``req_ready`` stays high from the edge that takes beat
+0 until beat 1 is taken.
 
 Response channel (north)
 ------------------------
@@ -205,6 +220,8 @@ Errors seen by a request
   gets ``rsp_err`` and is not written; a FLUSH gets ``rsp_err``.
 * A READ of a line with a data UE gets ``rsp_err`` on both beats; a write-back of
   it carries ``mem_wb_poison``.
+* A FLUSH that hits is answered without ``rsp_err`` whatever the line's data;
+  the write-back of a dirty line with a data UE carries ``mem_wb_poison``.
 
 llc_bank ports
 ==============
@@ -343,9 +360,12 @@ Offset  Name         Type  Fields
 ======  ===========  ====  ====================================================
 0x00    ID           RO    32'h4C4C4301
 0x04    CTRL         RW    [0] EN; [1] REKEY, write 1 to start, reads 0
-0x08    STATUS       RO    [0] rekey busy; [1] current epoch; [2] init done;
-                           [3] tag UE flag (write 1 to clear); [6:4] bank;
-                           [14:7] row; [15] way of the first tag UE
+0x08    STATUS       RO    [0] rekey busy; [1] current epoch (0 after
+                           ``rst_n``; flips when rekeying ends); [2] init
+                           done; [3] tag UE flag (write 1 to clear); [6:4]
+                           bank; [14:7] row; [15] way of the first tag UE;
+                           of the lowest bank, then way 0, when one lookup
+                           finds several
 0x10    KEY_CUR0     WO    w0[31:0] of the current key (reads 0)
 0x14    KEY_CUR1     WO    w0[63:32]
 0x18    KEY_CUR2     WO    k0[31:0]
@@ -354,17 +374,27 @@ Offset  Name         Type  Fields
 0x24    KEY_NEXT1    WO    w0[63:32]
 0x28    KEY_NEXT2    WO    k0[31:0]
 0x2C    KEY_NEXT3    WO    k0[63:32]
-0x30    CNT_TAG_CE   RW    [15:0] saturating count; any write clears
-0x34    CNT_TAG_UE   RW    [15:0]
-0x38    CNT_DATA_CE  RW    [15:0]
-0x3C    CNT_DATA_UE  RW    [15:0]
+0x30    CNT_TAG_CE   RW    [15:0] saturating count; any write clears; one
+                           count for each bank row in which a fix lookup
+                           found a corrected entry
+0x34    CNT_TAG_UE   RW    [15:0]; one count for each bank row in which a
+                           fix lookup found an uncorrectable entry
+0x38    CNT_DATA_CE  RW    [15:0]; one count for each beat that a bank sends
+                           out (READ or FLUSH hit, victim candidate, move)
+                           with a corrected word
+0x3C    CNT_DATA_UE  RW    [15:0]; one count for each beat that a bank sends
+                           out (READ or FLUSH hit, victim candidate, move)
+                           with an uncorrectable word
 0x40    ERR_INJ      RW    [1:0] bits to flip in the next write (0, 1 or 2);
                            [4] 0 tag write, 1 data write; clears once applied
 0x44    LFSR_SEED    RW    replacement LFSR; a zero write is ignored
 ======  ===========  ====  ====================================================
 
+Bits that the map does not list read 0 and ignore writes.
+
 Writes to ID, a value of 3 in ERR_INJ[1:0], and unaligned or unmapped
-addresses get ERROR. KEY registers read 0. STATUS writes act only on bit 3.
+addresses get ERROR. KEY registers read 0. KEY_NEXT0..3 reset to 0 with
+``rst_n`` and keep their value after rekeying. STATUS writes act only on bit 3.
 LFSR_SEED reads the last seed written (reset value 32'h1). A counter clear
 loses events of the same cycle. Key writes and the STATUS clear take effect
 one ``clk`` cycle after the access completes. A transfer cut by ``hresetn``

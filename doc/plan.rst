@@ -338,15 +338,18 @@ Victim choice
 
 For an allocation the top takes r = bits 3:0 of a 32-bit Galois LFSR
 (polynomial x^32 + x^22 + x^2 + x + 1: shift right, and XOR 0x80200003 when
-the bit shifted out is 1). It resets to 32'h1, LFSR_SEED loads it, and it
-advances once for each line installed. r is the value at the issue of the
-WRITEBACK, FILL or MOVE_IN. The victim is the first invalid candidate
+the bit shifted out is 1). It resets to 32'h1 and LFSR_SEED loads it. r is
+the value at the issue of the WRITEBACK, FILL or MOVE_IN. The LFSR advances at
+the decision (B5) of each install, so an operation issued in that cycle or
+before reads the value before it. The victim is the first invalid candidate
 k at or after r, cyclically, else candidate r. The bank that holds candidate r
 reads that way's line in B3 (``cmd_lk_rdcand``), so a dirty victim is already on
 its way when the decision is made. WRITEBACK, FILL and MOVE_IN lookups never
 read a hit line, so at most one bank drives the return network in any slot.
-For MOVE_IN only the two ways of the line's own bank are candidates, and the
-candidate way is bit 0 of the LFSR. A lookup that reads a candidate way whose
+For MOVE_IN, the victim is the first invalid way of the line's own bank at or
+after way r[0], cyclically, else way r[0]; the bank reads way r[0]'s line. (A
+way of that bank that already holds the line under the new key is taken
+first.) A lookup that reads a candidate way whose
 entry is invalid reads no line and sends no beats.
 
 Return network
@@ -404,7 +407,10 @@ the rows s = 0 to 255:
    line, reads it and invalidates it. If the new index equals s, the
    move only rewrites the epoch. Otherwise MOVE_IN installs the line in the
    same bank at the new index, and whatever it displaces is written back if
-   dirty and dropped. A line with a data UE keeps its poison.
+   dirty and dropped. A line with a data UE keeps its poison. The engine takes
+   a row's old-epoch entries in candidate order (k = 2b + w, lowest first), and
+   scans the row again after each move, so each SCAN finds the lowest
+   old-epoch entry left.
 
 After row 255 the next key becomes current and single probing resumes.
 
@@ -413,6 +419,43 @@ consecutive slots). While it has work, one slot in nine is reserved for it: the
 ingress holds ``req_ready`` low rather than accept a request that would take
 that slot, so no accepted request is delayed. Saturating hits then run at four
 requests per nine slots (4.5 cycles a request, limit 4.6).
+
+Duration. The engine issues in its reserved slot and in no other, with traffic
+or without: each of its operations takes nine slots in which the issue stage
+moves, 18 cycles. A row costs the SCAN that finds no old-epoch entry left (18
+cycles). A line that moves costs a SCAN, a MOVE_OUT and a MOVE_IN (54
+cycles); a line whose row is the same under both keys a SCAN and a MOVE_OUT
+(36 cycles); a line that a MOVE_IN displaces before its own row is scanned
+costs nothing. With no traffic, rekeying thus takes 18 x (256 + 3M + 2S)
+cycles for M lines moved and S rewritten in place, plus the drain before the
+first SCAN (a few cycles): 4,608 cycles (4.3 us) with no resident line, at
+most 18 x (256 + 3 x 4,096) = 225,792 cycles (212 us) with every way valid
+(derived). Under traffic the engine keeps its slot, so the same count holds,
+and each slot in which the issue stage holds an operation adds two cycles:
+with L resident lines, rekeying takes at most 18 x (256 + 3L) cycles, plus two
+for each held slot, 18 for each replay of an engine operation (a tag error)
+and the drain.
+
+Measured with no traffic: the bench of d09396e with one throwaway test added
+(not committed: fresh lines written with WRITEBACK, then REKEY with no
+request; engine operations counted at the issue stage, the duration while
+STATUS[0] is high; Verilator, ``+period_ns=0.941``):
+
+=============  =====  ========  ==========  =======  ======  ===========
+Lines written  Moved  In place  Operations  Cycles   Per op  Write-backs
+=============  =====  ========  ==========  =======  ======  ===========
+0              0      0         256         4,615    18.03   0
+150            147    2         701         12,631   18.02   1
+1,281          1,177  5         3,797       68,349   18.00   171
+2,048          1,768  6         5,572       100,295  18.00   494
+=============  =====  ========  ==========  =======  ======  ===========
+
+Lines written but neither moved nor rewritten in place had been displaced
+before their own row was scanned; the write-backs are the dirty lines that
+MOVE_INs displaced. Under traffic, the bench's rekey test (same build;
+saturating READ hits, then READs, WRITEBACKs and FLUSHes of the moving lines)
+took 10,291 cycles for 540 operations: 9,720 cycles at 18, 556 cycles in 278
+slots held at the issue stage, and a drain of 12 cycles.
 
 Errors
 ======
