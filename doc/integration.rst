@@ -227,7 +227,9 @@ llc_slice
    * - ``rst_n``, ``hresetn``
      - func
      - one period of its clock to the synchroniser (941 ps, 2,500 ps), no hold check
-     -
+     - to a port, that period less the port's output budget: ``rst_n`` to ``req_ready`` 566 ps
+       and to ``mem_fill_ready`` 426 ps, ``hresetn`` to ``ahb_hreadyout`` 1,250 ps (shift: 7,000
+       ps each); no hold check
    * - ``test_mode``
      - func
      - one ``clk`` period (941 ps), no hold check; static while the clocks run
@@ -281,7 +283,9 @@ output's load on an output, and the clock pins' ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The bank's models have no port-to-port arc: every bank port ends at or
 starts from a register. The slice's have one, ``hresetn`` to ``ahb_hreadyout`` (combinational,
 97.3 ps rising at SS into 11.52 fF on the tree-stage database of run 8); the netlist path behind
-it was not traced.
+it was not traced. The RTL has two more, ``rst_n`` to ``req_ready`` and ``rst_n`` to
+``mem_fill_ready`` (combinational: each ready register ANDed with the pin), which the committed
+views, from run 16, predate; no layout or model of them has been built.
 
 What the models leave out, which integration checks by other means:
 
@@ -378,6 +382,9 @@ Reset and the first access
   counts on it for the banks' reset).
 - Each bank's reset is the top's register ANDed with the ``rst_n`` pin: it falls with the pin
   and rises only through the register, after the synchroniser, low for at least two cycles.
+- ``req_ready`` and ``mem_fill_ready`` are their registers ANDed with the ``rst_n`` pin: both are
+  low from the pin's fall, before any ``clk`` edge, so the slice takes no beat while ``rst_n`` is
+  low.
 - After ``rst_n`` ends, each bank writes its 256 tag rows invalid, one row a cycle, before
   ``req_ready`` can rise. STATUS[2] (init done) reads 1 once all eight have finished.
 - First access after ``rst_n``: init done rises 262 ``clk`` cycles after ``rst_n`` is released

@@ -32,6 +32,9 @@ scan_in           in   56     chains 0-31 bank b chain c at 4b+c; 32-55 top
 scan_out          out  56     chain outputs, same order
 ================  ===  =====  ==================================================
 
+``req_ready`` and ``mem_fill_ready`` are low from the moment ``rst_n`` falls,
+before any ``clk`` edge, so no beat is taken at an edge while ``rst_n`` is low.
+
 Request channel (north)
 -----------------------
 

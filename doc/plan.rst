@@ -446,6 +446,11 @@ through the register, after the synchroniser; it is low for at least two cycles.
 correct check bits, before ``req_ready`` can rise. The bank's root clock gate
 is open during reset and initialisation.
 
+No port takes a transfer while the logic behind it is in reset. ``req_ready``
+and ``mem_fill_ready`` are their registers ANDed with the ``rst_n`` pin, so
+both fall with the pin's assertion, before the edge at which their registers
+clear.
+
 Clock gates stand on wide register groups only (32 registers or more at the
 top, 8 in the bank), and their enables come from registers, since a gate sees
 the clock ahead of its registers by its own tree. The output channels ``rsp``, ``mem_wb``

@@ -380,3 +380,35 @@ reading of the plan; the plan now carries the decision, and the models pass.
        for B8 only.
      - ``make model``; bank unit test assertion
      - pass
+
+Defects found after layout
+==========================
+
+Defects of the laid-out RTL, each shown at the slice's ports. Each row's test
+fails on the RTL before its decision and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Decision
+     - Test or run
+     - State
+   * - PR-1
+     - ``rst_n`` falls between the edges of a cycle in which ``req_ready``
+       (or ``mem_fill_ready``) is high: at the edge that ends it, valid and
+       ready are both high, so the requester counts its request as accepted
+       (the controller its fill beat as taken), and the slice comes out of
+       reset with no record of it.
+     - high
+     - Both ready outputs are their registers ANDed with the ``rst_n`` pin,
+       as ``ahb_hreadyout`` is ORed with its own. The pin-to-port paths are
+       bounded by one ``clk`` period less the port's output budget (566 ps
+       and 426 ps in func).
+     - ``tests/top_ports/run.sh ready_reset``; the new paths wait for the next
+       layout
+     - pass (top_ports); timing open
+

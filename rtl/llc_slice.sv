@@ -159,6 +159,7 @@ module llc_slice (
   logic [7:0]    ev_data_ue_q;
 
   // ingress and in-flight table
+  logic          req_ready_q;
   logic          odd;
   logic          first_ok;
   logic          tab_free;
@@ -288,6 +289,7 @@ module llc_slice (
   logic          ack_take;
 
   // fills
+  logic          mem_fill_ready_q;
   logic          fill_rdy;
   logic          fill_soon;
   logic [3:0]    fill_ready;
@@ -399,6 +401,12 @@ module llc_slice (
     end
   end
 
+  // The clk side's ready outputs fall with the rst_n pin, as ahb_hreadyout rises with its own:
+  // their registers clear only at the first edge after the pin falls, and the counterpart would
+  // see valid and ready high at that edge. No clk-side port takes a beat while rst_n is low.
+  assign req_ready = req_ready_q && rst_n;
+  assign mem_fill_ready = mem_fill_ready_q && rst_n;
+
   // ---------------------------------------------------------------- register block
 
   llc_ahb u_ahb (
@@ -468,7 +476,7 @@ module llc_slice (
     .rst_n         (rst_n_s),
     .odd_in        (odd),
     .req_valid     (req_valid),
-    .req_ready     (req_ready),
+    .req_ready     (req_ready_q),
     .req_op        (req_op),
     .req_addr      (req_addr),
     .req_dom       (req_dom),
@@ -939,7 +947,7 @@ module llc_slice (
     .ack_id         (ack_id),
     .ack_take       (ack_take),
     .mem_fill_valid (mem_fill_valid),
-    .mem_fill_ready (mem_fill_ready),
+    .mem_fill_ready (mem_fill_ready_q),
     .mem_fill_id    (mem_fill_id),
     .mem_fill_addr  (mem_fill_addr),
     .mem_fill_dom   (mem_fill_dom),

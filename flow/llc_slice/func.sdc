@@ -100,6 +100,14 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
+# req_ready and mem_fill_ready are their registers ANDed with the rst_n pin, so that they fall
+# with it, as ahb_hreadyout rises with hresetn. A bound that ends at an output port takes off the
+# port's output delay, so the pin-to-port path gets one clk period less the port's budget outside:
+# 941 - 375 = 566 ps to req_ready, 941 - 515 = 426 ps to mem_fill_ready (and hresetn to
+# ahb_hreadyout 2500 - 1250 = 1250 ps). The bound from rst_n above holds the same; this one names
+# the two paths, so that the record of what each exception covers lists them.
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {req_ready mem_fill_ready}]
+
 # test_mode changes only while the tester holds the clocks, so it is static to clk: one clk
 # period bounds its wire to the clock gates and the banks, with no hold check. The input
 # delay only names the clock.

@@ -85,3 +85,7 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
+
+# req_ready and mem_fill_ready are their registers ANDed with the rst_n pin. A bound that ends at
+# an output port takes off the port's output delay: 10000 - 3000 = 7000 ps from the pin to each.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {req_ready mem_fill_ready}]

@@ -1,0 +1,372 @@
+// Port checks of llc_slice at its resets, one test a run (+test=NAME):
+//   ready_reset  req_ready and mem_fill_ready are low at every clk edge while rst_n is low, with
+//                rst_n falling between the edges of a cycle in which each of them is high
+// Each run ends with "PASS NAME" or "FAIL NAME".
+module top_ports_tb;
+
+  localparam logic [1:0] OP_READ = 2'd0;
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h08;
+  localparam logic [7:0] REG_KEY_CUR0 = 8'h10;
+  localparam logic [7:0] REG_LFSR_SEED = 8'h44;
+  localparam logic [31:0] ID_VALUE = 32'h4C4C4301;
+
+  localparam logic [63:0] KEY_W0 = 64'h84be85ce9804e94b;
+  localparam logic [63:0] KEY_K0 = 64'hec2802d4e0a488e9;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  longint cycle = 0;
+  int errors = 0;
+  int checks = 0;
+  string test = "";
+
+  always #0.4705 clk = !clk;
+  always #1.25 hclk = !hclk;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Design ports
+  logic [55:0]  scan_out;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [1:0]   req_op = '0;
+  logic [39:0]  req_addr = '0;
+  logic [3:0]   req_dom = '0;
+  logic [11:0]  req_id = '0;
+  logic [255:0] req_data = '0;
+  logic         req_last = 1'b0;
+  logic         rsp_valid;
+  logic         rsp_ready = 1'b1;
+  logic [11:0]  rsp_id;
+  logic [255:0] rsp_data;
+  logic         rsp_last;
+  logic         rsp_err;
+  logic         mem_req_valid;
+  logic         mem_req_ready = 1'b1;
+  logic [33:0]  mem_req_addr;
+  logic [3:0]   mem_req_dom;
+  logic [11:0]  mem_req_id;
+  logic         mem_wb_valid;
+  logic         mem_wb_ready = 1'b1;
+  logic [33:0]  mem_wb_addr;
+  logic [255:0] mem_wb_data;
+  logic         mem_wb_last;
+  logic         mem_wb_poison;
+  logic         mem_fill_valid = 1'b0;
+  logic         mem_fill_ready;
+  logic [11:0]  mem_fill_id = '0;
+  logic [33:0]  mem_fill_addr = '0;
+  logic [3:0]   mem_fill_dom = '0;
+  logic [255:0] mem_fill_data = '0;
+  logic         mem_fill_last = 1'b0;
+  logic         mem_fill_err = 1'b0;
+  logic         ahb_hsel = 1'b0;
+  logic [7:0]   ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = IDLE;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         ahb_irq;
+
+  llc_slice dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (56'd0),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_op         (req_op),
+    .req_addr       (req_addr),
+    .req_dom        (req_dom),
+    .req_id         (req_id),
+    .req_data       (req_data),
+    .req_last       (req_last),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_id         (rsp_id),
+    .rsp_data       (rsp_data),
+    .rsp_last       (rsp_last),
+    .rsp_err        (rsp_err),
+    .mem_req_valid  (mem_req_valid),
+    .mem_req_ready  (mem_req_ready),
+    .mem_req_addr   (mem_req_addr),
+    .mem_req_dom    (mem_req_dom),
+    .mem_req_id     (mem_req_id),
+    .mem_wb_valid   (mem_wb_valid),
+    .mem_wb_ready   (mem_wb_ready),
+    .mem_wb_addr    (mem_wb_addr),
+    .mem_wb_data    (mem_wb_data),
+    .mem_wb_last    (mem_wb_last),
+    .mem_wb_poison  (mem_wb_poison),
+    .mem_fill_valid (mem_fill_valid),
+    .mem_fill_ready (mem_fill_ready),
+    .mem_fill_id    (mem_fill_id),
+    .mem_fill_addr  (mem_fill_addr),
+    .mem_fill_dom   (mem_fill_dom),
+    .mem_fill_data  (mem_fill_data),
+    .mem_fill_last  (mem_fill_last),
+    .mem_fill_err   (mem_fill_err),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_irq        (ahb_irq)
+  );
+
+  function automatic void check(bit ok, string text);
+    checks++;
+    if (!ok) begin
+      errors++;
+      $display("FAIL cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- AHB-Lite bus
+
+  // The slice and a default slave on one bus. The data phase belongs to the slave that the
+  // address phase selected at the last edge with HREADY high; HREADY is that slave's HREADYOUT,
+  // and the default slave's, high, when the slice is not selected (after reset too).
+  logic data_sel = 1'b0;
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      data_sel <= 1'b0;
+    else if (ahb_hready)
+      data_sel <= ahb_hsel;
+  end
+  assign ahb_hready = data_sel ? ahb_hreadyout : 1'b1;
+
+  // Master. The caller stands just after an hclk edge; the address phase starts at once and
+  // waits for an edge with HREADY high, the data phase ends at the first edge with HREADY high.
+  // Bus values are sampled at the falling edge before each rising edge. waits counts the data
+  // phase's edges with HREADY low.
+  task automatic ahb_now(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output bit error, output int waits);
+    bit ready;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hready;
+      @(posedge hclk);
+    end while (!ready);
+    #0.3;
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwdata = wdata;
+    waits = 0;
+    forever begin
+      @(negedge hclk);
+      ready = ahb_hready;
+      rdata = ahb_hrdata;
+      error = ahb_hresp;
+      @(posedge hclk);
+      if (ready)
+        break;
+      waits++;
+      if (waits > 400) begin
+        check(1'b0, $sformatf("AHB transfer to 0x%02h not done in 400 hclk cycles", address));
+        break;
+      end
+    end
+    #0.3;
+  endtask
+
+  task automatic ahb(input bit write, input logic [7:0] address, input logic [31:0] wdata, output logic [31:0] rdata);
+    bit error;
+    int waits;
+    @(posedge hclk);
+    #0.3;
+    ahb_now(write, address, wdata, rdata, error, waits);
+    check(!error, $sformatf("AHB %s of 0x%02h answered ERROR", write ? "write" : "read", address));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    ahb(1'b1, address, wdata, rdata);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] rdata);
+    ahb(1'b0, address, 32'd0, rdata);
+  endtask
+
+  // ---------------------------------------------------------------- slice set-up
+
+  // Both resets from the start, released together
+  task automatic release_resets();
+    repeat (10) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // Poll STATUS until the tag initialisation after rst_n is done
+  task automatic wait_init();
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end while (!value[2] && polls < 200);
+    check(value[2], "STATUS init done never set");
+  endtask
+
+  // Current key and EN (the interfaces document, Programming sequence)
+  task automatic start_slice();
+    wait_init();
+    reg_write(REG_KEY_CUR0, KEY_W0[31:0]);
+    reg_write(REG_KEY_CUR0 + 8'h4, KEY_W0[63:32]);
+    reg_write(REG_KEY_CUR0 + 8'h8, KEY_K0[31:0]);
+    reg_write(REG_KEY_CUR0 + 8'hC, KEY_K0[63:32]);
+    reg_write(REG_CTRL, 32'h1);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------- test: ready_reset
+
+  // Every clk edge while rst_n is low, once the slice has been out of reset: neither ready
+  // output may be high. Sampled at the edge, as the requester and the memory controller do.
+  bit armed = 1'b0;
+  int reset_edges = 0;
+  always @(posedge clk) begin
+    if (armed && !rst_n) begin
+      reset_edges++;
+      check(!req_ready, "req_ready high at a clk edge while rst_n is low");
+      check(!mem_fill_ready, "mem_fill_ready high at a clk edge while rst_n is low");
+      if (req_valid && req_ready)
+        $display("cycle %0d: the requester counts a request as taken while rst_n is low", cycle);
+      if (mem_fill_valid && mem_fill_ready)
+        $display("cycle %0d: the memory controller counts a fill beat as taken while rst_n is low", cycle);
+    end
+  end
+
+  task automatic test_ready_reset();
+    logic [33:0] la;
+    bit seen;
+    int waited;
+
+    release_resets();
+    armed = 1'b1;
+    start_slice();
+
+    // Fill side: a READ miss goes out; its fill's beat 0 is offered, and rst_n falls in the
+    // cycle in which mem_fill_ready is high
+    la = 34'h0_1234_5678;
+    @(posedge clk);
+    #0.1;
+    req_valid = 1'b1;
+    req_op = OP_READ;
+    req_addr = {la, 6'h00};
+    req_dom = 4'd3;
+    req_id = 12'h001;
+    req_last = 1'b1;
+    do @(posedge clk); while (!req_ready);
+    #0.1;
+    req_valid = 1'b0;
+    waited = 0;
+    while (!mem_req_valid && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(mem_req_valid, "READ miss: no mem_req");
+    @(posedge clk);
+    #0.1;
+    mem_fill_valid = 1'b1;
+    mem_fill_id = 12'h001;
+    mem_fill_addr = la;
+    mem_fill_dom = 4'd3;
+    mem_fill_data = {8{32'hF111_0000}};
+    mem_fill_last = 1'b0;
+    seen = 1'b0;
+    for (int i = 0; i < 4 && !seen; i++) begin
+      @(posedge clk);
+      #0.1;
+      seen = mem_fill_ready;
+    end
+    check(seen, "fill beat 0 offered: mem_fill_ready never rose");
+    #0.1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    // The controller gives the fill up once it has seen the edge; a fill after rst_n is not
+    // what this test checks
+    #0.1;
+    mem_fill_valid = 1'b0;
+    repeat (4) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    start_slice();
+
+    // Request side: a READ is offered, and rst_n falls in the cycle in which req_ready is high
+    @(posedge clk);
+    #0.1;
+    req_valid = 1'b1;
+    req_op = OP_READ;
+    req_addr = {la + 34'd1, 6'h00};
+    req_id = 12'h002;
+    seen = 1'b0;
+    for (int i = 0; i < 4 && !seen; i++) begin
+      @(posedge clk);
+      #0.1;
+      seen = req_ready;
+    end
+    check(seen, "READ offered: req_ready never rose");
+    #0.1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #0.1;
+    req_valid = 1'b0;
+    repeat (4) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    check(reset_edges == 10, $sformatf("%0d clk edges with rst_n low, 10 expected", reset_edges));
+    $display("%s checked: req_ready and mem_fill_ready at each of %0d clk edges with rst_n low, rst_n falling in a cycle with each ready high and a beat offered",
+             test, reset_edges);
+  endtask
+
+  // ---------------------------------------------------------------- run
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    if (test == "ready_reset")
+      test_ready_reset();
+    else
+      check(1'b0, $sformatf("no test named '%s'", test));
+    $display("top_ports %s: %0d checks, %0d failed", test, checks, errors);
+    $display("%s %s", errors == 0 ? "PASS" : "FAIL", test);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("top_ports %s: watchdog", test);
+    $display("FAIL %s", test);
+    $finish;
+  end
+
+endmodule
