@@ -402,6 +402,10 @@ Reset and the first access
 - A reset of ``hclk`` alone ends the AHB transfer in progress and leaves the ``clk`` registers as
   they are. A cut transfer takes effect only if its request had reached the ``clk`` side.
 - Every AHB transfer waits for the ``clk`` side: no transfer completes while ``clk`` is in reset.
+- A master may start a transfer in the first ``hclk`` cycle after ``hresetn`` rises. One whose
+  address phase falls in the two cycles in which the AHB port's synchronised reset is still low
+  is held with ``ahb_hreadyout`` low and carried out; an IDLE in them gets a zero-wait OKAY. No
+  transfer is taken while ``hresetn`` is low.
 
 Programming sequence
 ====================

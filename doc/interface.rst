@@ -372,7 +372,11 @@ LFSR_SEED reads the last seed written (reset value 32'h1). A counter clear
 loses events of the same cycle. Key writes and the STATUS clear take effect
 one ``clk`` cycle after the access completes. A transfer cut by ``hresetn``
 takes effect only if its request had already reached the ``clk`` side. Every transfer, an ERROR too, waits for the
-``clk`` side, so no transfer completes while ``clk`` is in reset.
+``clk`` side, so no transfer completes while ``clk`` is in reset. A transfer
+may start in the first ``hclk`` cycle after ``hresetn`` rises: one started in
+the two cycles in which the slave's synchronised reset is still low waits with
+``ahb_hreadyout`` low and is then carried out, and an IDLE in them gets a
+zero-wait OKAY.
 
 Write rules, answered with ERROR and no effect when broken:
 

@@ -449,7 +449,10 @@ is open during reset and initialisation.
 No port takes a transfer while the logic behind it is in reset. ``req_ready``
 and ``mem_fill_ready`` are their registers ANDed with the ``rst_n`` pin, so
 both fall with the pin's assertion, before the edge at which their registers
-clear.
+clear. ``ahb_hreadyout`` is high while ``hresetn`` is low, and the AHB port
+takes no transfer then. A transfer started in the two ``hclk`` cycles after
+``hresetn`` rises, while the port's synchronised reset is still low, is held
+with ``ahb_hreadyout`` low and carried out.
 
 Clock gates stand on wide register groups only (32 registers or more at the
 top, 8 in the bank), and their enables come from registers, since a gate sees

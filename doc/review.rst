@@ -411,4 +411,17 @@ fails on the RTL before its decision and passes after it.
      - ``tests/top_ports/run.sh ready_reset``; the new paths wait for the next
        layout
      - pass (top_ports); timing open
-
+   * - PR-2
+     - A master starts an AHB-Lite transfer in the first or second ``hclk``
+       cycle after ``hresetn`` rises. The port's synchronised reset, still
+       low, clears the transfer it has just taken: the data phase ends OKAY
+       with no effect (a write is lost, a read of ID returns 0), and an IDLE
+       then waits a cycle.
+     - high
+     - The port holds a transfer taken while its synchronised reset is low
+       and the ``hresetn`` pin is high, across both reset edges, and carries
+       it out; the pin clears it while low, so none is taken in reset.
+       ``ahb_hreadyout`` is the port's own once ``hresetn`` is high.
+     - ``tests/top_ports/run.sh ahb_first`` (a bus whose default slave drives
+       HREADY)
+     - pass (top_ports)

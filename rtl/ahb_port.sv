@@ -6,6 +6,8 @@
 module ahb_port (
   input  logic        hclk,
   input  logic        hrst_n,
+  // hresetn at the pin, before its synchroniser
+  input  logic        hresetn,
 
   input  logic        ahb_hsel,
   input  logic [7:0]  ahb_haddr,
@@ -32,6 +34,7 @@ module ahb_port (
   logic       raise;
   logic       finish;
   logic       busy;
+  logic       was_reset;
   logic       done;
   logic       tail;
   logic       result_err;
@@ -63,9 +66,10 @@ module ahb_port (
 
   // Request payload, held from the raise of req until ack is seen. No reset:
   // after a reset of hclk alone the clk side may still capture the abandoned
-  // request, up to 3 clk cycles (2.8 ns) after req falls. The payload changes
-  // 2 hclk cycles (5 ns) after req falls at the earliest, since hrst_n from
-  // its two-flop reset synchroniser covers at least two hclk edges.
+  // request, up to 3 clk cycles (2.8 ns) after req falls. req falls at the
+  // first edge in reset, and the payload loads at the next address phase, at
+  // the first edge after hresetn rises at the earliest: with hresetn low for
+  // two hclk edges, 2 hclk cycles (5 ns) after req falls.
   always_ff @(posedge hclk) begin
     if (take) begin
       req_addr <= ahb_haddr;
@@ -81,10 +85,26 @@ module ahb_port (
     end
   end
 
+  // A master may start a transfer in the first hclk cycle after hresetn rises,
+  // while hrst_n, from its two-flop synchroniser, stays low for two more edges.
+  // Such a transfer is held: busy takes it in reset too, and keeps it at the
+  // next reset edge (was_reset), so that HREADYOUT stays low until its request
+  // has been raised, after hrst_n and the hold-off above, and answered. The pin
+  // clears busy at every edge while hresetn is low, so no transfer is taken
+  // while hresetn is low. A busy left from before a reset of hclk alone is
+  // dropped at the first edge after the release even if hclk did not run while
+  // hresetn was low, since was_reset is then low. The pin reaches busy only
+  // where it changes nothing: at its release no transfer is under way (a master
+  // starts none before the edge after hresetn rises), and after its assertion
+  // the next edge clears busy while HREADYOUT is high from the pin.
+  always_ff @(posedge hclk) begin
+    was_reset <= !hrst_n;
+  end
+
   // transfer state
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      busy <= 1'b0;
+      busy <= hresetn && (take || (busy && was_reset));
       req <= 1'b0;
     end else if (finish) begin
       busy <= 1'b0;

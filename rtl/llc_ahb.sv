@@ -6,6 +6,8 @@
 module llc_ahb (
   input  logic         hclk,
   input  logic         hrst_n,
+  // hresetn at the pin, before its synchroniser
+  input  logic         hresetn,
   input  logic         clk,
   input  logic         rst_n,
 
@@ -61,6 +63,7 @@ module llc_ahb (
   ahb_port u_port (
     .hclk          (hclk),
     .hrst_n        (hrst_n),
+    .hresetn       (hresetn),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -412,6 +412,7 @@ module llc_slice (
   llc_ahb u_ahb (
     .hclk            (hclk),
     .hrst_n          (hrst_n_s),
+    .hresetn         (hresetn),
     .clk             (clk),
     .rst_n           (rst_n_ahb),
     .ahb_hsel        (ahb_hsel),
@@ -448,10 +449,11 @@ module llc_slice (
     .tue_way         (tue_way)
   );
 
-  // AHB-Lite wants HREADYOUT high while hresetn is low. The AHB port leaves reset two hclk edges
-  // after hresetn; until then it shows a wait state, so a transfer started in the first cycle
-  // after hresetn waits instead of being lost.
-  assign ahb_hreadyout = !hresetn || (hreadyout && hrst_n_s);
+  // AHB-Lite wants HREADYOUT high while hresetn is low. Once the pin is high, HREADYOUT is the
+  // port's own: the port leaves reset two hclk edges after hresetn, and holds a transfer whose
+  // address phase falls before that with HREADYOUT low until the clk side has answered it
+  // (ahb_port). An IDLE in those cycles gets its zero-wait OKAY.
+  assign ahb_hreadyout = !hresetn || hreadyout;
 
   // ECC events of the banks, summed from their row-stage registers in the return network
   // (llc_return), never from the bank pins across the spine

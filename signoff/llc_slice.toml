@@ -94,6 +94,12 @@ to = ["hrst_n_s_reg", "u_hrst_sync.meta_reg"]
 reason = "hclk reset synchroniser: asynchronous assertion, release through two flops"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.u_port.busy_reg"]
+reason = "the pin qualifies the AHB port's busy flag while the port's synchronised reset is low: a transfer taken in the two hclk cycles after hresetn rises is held, and none is taken while the pin is low. The pin meets busy at no edge where it matters: at its release no transfer is under way (a master starts none before the edge after it), and after its assertion the next edge clears busy while ahb_hreadyout is high from the pin"
+
+[[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "test control, set before the clocks start and held for the whole test session"

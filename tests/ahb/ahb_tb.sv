@@ -31,6 +31,9 @@ module ahb_tb;
   always #(clk_half) clk = ~clk;
 
   logic         hrst_n = 1'b0;
+  // The unit has no synchroniser, so the hresetn pin and the port's reset are one signal here;
+  // the cycles between the pin's release and the synchronised one are tested on the slice.
+  wire          hresetn = hrst_n;
   logic         rst_n = 1'b0;
   logic         ahb_hsel = 1'b0;
   logic [7:0]   ahb_haddr = 8'd0;

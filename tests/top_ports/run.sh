@@ -10,7 +10,7 @@ cd "$root" || exit 1
 mkdir -p "$out"
 
 tests=("$@")
-[ ${#tests[@]} -eq 0 ] && tests=(ready_reset)
+[ ${#tests[@]} -eq 0 ] && tests=(ready_reset ahb_first)
 
 # The kit's ICG model stands in for the clock gate cell
 kit_cells=${FLOW_HOME:?FLOW_HOME must name the OpenROAD-flow-scripts flow folder}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -1,6 +1,9 @@
 // Port checks of llc_slice at its resets, one test a run (+test=NAME):
 //   ready_reset  req_ready and mem_fill_ready are low at every clk edge while rst_n is low, with
 //                rst_n falling between the edges of a cycle in which each of them is high
+//   ahb_first    an AHB-Lite transfer started in the first or second hclk cycle after hresetn
+//                rises is held with HREADYOUT low and then carried out; an IDLE then gets a
+//                zero-wait OKAY; a transfer offered while hresetn is low is not taken
 // Each run ends with "PASS NAME" or "FAIL NAME".
 module top_ports_tb;
 
@@ -349,12 +352,116 @@ module top_ports_tb;
              test, reset_edges);
   endtask
 
+  // ---------------------------------------------------------------- test: ahb_first
+
+  // hresetn low for three hclk cycles, released just after an hclk edge; returns 0.2 ns later,
+  // in hclk cycle 1 after the release
+  task automatic hclk_reset();
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    #0.2;
+  endtask
+
+  // One transfer in hclk cycle 1 or 2 after the release; cycle 1 is where hclk_reset returns
+  task automatic early_transfer(input int start_cycle, input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata, input string what);
+    bit error;
+    int waits;
+    if (start_cycle == 2) begin
+      @(posedge hclk);
+      #0.3;
+    end
+    ahb_now(write, address, wdata, rdata, error, waits);
+    check(!error, $sformatf("%s in hclk cycle %0d after hresetn: answered ERROR", what, start_cycle));
+    check(waits > 0, $sformatf("%s in hclk cycle %0d after hresetn: no cycle with HREADYOUT low", what, start_cycle));
+    $display("%s in hclk cycle %0d after hresetn: data phase held %0d hclk cycles", what, start_cycle, waits);
+  endtask
+
+  task automatic test_ahb_first();
+    logic [31:0] value;
+    bit ready;
+
+    release_resets();
+    wait_init();
+    reg_write(REG_LFSR_SEED, 32'h0000_0005);
+
+    // A write of LFSR_SEED in cycle 1, then in cycle 2; each must land
+    hclk_reset();
+    early_transfer(1, 1'b1, REG_LFSR_SEED, 32'h1234_5678, value, "LFSR_SEED write");
+    reg_read(REG_LFSR_SEED, value);
+    check(value == 32'h1234_5678, $sformatf("LFSR_SEED written in hclk cycle 1 reads %08h, 12345678 expected", value));
+    hclk_reset();
+    early_transfer(2, 1'b1, REG_LFSR_SEED, 32'hCAFE_0002, value, "LFSR_SEED write");
+    reg_read(REG_LFSR_SEED, value);
+    check(value == 32'hCAFE_0002, $sformatf("LFSR_SEED written in hclk cycle 2 reads %08h, cafe0002 expected", value));
+
+    // A read of ID in cycle 1, then in cycle 2
+    hclk_reset();
+    early_transfer(1, 1'b0, REG_ID, 32'd0, value, "ID read");
+    check(value == ID_VALUE, $sformatf("ID read in hclk cycle 1 returns %08h", value));
+    hclk_reset();
+    early_transfer(2, 1'b0, REG_ID, 32'd0, value, "ID read");
+    check(value == ID_VALUE, $sformatf("ID read in hclk cycle 2 returns %08h", value));
+
+    // An IDLE to the slice in cycle 1 gets a zero-wait OKAY in its data phase
+    hclk_reset();
+    ahb_hsel = 1'b1;
+    ahb_haddr = REG_ID;
+    ahb_htrans = IDLE;
+    @(posedge hclk);
+    #0.3;
+    ahb_hsel = 1'b0;
+    @(negedge hclk);
+    ready = ahb_hready;
+    check(ready && !ahb_hresp, "IDLE in hclk cycle 1 after hresetn: no zero-wait OKAY");
+
+    // A NONSEQ write offered while hresetn is low, with HREADY high, is not taken
+    reg_write(REG_LFSR_SEED, 32'h600D_0000);
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = REG_LFSR_SEED;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 32'hBAD0_0000;
+    repeat (3) @(posedge hclk);
+    #0.3;
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    // With the bus idle, a transfer taken in reset would now be carried out, with HREADYOUT low
+    // from the third cycle on (the IDLE above covers the first two)
+    repeat (2) @(posedge hclk);
+    ready = 1'b1;
+    repeat (40) begin
+      @(negedge hclk);
+      ready &= ahb_hreadyout;
+    end
+    check(ready, "HREADYOUT low after hresetn with no transfer started since");
+    reg_read(REG_LFSR_SEED, value);
+    check(value == 32'h600D_0000, $sformatf("LFSR_SEED reads %08h after a write offered in reset, 600d0000 expected", value));
+    reg_read(REG_ID, value);
+    check(value == ID_VALUE, $sformatf("ID read after it returns %08h", value));
+    $display("%s checked: writes of LFSR_SEED and reads of ID started in hclk cycle 1 and 2 after hresetn (held, then done: the register reads the write, ID reads %08h); an IDLE in cycle 1; a write offered in reset",
+             test, ID_VALUE);
+  endtask
+
   // ---------------------------------------------------------------- run
 
   initial begin
     void'($value$plusargs("test=%s", test));
     if (test == "ready_reset")
       test_ready_reset();
+    else if (test == "ahb_first")
+      test_ahb_first();
     else
       check(1'b0, $sformatf("no test named '%s'", test));
     $display("top_ports %s: %0d checks, %0d failed", test, checks, errors);
