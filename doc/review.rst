@@ -425,3 +425,16 @@ fails on the RTL before its decision and passes after it.
      - ``tests/top_ports/run.sh ahb_first`` (a bus whose default slave drives
        HREADY)
      - pass (top_ports)
+   * - PR-3
+     - With ``test_mode`` high and ``scan_en`` low, the top's clock gates (the
+       egress, the in-flight table, the memory port, the return network, and
+       those that synthesis infers) pass the clock only while their
+       functional enable is set, so the registers behind them capture
+       nothing.
+     - medium
+     - One OR, ``scan_en | test_mode``, in llc_slice feeds the test enable of
+       every clock gate instance of the top; the floorplan stage connects SE
+       of every inferred gate to that net, found from the RTL's gates.
+     - ``tests/top_ports/run.sh test_mode`` (the 44 gate instances, RTL); the
+       inferred gates wait for the next floorplan's netlist
+     - pass (top_ports); inferred gates open

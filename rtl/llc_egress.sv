@@ -5,7 +5,8 @@
 module llc_egress (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
+  // test enable of the clock gates: scan_en | test_mode
+  input  logic         test_en,
 
   // response beats from the head
   input  logic         sw_valid,
@@ -199,7 +200,7 @@ module llc_egress (
     icg u_rsp_gate (
       .clk     (clk),
       .en      (o_load[i]),
-      .test_en (scan_en),
+      .test_en (test_en),
       .gclk    (o_gclk[i])
     );
 

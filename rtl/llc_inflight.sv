@@ -14,7 +14,8 @@ module llc_inflight #(
   parameter int N = 20
 ) (
   input  logic         clk,
-  input  logic         scan_en,
+  // test enable of the clock gates: scan_en | test_mode
+  input  logic         test_en,
   input  logic         rst_n,
   input  logic         odd_in,
 
@@ -422,7 +423,7 @@ module llc_inflight #(
     icg u_req_gate (
       .clk     (clk),
       .en      (mq_we[i]),
-      .test_en (scan_en),
+      .test_en (test_en),
       .gclk    (mq_gclk[i])
     );
 

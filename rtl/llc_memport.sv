@@ -6,7 +6,8 @@
 module llc_memport (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
+  // test enable of the clock gates: scan_en | test_mode
+  input  logic         test_en,
 
   // write-back queue: allocation at the decision, beats from the head
   input  logic         wbq_alloc,
@@ -205,7 +206,7 @@ module llc_memport (
     icg u_wb_gate (
       .clk     (clk),
       .en      (o_load[i]),
-      .test_en (scan_en),
+      .test_en (test_en),
       .gclk    (o_gclk[i])
     );
 
@@ -465,7 +466,7 @@ module llc_memport (
       icg u_fill_gate (
         .clk     (clk),
         .en      (beat0_sel[i]),
-        .test_en (scan_en),
+        .test_en (test_en),
         .gclk    (fill_gclk[i][g])
       );
 
@@ -476,7 +477,7 @@ module llc_memport (
       icg u_fill1_gate (
         .clk     (clk),
         .en      (beat1_sel[i]),
-        .test_en (scan_en),
+        .test_en (test_en),
         .gclk    (fill1_gclk[i][g])
       );
 

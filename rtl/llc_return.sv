@@ -7,7 +7,8 @@
 module llc_return (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
+  // test enable of the clock gates: scan_en | test_mode
+  input  logic         test_en,
   input  logic         odd_in,
 
   input  logic [7:0]   rt_valid,
@@ -130,7 +131,7 @@ module llc_return (
     icg u_row_gate (
       .clk     (clk),
       .en      (row_exp[r]),
-      .test_en (scan_en),
+      .test_en (test_en),
       .gclk    (row_gclk[r])
     );
 
@@ -180,7 +181,7 @@ module llc_return (
   icg u_merge_gate (
     .clk     (clk),
     .en      (mid_exp),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (merge_gclk)
   );
 
@@ -211,7 +212,7 @@ module llc_return (
   icg u_fill_rsp_gate (
     .clk     (clk),
     .en      (r2_eg == EG_FILL),
-    .test_en (scan_en),
+    .test_en (test_en),
     .gclk    (f3_gclk)
   );
 

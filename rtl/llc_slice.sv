@@ -68,6 +68,9 @@ module llc_slice (
   localparam int TW = 63;
   localparam logic [2:0] EG_FILL = 3'd2;
 
+  // test
+  logic          gate_test_en;
+
   // resets
   logic          rst_n_s;
   logic          hrst_n_s;
@@ -344,6 +347,13 @@ module llc_slice (
   logic          rk_rd_beat;
   logic [255:0]  rk_rd_data;
 
+  // ---------------------------------------------------------------- test
+
+  // Every clock gate of the top passes the clock while scan_en or test_mode is high, as the
+  // banks' root gates do: test_mode opens them for capture with scan_en low. The flow gives the
+  // clock gates that synthesis infers this enable too.
+  assign gate_test_en = scan_en | test_mode;
+
   // ---------------------------------------------------------------- resets
 
   rst_sync u_rst_sync (
@@ -525,7 +535,7 @@ module llc_slice (
 
   llc_inflight u_inflight (
     .clk            (clk),
-    .scan_en        (scan_en),
+    .test_en        (gate_test_en),
     .rst_n          (rst_n_s),
     .odd_in         (odd),
     .al_valid       (al_valid),
@@ -847,7 +857,7 @@ module llc_slice (
 
   llc_return u_return (
     .clk        (clk),
-    .scan_en    (scan_en),
+    .test_en    (gate_test_en),
     .rst_n      (rst_n_s),
     .odd_in     (odd),
     .rt_valid   (rt_valid),
@@ -890,7 +900,7 @@ module llc_slice (
 
   llc_egress u_egress (
     .clk        (clk),
-    .scan_en    (scan_en),
+    .test_en    (gate_test_en),
     .rst_n      (rst_n_s),
     .sw_valid   (sw_valid),
     .sw_data    (sw_data),
@@ -919,7 +929,7 @@ module llc_slice (
 
   llc_memport u_memport (
     .clk            (clk),
-    .scan_en        (scan_en),
+    .test_en        (gate_test_en),
     .rst_n          (rst_n_s),
     .wbq_alloc      (wbq_alloc),
     .wbq_alloc_la   (wbq_alloc_la),

@@ -96,22 +96,17 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 
 # Scan: every DFFHQN becomes an SDFH with SE on scan_en; the four reset-synchroniser flops
-# (DFFASRHQN) stay as they are. Inferred clock gates have SE tied low, so they take scan_en,
-# or the flops behind them would not shift.
+# (DFFASRHQN) stay as they are. The clock gates that synthesis inferred have SE tied low; each
+# takes the test enable of the RTL's own gates, found as the one SE net of the gates whose SE is
+# not tied (scan_en | test_mode, from llc_slice), so that every gate passes the clock while
+# scan_en shifts or test_mode captures (the interfaces document, Clocks, resets and test:
+# test_mode opens every clock gate). Sign-off's equivalence holds scan_en and test_mode at 0, the
+# functional mode, where SE is 0 and each inferred gate is the enable that synthesis found; in
+# shift, scan_en at 1 opens every gate. The stage stops (FLW-0203) unless exactly one such net
+# is found.
 source $flow_dir/../common/scan.tcl
 scan_swap scan_en {}
-set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
-set gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set se [$inst findITerm SE]
-  if {[$se getNet] eq "NULL" || [scan_tie_driver [$se getNet]] ne "NULL"} {
-    $se disconnect
-    $se connect $scan_enable
-    incr gates
-  }
-}
-utl::info FLW 210 "$gates inferred clock gates take SE from scan_en"
+scan_gate_test_enable
 scan_drop_idle_ties [ord::get_db_block]
 
 report_design_area

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# llc_slice port checks at its resets: one Verilator build of the slice with its
-# banks, then one run a test (top_ports_tb.sv names them). Arguments name the tests to run;
+# llc_slice port checks at its resets and in test mode: one Verilator build of the slice with
+# its banks, then one run a test (top_ports_tb.sv names them). Arguments name the tests to run;
 # default all.
 set -u
 
@@ -10,7 +10,7 @@ cd "$root" || exit 1
 mkdir -p "$out"
 
 tests=("$@")
-[ ${#tests[@]} -eq 0 ] && tests=(ready_reset ahb_first)
+[ ${#tests[@]} -eq 0 ] && tests=(ready_reset ahb_first test_mode)
 
 # The kit's ICG model stands in for the clock gate cell
 kit_cells=${FLOW_HOME:?FLOW_HOME must name the OpenROAD-flow-scripts flow folder}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

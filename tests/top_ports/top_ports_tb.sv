@@ -1,9 +1,12 @@
-// Port checks of llc_slice at its resets, one test a run (+test=NAME):
+// Port checks of llc_slice at its resets and in test mode, one test a run (+test=NAME):
 //   ready_reset  req_ready and mem_fill_ready are low at every clk edge while rst_n is low, with
 //                rst_n falling between the edges of a cycle in which each of them is high
 //   ahb_first    an AHB-Lite transfer started in the first or second hclk cycle after hresetn
 //                rises is held with HREADYOUT low and then carried out; an IDLE then gets a
 //                zero-wait OKAY; a transfer offered while hresetn is low is not taken
+//   test_mode    with test_mode high and scan_en low, every clock gate instance of the top passes
+//                the clock while its enable is low, and the registers behind the fill buffer's
+//                gates load
 // Each run ends with "PASS NAME" or "FAIL NAME".
 module top_ports_tb;
 
@@ -454,6 +457,132 @@ module top_ports_tb;
              test, ID_VALUE);
   endtask
 
+  // ---------------------------------------------------------------- test: test_mode
+
+  // The top's clock gate instances (icg): enable and gated clock of each, and the rising edges
+  // of each gated clock counted
+  localparam int GATES = 44;
+  logic [GATES-1:0] gate_en;
+  logic [GATES-1:0] gate_clk;
+  string gate_name [GATES];
+  int gate_edges [GATES];
+
+  for (genvar i = 0; i < 2; i++) begin : g_pair
+    assign gate_en[i] = dut.u_egress.g_out[i].u_rsp_gate.en;
+    assign gate_clk[i] = dut.u_egress.g_out[i].u_rsp_gate.gclk;
+    assign gate_en[2 + i] = dut.u_inflight.g_mq[i].u_req_gate.en;
+    assign gate_clk[2 + i] = dut.u_inflight.g_mq[i].u_req_gate.gclk;
+    assign gate_en[4 + i] = dut.u_memport.g_out[i].u_wb_gate.en;
+    assign gate_clk[4 + i] = dut.u_memport.g_out[i].u_wb_gate.gclk;
+    initial begin
+      gate_name[i] = $sformatf("u_egress.g_out[%0d].u_rsp_gate", i);
+      gate_name[2 + i] = $sformatf("u_inflight.g_mq[%0d].u_req_gate", i);
+      gate_name[4 + i] = $sformatf("u_memport.g_out[%0d].u_wb_gate", i);
+    end
+  end
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    assign gate_en[6 + r] = dut.u_return.g_row[r].u_row_gate.en;
+    assign gate_clk[6 + r] = dut.u_return.g_row[r].u_row_gate.gclk;
+    initial gate_name[6 + r] = $sformatf("u_return.g_row[%0d].u_row_gate", r);
+  end
+  assign gate_en[10] = dut.u_return.u_merge_gate.en;
+  assign gate_clk[10] = dut.u_return.u_merge_gate.gclk;
+  assign gate_en[11] = dut.u_return.u_fill_rsp_gate.en;
+  assign gate_clk[11] = dut.u_return.u_fill_rsp_gate.gclk;
+  initial begin
+    gate_name[10] = "u_return.u_merge_gate";
+    gate_name[11] = "u_return.u_fill_rsp_gate";
+  end
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    for (genvar g = 0; g < 4; g++) begin : g_quarter
+      assign gate_en[12 + 4 * e + g] = dut.u_memport.g_fill[e].g_gate[g].u_fill_gate.en;
+      assign gate_clk[12 + 4 * e + g] = dut.u_memport.g_fill[e].g_gate[g].u_fill_gate.gclk;
+      assign gate_en[28 + 4 * e + g] = dut.u_memport.g_fill[e].g_gate[g].u_fill1_gate.en;
+      assign gate_clk[28 + 4 * e + g] = dut.u_memport.g_fill[e].g_gate[g].u_fill1_gate.gclk;
+      initial begin
+        gate_name[12 + 4 * e + g] = $sformatf("u_memport.g_fill[%0d].g_gate[%0d].u_fill_gate", e, g);
+        gate_name[28 + 4 * e + g] = $sformatf("u_memport.g_fill[%0d].g_gate[%0d].u_fill1_gate", e, g);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < GATES; i++) begin : g_count
+    initial gate_edges[i] = 0;
+    always @(posedge gate_clk[i])
+      gate_edges[i]++;
+  end
+
+  // Enables sampled at each falling edge of clk, where the gates' latches take them
+  logic [GATES-1:0] en_seen = '0;
+  always @(negedge clk)
+    en_seen |= gate_en;
+
+  task automatic clear_counts();
+    for (int i = 0; i < GATES; i++)
+      gate_edges[i] = 0;
+    en_seen = '0;
+  endtask
+
+  // Every gate's count against the edges expected; one line for each gate that differs
+  task automatic check_counts(input int expected, input string mode);
+    int wrong = 0;
+    for (int i = 0; i < GATES; i++) begin
+      if (gate_edges[i] != expected) begin
+        wrong++;
+        $display("  %s: %0d gated edges, %0d expected (%s)", gate_name[i], gate_edges[i], expected, mode);
+      end
+    end
+    check(wrong == 0, $sformatf("%0d of %0d clock gates of the top: gated edges other than %0d (%s)", wrong, GATES, expected, mode));
+    check(en_seen == '0, $sformatf("clock gate enables high with the slice idle (%s): %h", mode, en_seen));
+  endtask
+
+  task automatic test_test_mode();
+    logic [511:0] line;
+    bit loaded;
+
+    release_resets();
+    wait_init();
+    repeat (20) @(posedge clk);
+
+    // Idle, both low: every gate of the top is shut
+    @(negedge clk);
+    clear_counts();
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    check_counts(0, "idle, test_mode low");
+
+    // A fill word on the pins without mem_fill_valid: mem_fill_ready stays low, and with it
+    // every fill-buffer gate's enable
+    mem_fill_data = {8{32'hC0DE_0000}} ^ {8{32'(cycle)}};
+    mem_fill_addr = 34'h2_3456_789A;
+    mem_fill_dom = 4'd9;
+    mem_fill_id = 12'h5A5;
+
+    // test_mode high, scan_en low, set while clk is low and the gates' latches are open
+    test_mode = 1'b1;
+    clear_counts();
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    check_counts(16, "test_mode high, scan_en low");
+    check(!mem_fill_ready, "mem_fill_ready high with no fill offered");
+    loaded = 1'b1;
+    line = {mem_fill_data, mem_fill_data};
+    for (int e = 0; e < 4; e++) begin
+      loaded &= dut.u_memport.f_data[e] == line;
+      loaded &= dut.u_memport.f_la[e] == mem_fill_addr && dut.u_memport.f_id[e] == mem_fill_id;
+    end
+    check(loaded, "fill buffer registers did not load the fill pins with test_mode high and their enables low");
+
+    // test_mode low again: shut
+    test_mode = 1'b0;
+    clear_counts();
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    check_counts(0, "idle, test_mode low again");
+    $display("%s checked: the %0d clock gate instances of the top pass each of 16 clk edges with test_mode high, scan_en low and their enables low, and pass none with test_mode low; the fill buffer's data, line and ID registers load from the pins",
+             test, GATES);
+  endtask
+
   // ---------------------------------------------------------------- run
 
   initial begin
@@ -462,6 +591,8 @@ module top_ports_tb;
       test_ready_reset();
     else if (test == "ahb_first")
       test_ahb_first();
+    else if (test == "test_mode")
+      test_test_mode();
     else
       check(1'b0, $sformatf("no test named '%s'", test));
     $display("top_ports %s: %0d checks, %0d failed", test, checks, errors);
