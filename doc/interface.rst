@@ -33,12 +33,12 @@ scan_out          out  56     chain outputs, same order
 ================  ===  =====  ==================================================
 
 A reset of ``clk`` alone cuts the transfers in progress. ``req_ready`` and
-``mem_fill_ready`` are low at every ``clk`` edge while ``rst_n`` is low, so no
-request or fill beat is taken from the first edge after ``rst_n`` falls. A beat
-offered on ``rsp``, ``mem_req`` or ``mem_wb`` before ``rst_n`` falls may still be
-taken at the first edge after it, and the rest of that response or write-back
-is not sent. The requester and the memory controller drop a response,
-write-back or fill that ``rst_n`` cut, and do not finish it.
+``mem_fill_ready`` are low from the moment ``rst_n`` falls, before any ``clk``
+edge, so no request or fill beat is taken at an edge while ``rst_n`` is low. A
+beat offered on ``rsp``, ``mem_req`` or ``mem_wb`` before ``rst_n`` falls may
+still be taken at the first edge after it, and the rest of that response or
+write-back is not sent. The requester and the memory controller drop a
+response, write-back or fill that ``rst_n`` cut, and do not finish it.
 
 ``hclk`` may stop between transfers; ``ahb_irq`` then keeps its level until
 ``hclk`` runs again.
@@ -399,7 +399,11 @@ LFSR_SEED reads the last seed written (reset value 32'h1). A counter clear
 loses events of the same cycle. Key writes and the STATUS clear take effect
 one ``clk`` cycle after the access completes. A transfer cut by ``hresetn``
 takes effect only if its request had already reached the ``clk`` side. Every transfer, an ERROR too, waits for the
-``clk`` side, so no transfer completes while ``clk`` is in reset.
+``clk`` side, so no transfer completes while ``clk`` is in reset. A transfer
+may start in the first ``hclk`` cycle after ``hresetn`` rises: one started in
+the two cycles in which the slave's synchronised reset is still low waits with
+``ahb_hreadyout`` low and is then carried out, and an IDLE in them gets a
+zero-wait OKAY.
 
 Write rules, answered with ERROR and no effect when broken:
 

@@ -380,3 +380,61 @@ reading of the plan; the plan now carries the decision, and the models pass.
        for B8 only.
      - ``make model``; bank unit test assertion
      - pass
+
+Defects found after layout
+==========================
+
+Defects of the laid-out RTL, each shown at the slice's ports. Each row's test
+fails on the RTL before its decision and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Decision
+     - Test or run
+     - State
+   * - PR-1
+     - ``rst_n`` falls between the edges of a cycle in which ``req_ready``
+       (or ``mem_fill_ready``) is high: at the edge that ends it, valid and
+       ready are both high, so the requester counts its request as accepted
+       (the controller its fill beat as taken), and the slice comes out of
+       reset with no record of it.
+     - high
+     - Both ready outputs are their registers ANDed with the ``rst_n`` pin,
+       as ``ahb_hreadyout`` is ORed with its own. The pin-to-port paths are
+       bounded by one ``clk`` period less the port's output budget (566 ps
+       and 426 ps in func).
+     - ``tests/top_ports/run.sh ready_reset``; the new paths wait for the next
+       layout
+     - pass (top_ports); timing open
+   * - PR-2
+     - A master starts an AHB-Lite transfer in the first or second ``hclk``
+       cycle after ``hresetn`` rises. The port's synchronised reset, still
+       low, clears the transfer it has just taken: the data phase ends OKAY
+       with no effect (a write is lost, a read of ID returns 0), and an IDLE
+       then waits a cycle.
+     - high
+     - The port holds a transfer taken while its synchronised reset is low
+       and the ``hresetn`` pin is high, across both reset edges, and carries
+       it out; the pin clears it while low, so none is taken in reset.
+       ``ahb_hreadyout`` is the port's own once ``hresetn`` is high.
+     - ``tests/top_ports/run.sh ahb_first`` (a bus whose default slave drives
+       HREADY)
+     - pass (top_ports)
+   * - PR-3
+     - With ``test_mode`` high and ``scan_en`` low, the top's clock gates (the
+       egress, the in-flight table, the memory port, the return network, and
+       those that synthesis infers) pass the clock only while their
+       functional enable is set, so the registers behind them capture
+       nothing.
+     - medium
+     - One OR, ``scan_en | test_mode``, in llc_slice feeds the test enable of
+       every clock gate instance of the top; the floorplan stage connects SE
+       of every inferred gate to that net, found from the RTL's gates.
+     - ``tests/top_ports/run.sh test_mode`` (the 44 gate instances, RTL); the
+       inferred gates wait for the next floorplan's netlist
+     - pass (top_ports); inferred gates open

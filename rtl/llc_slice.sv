@@ -68,6 +68,9 @@ module llc_slice (
   localparam int TW = 63;
   localparam logic [2:0] EG_FILL = 3'd2;
 
+  // test
+  logic          gate_test_en;
+
   // resets
   logic          rst_n_s;
   logic          hrst_n_s;
@@ -159,6 +162,7 @@ module llc_slice (
   logic [7:0]    ev_data_ue_q;
 
   // ingress and in-flight table
+  logic          req_ready_q;
   logic          odd;
   logic          first_ok;
   logic          tab_free;
@@ -288,6 +292,7 @@ module llc_slice (
   logic          ack_take;
 
   // fills
+  logic          mem_fill_ready_q;
   logic          fill_rdy;
   logic          fill_soon;
   logic [3:0]    fill_ready;
@@ -341,6 +346,13 @@ module llc_slice (
   logic          rk_wue;
   logic          rk_rd_beat;
   logic [255:0]  rk_rd_data;
+
+  // ---------------------------------------------------------------- test
+
+  // Every clock gate of the top passes the clock while scan_en or test_mode is high, as the
+  // banks' root gates do: test_mode opens them for capture with scan_en low. The flow gives the
+  // clock gates that synthesis infers this enable too.
+  assign gate_test_en = scan_en | test_mode;
 
   // ---------------------------------------------------------------- resets
 
@@ -399,11 +411,18 @@ module llc_slice (
     end
   end
 
+  // The clk side's ready outputs fall with the rst_n pin, as ahb_hreadyout rises with its own:
+  // their registers clear only at the first edge after the pin falls, and the counterpart would
+  // see valid and ready high at that edge. No clk-side port takes a beat while rst_n is low.
+  assign req_ready = req_ready_q && rst_n;
+  assign mem_fill_ready = mem_fill_ready_q && rst_n;
+
   // ---------------------------------------------------------------- register block
 
   llc_ahb u_ahb (
     .hclk            (hclk),
     .hrst_n          (hrst_n_s),
+    .hresetn         (hresetn),
     .clk             (clk),
     .rst_n           (rst_n_ahb),
     .ahb_hsel        (ahb_hsel),
@@ -440,10 +459,11 @@ module llc_slice (
     .tue_way         (tue_way)
   );
 
-  // AHB-Lite wants HREADYOUT high while hresetn is low. The AHB port leaves reset two hclk edges
-  // after hresetn; until then it shows a wait state, so a transfer started in the first cycle
-  // after hresetn waits instead of being lost.
-  assign ahb_hreadyout = !hresetn || (hreadyout && hrst_n_s);
+  // AHB-Lite wants HREADYOUT high while hresetn is low. Once the pin is high, HREADYOUT is the
+  // port's own: the port leaves reset two hclk edges after hresetn, and holds a transfer whose
+  // address phase falls before that with HREADYOUT low until the clk side has answered it
+  // (ahb_port). An IDLE in those cycles gets its zero-wait OKAY.
+  assign ahb_hreadyout = !hresetn || hreadyout;
 
   // ECC events of the banks, summed from their row-stage registers in the return network
   // (llc_return), never from the bank pins across the spine
@@ -468,7 +488,7 @@ module llc_slice (
     .rst_n         (rst_n_s),
     .odd_in        (odd),
     .req_valid     (req_valid),
-    .req_ready     (req_ready),
+    .req_ready     (req_ready_q),
     .req_op        (req_op),
     .req_addr      (req_addr),
     .req_dom       (req_dom),
@@ -515,7 +535,7 @@ module llc_slice (
 
   llc_inflight u_inflight (
     .clk            (clk),
-    .scan_en        (scan_en),
+    .test_en        (gate_test_en),
     .rst_n          (rst_n_s),
     .odd_in         (odd),
     .al_valid       (al_valid),
@@ -837,7 +857,7 @@ module llc_slice (
 
   llc_return u_return (
     .clk        (clk),
-    .scan_en    (scan_en),
+    .test_en    (gate_test_en),
     .rst_n      (rst_n_s),
     .odd_in     (odd),
     .rt_valid   (rt_valid),
@@ -880,7 +900,7 @@ module llc_slice (
 
   llc_egress u_egress (
     .clk        (clk),
-    .scan_en    (scan_en),
+    .test_en    (gate_test_en),
     .rst_n      (rst_n_s),
     .sw_valid   (sw_valid),
     .sw_data    (sw_data),
@@ -909,7 +929,7 @@ module llc_slice (
 
   llc_memport u_memport (
     .clk            (clk),
-    .scan_en        (scan_en),
+    .test_en        (gate_test_en),
     .rst_n          (rst_n_s),
     .wbq_alloc      (wbq_alloc),
     .wbq_alloc_la   (wbq_alloc_la),
@@ -939,7 +959,7 @@ module llc_slice (
     .ack_id         (ack_id),
     .ack_take       (ack_take),
     .mem_fill_valid (mem_fill_valid),
-    .mem_fill_ready (mem_fill_ready),
+    .mem_fill_ready (mem_fill_ready_q),
     .mem_fill_id    (mem_fill_id),
     .mem_fill_addr  (mem_fill_addr),
     .mem_fill_dom   (mem_fill_dom),
