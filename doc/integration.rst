@@ -399,10 +399,9 @@ Reset and the first access
   takes no request until KEY_CUR has been written and EN set again. A fill that arrives after
   the reset answers its requester and installs nothing (the interface document, Where requests
   meet).
-- A reset of ``clk`` alone cuts the transfers in progress. ``req_ready`` and ``mem_fill_ready``
-  are low at every ``clk`` edge while ``rst_n`` is low. A beat offered on ``rsp``, ``mem_req`` or
-  ``mem_wb`` before ``rst_n`` falls may still be taken at the first edge after it, and the rest of
-  that response or write-back is not sent. The requester and the memory controller drop a
+- A reset of ``clk`` alone cuts the transfers in progress. A beat offered on ``rsp``,
+  ``mem_req`` or ``mem_wb`` before ``rst_n`` falls may still be taken at the first edge after it,
+  and the rest of that response or write-back is not sent. The requester and the memory controller drop a
   response, write-back or fill that ``rst_n`` cut, and do not finish it.
 - A reset of ``hclk`` alone ends the AHB transfer in progress and leaves the ``clk`` registers as
   they are. A cut transfer takes effect only if its request had reached the ``clk`` side.
