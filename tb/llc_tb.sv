@@ -18,6 +18,10 @@ module llc_tb;
   localparam logic [31:0] SEED_R0 = 32'h80000000;
   localparam int R0_LINES = 24;
 
+  // Resident lines of the rekey test: enough moves that the engine is still working through its rows after the
+  // saturating windows and the 400 lone hits (about 13,000 cycles), before it reaches the mover's row
+  localparam int REKEY_RESIDENT = 300;
+
   // Written by the AHB writes that hresetn cuts
   localparam logic [31:0] SEED_CUT = 32'h5eed0c07;
 
@@ -1241,22 +1245,46 @@ module llc_tb;
     u_req.wait_all();
   endtask
 
-  // READs one at a time; the worst latency of those that hit
-  task automatic isolated_hits(la_t lines [$], int count, output longint worst, output int hits);
+  // READ hits one at a time, alternating between lines installed under the new key (population 0) and resident
+  // lines (population 1), each sent when no request is in flight, after a random gap of 2 to 21 cycles, so that the
+  // hits meet the engine's nine-slot period in every phase. A READ that misses (a resident line that a move
+  // displaced) is not counted. Returns the worst latency over both, the hits and the worst of each population, the
+  // resident hits that returned in 15 cycles (through the first probe: lines the engine had not moved yet), and the
+  // hits over the limit, each printed with its line and cycle of acceptance.
+  task automatic lone_hits(la_t fresh [$], la_t resident [$], int count, int limit, output longint worst,
+                           output int hits [2], output longint worst_of [2], output int first_probe, output int over);
     int seq;
     int misses;
+    int side;
+    la_t la;
     worst = 0;
-    hits = 0;
+    hits = '{0, 0};
+    worst_of = '{0, 0};
+    first_probe = 0;
+    over = 0;
     for (int index = 0; index < count; index++) begin
+      side = index % 2;
+      la = side == 0 ? fresh[$urandom % fresh.size()] : resident[$urandom % resident.size()];
+      while (u_req.in_flight() != 0)
+        clocks(1);
+      clocks(2 + $urandom % 20);
       misses = u_mem.requests;
-      seq = send(OP_READ, lines[(index * 7) % lines.size()], line_domain[lines[(index * 7) % lines.size()]]);
+      seq = send(OP_READ, la, line_domain[la]);
       u_req.wait_done(seq);
       if (u_mem.requests == misses) begin
+        hits[side]++;
         if (latency(seq) > worst)
           worst = latency(seq);
-        hits++;
+        if (latency(seq) > worst_of[side])
+          worst_of[side] = latency(seq);
+        if (side == 1 && latency(seq) <= 15)
+          first_probe++;
+        if (latency(seq) > limit) begin
+          over++;
+          $display("lone hit over %0d cycles: line %h (population %0d) accepted at cycle %0d, first beat %0d cycles later", limit,
+                   la, side, u_req.results[seq].accept_cycle, latency(seq));
+        end
       end
-      clocks(12);
     end
   endtask
 
@@ -1280,20 +1308,25 @@ module llc_tb;
     bit stream_stop;
     real rekey_interval;
     longint worst;
-    int isolated;
+    int lone [2];
+    longint worst_of [2];
+    int first_probe;
+    int over;
+    longint lone_end;
     int wb_seen;
     watchdog_cycles = 90000;
     start_slice();
     dom = 4'd5;
     model.set_next_key(NEXT_W0, NEXT_K0);
 
-    // A mover in bank 6, late in the scan, whose new row is later still and full of dirty lines, so one is displaced
+    // A mover in bank 6, late in the scan (after the lone hits below), whose new row is later still and full of dirty
+    // lines, so one is displaced
     mover_bank = 6;
     do begin
       mover = fresh_la();
       old_set = model.set_of(mover, dom, mover_bank);
       new_set = model.set_of(mover, dom, mover_bank, 1'b1);
-    end while (!(old_set >= 176 && new_set > old_set + 1 && !model.tags[mover_bank][old_set][0].valid
+    end while (!(old_set >= 216 && new_set > old_set + 1 && !model.tags[mover_bank][old_set][0].valid
                  && !model.tags[mover_bank][new_set][0].valid && !model.tags[mover_bank][new_set][1].valid));
     line_domain[mover] = dom;
     place(mover, dom, mover_bank, 0, 1'b1, random_line());
@@ -1340,7 +1373,7 @@ module llc_tb;
       lines.push_back(companions[index]);
     // Resident population, dirty, spread by the LFSR over all sixteen candidates; moves seldom find a full row.
     // None of them moves into the mover's rows, which would displace the mover or its residents first.
-    for (int index = 0; index < 144; index++) begin
+    for (int index = 0; index < REKEY_RESIDENT; index++) begin
       la_t line;
       do
         line = fresh_la();
@@ -1363,7 +1396,7 @@ module llc_tb;
         for (int index = 0; !stream_stop; index++) begin
           while (u_req.send_queue.size() > 4 && !stream_stop)
             clocks(1);
-          void'(send(OP_READ, lines[index % 144], dom));
+          void'(send(OP_READ, lines[index % REKEY_RESIDENT], dom));
         end
       end
       begin
@@ -1394,29 +1427,32 @@ module llc_tb;
     saturate_window(fresh, 1500, rekey_interval);
     bounded_figure("req_interval_rekey", rekey_interval, 4.6, "hand-off sheet: 4.6 cycles a request while rekeying");
     $display("req_interval_rekey over 1500 cycles of saturating READ hits on 48 lines installed under the new key");
-    saturate_window(lines[0:143], 1500, rekey_interval);
+    saturate_window(lines[0:REKEY_RESIDENT-1], 1500, rekey_interval);
     figure("req_interval_rekey_moving", rekey_interval);
-    $display("req_interval_rekey_moving over 1500 cycles of saturating READs on 144 lines that the engine moves");
+    $display("req_interval_rekey_moving over 1500 cycles of saturating READs on %0d lines that the engine moves", REKEY_RESIDENT);
 
-    // Isolated hits while the engine works, on both kinds of line
-    isolated_hits(fresh, 24, worst, isolated);
-    // Rule 2 compares both probes while rekeying, so a hit can wait up to three slots behind a move of its set
-    bounded_figure("hit_latency_rekey", real'(worst), 23.0, "plan: 17 cycles through the second probe, plus three slots of rule 2");
-    if (worst > 17)
-      $display("note: an isolated hit while rekeying took %0d cycles; the plan gives 17 and the hand-off sheet 17", worst);
-    $display("hit_latency_rekey: worst of %0d isolated READ hits on lines installed under the new key", isolated);
-    isolated_hits(lines[0:143], 24, worst, isolated);
-    figure("hit_latency_rekey_moving", real'(worst));
-    $display("hit_latency_rekey_moving: worst of %0d isolated READ hits on lines that the engine moves", isolated);
+    // Lone READ hits while the engine works: half on lines installed under the new key, half on resident lines,
+    // which the engine has not moved yet, is moving or has moved. The requirement's 17 cycles hold for every hit
+    // while rekeying that meets no other request; the goal bench_hit_latency_rekey (17) judges the worst. A
+    // failing run would give sign-off no figure of this run and stop its coverage and mutant checks, so the bench
+    // prints the hits over 17 and leaves the bound to the goal.
+    lone_hits(fresh, lines[0:REKEY_RESIDENT-1], 400, 17, worst, lone, worst_of, first_probe, over);
+    lone_end = cycle;
+    figure("hit_latency_rekey", real'(worst));
+    $display("hit_latency_rekey: worst of %0d lone READ hits: %0d on lines installed under the new key (worst %0d), %0d on resident lines (worst %0d; %0d in 15 cycles through the first probe); %0d over the requirement's 17 cycles",
+             lone[0] + lone[1], lone[0], worst_of[0], lone[1], worst_of[1], first_probe, over);
+    if (lone[0] < 190 || lone[1] < 150 || first_probe < 50)
+      fail($sformatf("bench: too few lone hits measured (%0d on new lines, %0d on resident lines, %0d of them through the first probe)",
+                     lone[0], lone[1], first_probe));
     reg_read(REG_STATUS, status);
     if (!status[0])
       fail("bench: rekeying ended before the measurements did; they are not all while rekeying");
 
     // Flushes, write-backs and reads of lines that the engine is moving, until it is done; a move
     // then finds now and then that its line left the row between the scan and the move
-    pool = lines[0:143];
+    pool = lines[0:REKEY_RESIDENT-1];
     fork
-      traffic(40000, 16, 20, 30, 0, 0, 144);
+      traffic(40000, 16, 20, 30, 0, 0, REKEY_RESIDENT);
       begin
         wait_rekey_done(60000);
         rekey_done = cycle;
@@ -1440,10 +1476,11 @@ module llc_tb;
     u_req.wait_all();
     model.finish_rekey();
     $display("rekey: busy seen from cycle %0d, done seen at cycle %0d", rekey_start, rekey_done);
-    // One slot in nine is the engine's while it has work: 256 scans and at most two moves a line, with a margin for set-rule waits
-    if (rekey_done - rekey_start > 20 * (256 + 2 * lines.size()) + 1000)
+    // One slot in nine is the engine's while it has work: a SCAN that finds each line, its MOVE_OUT and MOVE_IN, and a
+    // SCAN a row that finds none, with a margin for set-rule waits
+    if (rekey_done - rekey_start > 20 * (256 + 3 * lines.size()) + 1000)
       fail($sformatf("rekeying took %0d cycles; one slot in nine gives it at most %0d", rekey_done - rekey_start,
-                     20 * (256 + 2 * lines.size()) + 1000));
+                     20 * (256 + 3 * lines.size()) + 1000));
     reg_expect(REG_STATUS, 32'h6, 32'h7);
 
     // At least one displaced dirty line was written back during the moves
@@ -1453,13 +1490,18 @@ module llc_tb;
         wb_seen++;
     if (wb_seen == 0)
       fail($sformatf("no write-back of lines %h or %h, which the move of line %h had to displace", displaced[0], displaced[1], mover));
+    // The mover's row came after the lone hits, so that its neighbours' flushes met their moves
+    foreach (u_mem.wb_log[index])
+      if ((u_mem.wb_log[index].la == displaced[0] || u_mem.wb_log[index].la == displaced[1]) && u_mem.wb_log[index].cycle < lone_end)
+        fail($sformatf("bench: line %h was displaced at cycle %0d, during the lone hits (until cycle %0d)", u_mem.wb_log[index].la,
+                       u_mem.wb_log[index].cycle, lone_end));
 
     // Every line keeps its data after the move
     foreach (lines[index])
       void'(send(OP_READ, lines[index], dom));
     u_req.wait_all();
     end_of_run();
-    $display("%s %s", test, "checked: rekeying under saturating hits finishes; moved, displaced and epoch-only lines keep their data; a displaced dirty line is written back; moves meet flushes of their row");
+    $display("%s %s", test, "checked: rekeying under saturating hits finishes; the latency of 400 lone READs while rekeying, on lines under the new key and on resident lines; moved, displaced and epoch-only lines keep their data; a displaced dirty line is written back; moves meet flushes of their row");
   endtask
 
   // Test: memory
