@@ -418,7 +418,11 @@ Rekeying:
 2. Write CTRL = 3 (EN and REKEY). Accepted only with EN already set, EN written as 1 in the same
    write, and no rekeying in progress; REKEY reads 0.
 3. Poll STATUS bit 0 (rekey busy) until 0. Meanwhile every request probes twice; saturating
-   hits run at 4.49 cycles a request (limit 4.6) and a hit returns in 16 cycles (limit 17).
+   hits run at 4.49 to 4.52 cycles a request (limit 4.6). A lone hit returns in 15 cycles
+   through the first probe and 17 through the second (limit 17), except when the engine's
+   moves delay it: 17 to 23 cycles behind a move of a row it reads (rule 2 of the slot scheduling
+   rules), up to 45 cycles for a line between its MOVE_OUT and MOVE_IN (the plan, Rekeying).
+   Worst of 400 lone READ hits in sign-off's bench run: 21 cycles (limit not met).
    STATUS bit 1 is the current epoch.
 
 Errors: a tag UE sets STATUS[3] (write 1 to clear) with bank [6:4], row [14:7] and way [15] of
@@ -483,9 +487,10 @@ misses: 4.25 cycles):
    * - Hit latency, farthest bank, first beat after acceptance
      - 16 cycles
      - 15 cycles
-   * - Hit latency while rekeying
+   * - Hit latency while rekeying, worst of 400 lone READ hits
      - 17 cycles
-     - 17 cycles
+     - 21 cycles, not met (bench of f426bb4; 23 in the project's bench, 45 at another seed:
+       the engine's moves delay a hit, the plan, Rekeying)
    * - Saturating hits, cycles a request
      - 2.0
      - 2.0

@@ -161,7 +161,8 @@ buffer, request capture). A READ offered right after a WRITEBACK's beat 1 waits
 one slot when the buffer's next entry is still held, since readiness then
 counts buffer room before the next operation is known. While rekeying, a request probes
 the old index in one slot and the new index in the next, so a hit through the
-second probe returns after 17 cycles against a limit of 17.
+second probe returns after 17 cycles against a limit of 17, unless the
+engine's moves delay it (Rekeying).
 
 Write-back data buffer
 ----------------------
@@ -411,8 +412,25 @@ After row 255 the next key becomes current and single probing resumes.
 The engine takes at most one slot in eight (an RTL assertion over any eight
 consecutive slots). While it has work, one slot in nine is reserved for it: the
 ingress holds ``req_ready`` low rather than accept a request that would take
-that slot, so no accepted request is delayed. Saturating hits then run at four
-requests per nine slots (4.5 cycles a request, limit 4.6).
+that slot, so the reserved slot itself delays no accepted request. Saturating
+hits then run at four requests per nine slots (4.5 cycles a request, limit 4.6).
+
+The engine's moves do delay accepted requests, in two cases, and a hit so
+delayed can take longer than the requirements' 17 cycles while rekeying:
+
+* Rule 2. A probe waits at the issue stage for one to three slots when a
+  MOVE_OUT or MOVE_IN issued in the three slots before writes the row that the
+  probe reads in the move's bank; the hit returns after 17 to 23 cycles. A
+  request's set indices leave the cipher only after the move has issued, so
+  the engine cannot avoid the clash.
+* Same line. A request for a line between its MOVE_OUT and its MOVE_IN waits
+  in the request register until the MOVE_IN, in the engine's next reserved
+  slot, is decided; the hit returns after up to 45 cycles.
+
+In the bench's rekey run (400 lone READ hits, half on lines installed under the
+new key, half on resident lines), one to four hits of the 400 took longer than
+17 cycles at each of eight seeds: worst 21 cycles in sign-off's bench run, 23
+in the project's bench, 45 at Verilator seed 5.
 
 Errors
 ======

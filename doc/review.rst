@@ -124,11 +124,11 @@ First review
    * - DR-12
      - Rekeying latency had no spare cycle with a four-stage cipher.
      - high
-     - Four stages; a hit returns after 14 cycles; while rekeying the second
-       probe adds two (16 of 17); accepted requests never wait for a rekey
-       slot.
+     - Four stages; a hit returns after 15 cycles; while rekeying the second
+       probe adds two (17 of 17); accepted requests never wait for a rekey
+       slot, but the engine's moves delay some (the plan, Rekeying).
      - bench ``hit_latency``, ``hit_latency_rekey``; placed cipher timing
-     - pass at placement
+     - open: ``hit_latency_rekey`` 21 cycles (goal missed, pending)
    * - DR-13
      - Checked, not a fault: output budgets against the clock latency down the
        spine.
@@ -314,7 +314,8 @@ stalled. The findings:
      - Latency counts from acceptance, as the requirements' figure does; the
        plan says so under the hit's cycle table.
      - bench ``test=latency`` (15 cycles), ``test=rekey`` (17)
-     - pass (bench)
+     - open: ``test=latency`` 15; ``test=rekey`` 21, delays by the
+       engine's moves (pending)
 
 Model checking
 ==============

@@ -33,7 +33,8 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   through the ECO stage instead, whose views will differ.
 - Open on the slice: timing, clocks, electrical, routing, levels and record in its sign-off; the
   ECO stage (a fix for its router's restarts is committed and untried); the clock trunk's via
-  stacks to M5; flat timing (-193.4 ps at SS); the banks' current in the IR analysis. The older figures in the table below name their runs.
+  stacks to M5; flat timing (-193.4 ps at SS); the banks' current in the IR analysis; the hit latency
+  while rekeying (21 cycles against 17: the engine's moves delay a lone hit, the plan, Rekeying). The older figures in the table below name their runs.
 
 What is open stands in `signoff/pending`, one row an item with its best figure and cause. The
 history of every run is in runs/ (runs/README.rst, the run table); the targets table with each
@@ -52,8 +53,8 @@ the bank from its run 8; the slice from the run named.
 | Write-back line rate (`bench_wb_line_interval`) | 2.0 cycles | 2.0 | same |
 | Write-backs and READ hits mixed (`mixed_req_interval`) | 2.0 cycles | 2.0 | same |
 | Hit latency, farthest bank (`bench_hit_latency`) | 16 cycles | 15 | `test=latency` (a2bc1f2) |
-| Hit latency while rekeying (`bench_hit_latency_rekey`) | 17 cycles | 17 | `test=rekey` (a2bc1f2) |
-| Requests while rekeying (`bench_req_interval_rekey`) | 4.6 cycles | 4.49 to 4.52 | `test=rekey` (a2bc1f2) |
+| Hit latency while rekeying (`bench_hit_latency_rekey`: worst of 400 lone READ hits) | 17 cycles | 21, not met: a hit waits behind the engine's moves (rule 2 up to 23, a line being moved up to 45); 23 in the project's bench; pending | sign-off bench, `test=rekey` (f426bb4) |
+| Requests while rekeying (`bench_req_interval_rekey`) | 4.6 cycles | 4.49 to 4.52 | `test=rekey` (f426bb4) |
 | Saturating READ misses (`miss_interval`) | none (two slots allow 4) | 4.25 to 4.4 | `test=workload`; pending |
 | llc_bank sign-off, every check, both modes | SIGNOFF PASS | PASS (27 checks); `--release` PASS (30 checks, rebuilt 4 of 4) | run 8 (01d6497; release 46f5954) |
 | llc_bank final, extracted, setup / hold | 0 ps | SS +5.2 / +13.8 ps; FF +187.2 / +9.8 ps | run 8, runs/llc_bank_route.rst |
