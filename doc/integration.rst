@@ -433,16 +433,20 @@ Rekeying:
 2. Write CTRL = 3 (EN and REKEY). Accepted only with EN already set, EN written as 1 in the same
    write, and no rekeying in progress; REKEY reads 0.
 3. Poll STATUS bit 0 (rekey busy) until 0. Meanwhile every request probes twice; saturating
-   hits run at 4.49 cycles a request (limit 4.6) and a hit through the second probe returns in
-   17 cycles (limit 17). STATUS bit 1 is the current epoch.
+   hits run at 4.49 to 4.52 cycles a request (limit 4.6). A lone hit returns in 15 cycles
+   through the first probe and 17 through the second (limit 17), except when the engine's
+   moves delay it: 17 to 23 cycles behind a move of a row it reads (rule 2 of the slot scheduling
+   rules), up to 45 cycles for a line between its MOVE_OUT and MOVE_IN (the plan, Rekeying).
+   Worst of 400 lone READ hits in sign-off's bench run: 21 cycles (limit not met).
+   STATUS bit 1 is the current epoch.
 4. Rekeying takes 18 cycles for each of the 256 rows and 54 for each resident line that moves
    (36 for one whose row stays), since the engine issues one operation in nine slots, with
    traffic or without (the plan, Rekeying). With no traffic: 4,615 cycles (4.3 us)
    with an empty cache and 68,349 cycles (64.3 us) after 1,281 lines were written (1,182 moved
    or rewritten), measured on the bench of d09396e with a throwaway test (not committed); at
    most 225,792 cycles (212 us) with every way valid (derived). Under traffic, each slot in which
-   the issue stage holds an operation adds two cycles (the bench's rekey test: 10,291 cycles,
-   556 of them held).
+   the issue stage holds an operation adds two cycles (the rekey test of the bench of d09396e:
+   10,291 cycles, 556 of them held).
 
 Errors: a tag UE sets STATUS[3] (write 1 to clear) with bank [6:4], row [14:7] and way [15] of
 the first, and holds ``ahb_irq`` high while set. CNT_TAG_CE, CNT_TAG_UE, CNT_DATA_CE and
@@ -506,9 +510,10 @@ misses: 4.25 cycles):
    * - Hit latency, farthest bank, first beat after acceptance
      - 16 cycles
      - 15 cycles
-   * - Hit latency while rekeying
+   * - Hit latency while rekeying, worst of 400 lone READ hits
      - 17 cycles
-     - 17 cycles
+     - 21 cycles, not met (bench of f426bb4; 23 in the project's bench, 45 at another seed:
+       the engine's moves delay a hit, the plan, Rekeying)
    * - Saturating hits, cycles a request
      - 2.0
      - 2.0
