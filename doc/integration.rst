@@ -390,8 +390,8 @@ Reset and the first access
   cycles: the ingress takes a first beat only in an even cycle of its slot counter.
 - A reset of ``clk`` alone clears keys, EN, the KEY_CUR lock, counters and every tag: the slice
   takes no request until KEY_CUR has been written and EN set again. A fill that arrives after
-  the reset answers its requester and installs nothing (the interface document, Where requests
-  meet).
+  the reset waits until the tag initialisation is done, then answers its requester and installs
+  nothing (the interface document, Where requests meet).
 - A reset of ``hclk`` alone ends the AHB transfer in progress and leaves the ``clk`` registers as
   they are. A cut transfer takes effect only if its request had reached the ``clk`` side.
 - Every AHB transfer waits for the ``clk`` side: no transfer completes while ``clk`` is in reset.

@@ -180,7 +180,8 @@ FLUSH of a dirty line             Acknowledged after ``mem_wb`` has taken both
 Fill against a WRITEBACK of its   Cannot happen: the READ miss holds the line
 line                              in the in-flight table until its fill.
 Fill with no matching READ miss   Answers its requester with the fill data and
-(for example after ``rst_n``)     installs nothing.
+(for example after ``rst_n``)     installs nothing. After ``rst_n`` its lookup
+                                  waits until the tag initialisation is done.
 Fill with ``mem_fill_err``        Answers with ``rsp_err`` on both beats;
                                   nothing is installed.
 Two lines of one set and bank     Ordered by rule 2: a lookup never issues

@@ -443,7 +443,9 @@ synchronously. Each bank gets a registered ``rst_n`` from the top, ANDed with th
 pin, so that it falls with the pin's assertion before any clock edge (the bank's
 assertions are then off from the first edge of a random start) and rises only
 through the register, after the synchroniser; it is low for at least two cycles. After reset each bank writes all 256 T rows invalid, with
-correct check bits, before ``req_ready`` can rise. The bank's root clock gate
+correct check bits, before ``req_ready`` can rise. No operation enters the cipher
+before then, a fill included: the memory controller is not reset with ``clk``, and a
+fill taken right after ``rst_n`` waits for the initialisation. The bank's root clock gate
 is open during reset and initialisation.
 
 Clock gates stand on wide register groups only (32 registers or more at the

@@ -314,6 +314,7 @@ module llc_issue #(
   logic          s_rq;
   logic          s_fill;
   logic          can;
+  logic          enter;
   logic          mv_rq;
   logic          pre_block;
   logic          g_new;
@@ -760,19 +761,22 @@ module llc_issue #(
   assign c_in_tweak = {60'd0, ci_dom};
   assign c_in_tag = ci_tag;
 
-  // entry (odd cycles)
+  // entry (odd cycles). No source enters before the tag initialisation is done: a lookup would
+  // meet an initialisation write on the T macro. A fill can come then, since the memory
+  // controller is not reset with clk. The engine's reservation counts on from reset all the same.
   assign can = odd && !hold_now;
+  assign enter = can && init_done;
   assign mv_rq = mv_valid && mv_eq;
   assign pre_block = pre_tab_hit || pre_wbq_hit || mv_rq;
 
-  assign eng_go = can && ci_eng;
+  assign eng_go = enter && ci_eng;
   // A replay or a second probe obeys the same-line rule against the moving line (the rekey
   // line buffer); pending write-backs hold them at the issue stage, which drains on its own.
   // Replays are rare, so any moving line holds them.
-  assign rep_go = can && ci_rep && !mv_valid;
-  assign g_p2 = can && ci_p2 && !mv_rq;
-  assign g_new = can && ci_req && !pre_block;
-  assign fill_go = can && ci_fill && fill_ready[ci_fidx];
+  assign rep_go = enter && ci_rep && !mv_valid;
+  assign g_p2 = enter && ci_p2 && !mv_rq;
+  assign g_new = enter && ci_req && !pre_block;
+  assign fill_go = enter && ci_fill && fill_ready[ci_fidx];
   assign fill_go_idx = ci_fidx;
   assign fill_go_count = ci_count;
   assign rq_go = g_p2 || g_new;

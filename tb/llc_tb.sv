@@ -2767,6 +2767,109 @@ module llc_tb;
     $display("%s %s", test, "checked: random traffic, domain changes, op 3, back-pressure on every channel, pauses between beats, a rekey, hot lines; data and memory against the model");
   endtask
 
+  // Test: fill_after_reset
+
+  // A READ miss is out on mem_req when rst_n pulses low for pulse cycles. The controller, which the reset of clk does not
+  // reach, still holds the fill and offers its beat 0 in the first cycle after rst_n rises. After a reset each bank writes
+  // its 256 T rows, one a cycle, before init_done; a lookup meanwhile would meet an initialisation write on the T macro
+  // (the banks' assertion a_tag_port), so the fill's answer may come no earlier than 256 cycles after the release. The
+  // fill matches no READ miss after the reset: it answers its requester with the fill data (the READ accepted before the
+  // reset gets its line, checked by the requester) and installs nothing, so a READ of the line once key and EN are set
+  // again misses to memory (the model, exact after the reset).
+  task automatic check_fill_after_reset(int pulse);
+    la_t la;
+    logic [3:0] dom;
+    int seq;
+    int misses;
+    longint release_cycle;
+    longint waited;
+    dom = 4'd5;
+    la = fresh_la();
+    line_domain[la] = dom;
+    u_mem.fill_percent = 0;
+    misses = u_mem.requests;
+    seq = send(OP_READ, la, dom);
+    waited = 0;
+    while (u_mem.requests == misses && waited < 200) begin
+      clocks(1);
+      waited++;
+    end
+    if (u_mem.requests == misses) begin
+      fail("bench: the READ miss never reached mem_req");
+      return;
+    end
+    // the fill is due in the controller before the reset ends
+    clocks(u_mem.latency_max + 2);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    clocks(pulse - 1);
+    u_mem.fill_percent = 100;
+    @(posedge clk);
+    #(skew_ns);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    model.reset_slice();
+    resync_after_reset();
+    clocks(1);
+    if (u_mem.queue.size() != 0 || !u_mem.sending)
+      fail("bench: the controller did not offer the fill in the first cycle after rst_n rose");
+    u_req.wait_done(seq);
+    if (!u_req.results[seq].done)
+      fail($sformatf("the READ accepted before rst_n got no answer from its fill (rst_n low for %0d cycles)", pulse));
+    else if (u_req.results[seq].first_cycle - release_cycle < 256)
+      fail($sformatf("the fill offered after rst_n (low for %0d cycles) was answered %0d cycles after the release, before the 256 T rows of the tag initialisation were written",
+                     pulse, u_req.results[seq].first_cycle - release_cycle));
+    else
+      $display("fill_after_reset: rst_n low for %0d cycles; the fill offered in the first cycle after it was answered %0d cycles after the release",
+               pulse, u_req.results[seq].first_cycle - release_cycle);
+    wait_init();
+    write_key(REG_KEY_CUR0, KEY_W0, KEY_K0);
+    model.set_current_key(KEY_W0, KEY_K0);
+    reg_write(REG_CTRL, 32'h1);
+    // The fill installed nothing: the line misses (the model is exact and expects one miss)
+    drained_read(la, dom);
+  endtask
+
+  task automatic test_fill_after_reset();
+    watchdog_cycles = cycle + 40000;
+    start_slice();
+    check_fill_after_reset(2);
+    check_fill_after_reset(5);
+    check_fill_after_reset(10);
+    end_of_run();
+    $display("%s %s", "fill_after_reset", "checked: a fill offered in the first cycle after rst_n (low for 2, 5 and 10 cycles), its READ miss sent before the reset: not looked up before the tag initialisation, answered to its requester with the fill data, nothing installed");
+  endtask
+
+  // Tests run in sequence in one run: +test=NAME,NAME,... Each new test starts with its own reset and sets its watchdog
+  // from the cycle it starts at; of the project's earlier tests, one may stand first in the list (its watchdog is an
+  // absolute cycle count). The sign-off bench takes at most twelve runs, so design.json runs the new tests after the
+  // latency test in one run.
+  function automatic void split_tests(string list, output string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list.getc(index) == ",") begin
+        names.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
+  function automatic bit new_test(string name);
+    return name inside {"fill_after_reset"};
+  endfunction
+
+  function automatic bit list_known(string list);
+    string names [$];
+    split_tests(list, names);
+    if (names.size() < 2 && !new_test(list))
+      return 1'b0;
+    foreach (names[index])
+      if (!new_test(names[index]) && !(index == 0 && names[index] inside {"latency"}))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Main
 
   initial begin
@@ -2778,7 +2881,7 @@ module llc_tb;
     u_ahb.skew_ns = hskew_ns;
     model.reset_slice();
     if (!(test inside {"workload", "latency", "rekey", "memory", "hazards", "errors", "stuck", "ahb", "reset", "backpressure",
-                       "random"})) begin
+                       "random"}) && !list_known(test)) begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
@@ -2878,6 +2981,22 @@ module llc_tb;
     #(0.02);
     if (test == "random") begin
       test_random();
+      check_stuck_bit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string names [$];
+    #(0.02);
+    if (list_known(test)) begin
+      split_tests(test, names);
+      foreach (names[index])
+        case (names[index])
+          "latency": test_latency();
+          "fill_after_reset": test_fill_after_reset();
+          default: fail($sformatf("unknown test %s in %s", names[index], test));
+        endcase
       check_stuck_bit();
       finish_run();
     end
