@@ -330,6 +330,10 @@ ev_data_ce        out  1      a beat had a corrected word (one cycle after it)
 ev_data_ue        out  1      a beat had an uncorrectable word (one cycle after)
 ================  ===  =====  ==================================================
 
+The top counts the data events. It counts tag errors where its decision writes
+a corrected row back, so that a row counts once whatever number of fix lookups
+find it; it does not count ``ev_tag_ce`` and ``ev_tag_ue``.
+
 Register map
 ============
 
@@ -363,6 +367,11 @@ Offset  Name         Type  Fields
                            [4] 0 tag write, 1 data write; clears once applied
 0x44    LFSR_SEED    RW    replacement LFSR; a zero write is ignored
 ======  ===========  ====  ====================================================
+
+CNT_TAG_CE and CNT_TAG_UE count one for each bank row in which a fix lookup
+found a corrected or an uncorrectable entry, once, when the row is written back
+(the plan, Errors). STATUS records the first tag UE, of the lowest bank
+then way 0 when one lookup finds several.
 
 Writes to ID, a value of 3 in ERR_INJ[1:0], and unaligned or unmapped
 addresses get ERROR. KEY registers read 0. STATUS writes act only on bit 3.

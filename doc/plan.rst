@@ -95,6 +95,8 @@ FILL          a fill from ``mem_fill``: absence check, allocate if allowed
 SCAN          rekeying: read row s in every bank
 MOVE_OUT      rekeying: read one old-epoch line and invalidate it
 MOVE_IN       rekeying: install a moved line at its new index in its bank
+REPAIR        tag repair: a fix lookup of one bank row, which writes the row
+              back corrected (Errors)
 ============  ==============================================================
 
 Pipeline of one operation
@@ -297,8 +299,8 @@ The top holds an operation at the issue stage until all of these hold:
    A replay obeys this rule against every entry but its own.
 2. Same set. No modifying operation issued in the previous three slots has the
    same set index in any bank. Modifying kinds are WRITEBACK, FLUSH, FILL,
-   MOVE_OUT, MOVE_IN and every replay. Their writes land in B8, so a lookup
-   issued four slots later reads the new row. A replay counts as issued in its
+   MOVE_OUT, MOVE_IN, REPAIR and every replay. Their writes land in B8, so a
+   lookup issued four slots later reads the new row. A replay counts as issued in its
    second slot, since its writes land two cycles later.
 3. Space. The egress queue has room for the operation's response beats, the
    write-back queue has one free entry for an operation that can evict
@@ -312,9 +314,11 @@ The top holds an operation at the issue stage until all of these hold:
 4. Rekey slot. While rekeying, a slot that is due to the rekeying engine is
    not given to a request.
 
-While rekeying, rule 2 compares the set indices of both probes. Fills, replays
-and rekeying operations reach the issue arbiter on paths of their own, so a
-request held at the issue stage never blocks the operation it waits for.
+While rekeying, rule 2 compares the set indices of both probes. Fills,
+replays, repairs and rekeying operations reach the issue arbiter on paths of
+their own, so a request held at the issue stage never blocks the operation it
+waits for. A repair goes before a replay, and only the engine's reserved slot
+goes before a repair.
 
 Rule 2 makes every lookup see all earlier writes to its row, so no decision is
 taken on a stale row. An earlier READ that hit a way which a later operation
@@ -423,6 +427,19 @@ Errors
 * Tag UE: the entry is invalidated and counted. STATUS records bank, row and
   way and raises ``ahb_irq``. A dirty line there may be lost. The probing
   request gets ``rsp_err`` only if it hit in no bank.
+* A fix lookup reads a row in every bank it probes, but its decision writes
+  one bank's row (the action command carries one row): the row its action
+  writes (a WRITEBACK or FLUSH hit, a victim, a move), the row of the entry a
+  SCAN found, else the row of the lowest bank with an error. Each other bank row
+  in which it found an error waits in the decision (one row a bank) for a
+  REPAIR, which the issue stage sends before any replay: its fix lookup reads
+  that row afresh under rule 2, and its decision writes the row back corrected,
+  uncorrectable entries invalidated. A fix lookup that finds an error in a bank
+  whose REPAIR of another row is still due replays. CNT_TAG_CE and CNT_TAG_UE
+  count where a decision writes a row back, one for each bank row with a
+  corrected or an uncorrectable entry, so a row counts once however many
+  lookups found it. STATUS takes a tag UE from the fix lookup that finds it,
+  not from its REPAIR.
 * Data CE is corrected on the beat path and counted. Data UE sets ``rsp_err`` on
   a read and ``mem_wb_poison`` on a write-back. A moved line keeps the UE.
 * ``mem_fill_err``: the requester gets the beats with ``rsp_err`` and the line is

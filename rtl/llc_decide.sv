@@ -66,6 +66,15 @@ module llc_decide (
   output logic [2:0]    tue_bank,
   output logic [7:0]    tue_row,
   output logic          tue_way,
+  // a bank row written back with a corrected entry, or with an uncorrectable entry invalidated
+  output logic          tag_ce_fixed,
+  output logic          tag_ue_fixed,
+
+  // tag repairs, to the issue stage
+  output logic          rpr_valid,
+  output logic [2:0]    rpr_bank,
+  output logic [7:0]    rpr_row,
+  input  logic          rpr_go,
 
   // in-flight table
   output logic          dt_valid,
@@ -181,6 +190,7 @@ module llc_decide (
   localparam logic [2:0] K_SCAN = 3'd4;
   localparam logic [2:0] K_MOUT = 3'd5;
   localparam logic [2:0] K_MIN = 3'd6;
+  localparam logic [2:0] K_REPAIR = 3'd7;
 
   // egress use of the return slot
   localparam logic [2:0] EG_NONE = 3'd0;
@@ -243,6 +253,19 @@ module llc_decide (
   logic         mout_there;
   logic [7:0]   err_oh;
   logic [7:0]   ue_oh;
+  logic [7:0]   cem;
+  logic [7:0]   uem_new;
+
+  // tag repairs: per bank, a row to repair, and whether its repair has entered the cipher
+  logic [7:0]   rp_out;
+  logic [7:0]   rp_sent;
+  logic [7:0]   rp_row [8];
+  logic [7:0]   rp_same;
+  logic [7:0]   rp_other;
+  logic [7:0]   rp_pick;
+  logic         is_repair;
+  logic         defer;
+  logic [7:0]   left;
 
   // decision in B4, taken as if the operation is decided in B5
   logic         is_req;
@@ -328,6 +351,9 @@ module llc_decide (
   logic         q_new_dirty;
   logic         q_poison;
   logic         q_ues;
+  logic [7:0]   q_left;
+  logic         q_ce_fixed;
+  logic         q_ue_fixed;
 
   // decision outcome in B5
   logic [40:0]  base0;
@@ -461,6 +487,10 @@ module llc_decide (
     assign vld[2 * b + 1] = m_ent1[41 * b + 40] && !m_ue[2 * b + 1] && p2_bmask[b];
     assign errm[b] = p2_bmask[b] && |m_err[2 * b +: 2];
     assign uem[b] = p2_bmask[b] && |m_ue[2 * b +: 2];
+    assign cem[b] = p2_bmask[b] && |(m_err[2 * b +: 2] & ~m_ue[2 * b +: 2]);
+    // an error row that a repair still has to write: of this row, or of another row of the bank
+    assign rp_same[b] = rp_out[b] && rp_row[b] == p2_set[8 * b +: 8];
+    assign rp_other[b] = rp_out[b] && rp_row[b] != p2_set[8 * b +: 8];
     assign hitm[b] = p2_bmask[b] && m_hit[b] && !m_ue[2 * b + 32'(m_way[b])];
   end
 
@@ -470,7 +500,9 @@ module llc_decide (
   assign hit_oh = lowest8(hitm);
   assign hit_way = |(hit_oh & m_way);
   assign err_oh = lowest8(errm);
-  assign ue_oh = lowest8(uem);
+  // a UE that a repair still has to invalidate was recorded by the lookup that found it
+  assign uem_new = uem & ~rp_same;
+  assign ue_oh = lowest8(uem_new);
 
   // Victim: the first invalid candidate at or after r, cyclically, else candidate r
   assign inv = ~vld;
@@ -518,8 +550,12 @@ module llc_decide (
   assign dual_p2 = p2_dual && p2_p2;
   // the second probe of a request whose first probe hit has nothing to do
   assign skip = is_req && dual_p2 && t_p1d && t_p1h;
+  assign is_repair = p2_kind == K_REPAIR;
+  // A fix lookup that finds an error in a bank whose repair of another row is still to come
+  // replays, since the bank keeps one row to repair
+  assign defer = p2_fix && !is_repair && |(errm & rp_other);
   // a raw syndrome replays with fix; a second probe waits for its first probe's outcome
-  assign rep = !skip && ((!p2_fix && err_any) || (is_req && dual_p2 && !t_p1d));
+  assign rep = defer || (!skip && ((!p2_fix && err_any) || (is_req && dual_p2 && !t_p1d)));
   assign ue_flag = t_ues || ue_any;
 
   // Selected bank and way: the row the action writes, the victim, the entry a SCAN found or a
@@ -602,7 +638,7 @@ module llc_decide (
     e_new = NEW_CLEAR;
     e_new_dirty = 1'b0;
     e_poison = 1'b0;
-    if (skip) begin
+    if (skip && !rep) begin
       e_retire = 1'b1;
     end else if (!rep) begin
       case (p2_kind)
@@ -730,11 +766,16 @@ module llc_decide (
         e_wb_cand = 1'b1;
       end
 
-      // with no write of its own, a fix lookup writes back the selected row if it corrected it
+      // with no write of its own, a fix lookup writes back the selected row if it corrected it;
+      // error rows of the other banks go to tag repairs (below)
       if (!e_twr && p2_fix && |(errm & sel_bank))
         e_twr = 1'b1;
     end
   end
+
+  // Error rows of a fix lookup that its action does not write become repairs, one bank row
+  // each, unless one is already due for that row
+  assign left = (p2_fix && !rep && !is_repair) ? errm & ~(e_twr ? sel_bank : 8'h00) & ~rp_same : 8'h00;
 
   assign scan_k = enc16(scan_oh);
   assign err_b = enc8(err_oh);
@@ -744,7 +785,7 @@ module llc_decide (
     if (!odd_q) begin
       q_rep <= rep;
       q_ue_any <= ue_any;
-      q_tue <= !rep && !skip && p2_fix && ue_any;
+      q_tue <= !rep && p2_fix && !is_repair && |uem_new;
       q_tue_bank <= ue_b;
       q_tue_row <= p2_set[8 * ue_b +: 8];
       q_tue_way <= !m_ue[2 * 32'(ue_b)];
@@ -789,6 +830,10 @@ module llc_decide (
       q_new_dirty <= e_new_dirty;
       q_poison <= e_poison;
       q_ues <= is_req && ue_any;
+      q_left <= left;
+      // counted where the corrected row is written: once, whichever lookups found it
+      q_ce_fixed <= p2_fix && e_twr && |(sel_bank & cem);
+      q_ue_fixed <= p2_fix && e_twr && |(sel_bank & uem);
     end
   end
 
@@ -1013,6 +1058,47 @@ module llc_decide (
   // (llc_return, a_return_expected)
   assign rt_expect = r1_dec;
 
+  // ---------------------------------------------------------------- tag repairs
+
+  // A fix lookup may find errors in rows of banks other than the one its action writes (the
+  // action command carries one row). Each such bank row waits here for a repair: a fix lookup
+  // of that row alone, issued before any replay, whose decision writes the row back corrected,
+  // an uncorrectable entry invalidated. The repair's lookup reads the row afresh under the slot
+  // rules, so an operation that wrote the row in between is not undone.
+  assign rp_pick = lowest8(rp_out & ~rp_sent);
+  assign rpr_valid = |rp_pick;
+  assign rpr_bank = enc8(rp_pick);
+  assign rpr_row = rp_row[rpr_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rp_out <= 8'h00;
+      rp_sent <= 8'h00;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (p2_dec && is_repair && p2_bank == 3'(b)) begin
+          rp_out[b] <= 1'b0;
+          rp_sent[b] <= 1'b0;
+        end else begin
+          if (p2_dec && q_left[b])
+            rp_out[b] <= 1'b1;
+          if (rpr_go && rp_pick[b])
+            rp_sent[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_rp_row
+    always_ff @(posedge clk) begin
+      if (p2_dec && q_left[b])
+        rp_row[b] <= p2_set[8 * b +: 8];
+    end
+  end
+
+  assign tag_ce_fixed = p2_dec && q_ce_fixed;
+  assign tag_ue_fixed = p2_dec && q_ue_fixed;
+
   // ---------------------------------------------------------------- tag UE report
 
   always_ff @(posedge clk) begin
@@ -1041,6 +1127,8 @@ module llc_decide (
                                       : (!odd && r1_wd && r1_wd_src == WD_FILL) ? fb_rd_idx == r1_fidx
                                       : r2_eg != EG_FILL || fb_rd_idx == r2_fidx);
   a_phase_copy: assert property (@(posedge clk) disable iff (!rst_n) odd == odd_in);
+  a_repair_once: assert property (@(posedge clk) disable iff (!rst_n) !(p2_dec && |(q_left & rp_out)));
+  a_repair_due: assert property (@(posedge clk) disable iff (!rst_n) !(p2_dec && is_repair) || (rp_out[p2_bank] && rp_sent[p2_bank]));
   a_phase_copies: assert property (@(posedge clk) disable iff (!rst_n) {odd_q, odd_wd, odd_db, odd_rk, odd_fb} == {5{odd}});
 
 endmodule

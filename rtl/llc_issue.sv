@@ -98,6 +98,12 @@ module llc_issue #(
   output logic          eng_go,
   output logic          single_inc,
 
+  // tag repair: a bank row in which a fix lookup found an error that its action did not write
+  input  logic          rpr_valid,
+  input  logic [2:0]    rpr_bank,
+  input  logic [7:0]    rpr_row,
+  output logic          rpr_go,
+
   // issue conditions
   input  logic [1:0]    eg_room,
   input  logic          wbq_room,
@@ -157,6 +163,7 @@ module llc_issue #(
   localparam logic [2:0] K_SCAN = 3'd4;
   localparam logic [2:0] K_MOUT = 3'd5;
   localparam logic [2:0] K_MIN = 3'd6;
+  localparam logic [2:0] K_REPAIR = 3'd7;
 
   // Descriptor of an issued operation: cipher tag fields, lookup sets and issue facts
   localparam int DW = TW + 64 + 8 + 1 + 4 + 2 + 1;
@@ -195,6 +202,7 @@ module llc_issue #(
   logic          o_scan;
   logic          o_mout;
   logic          o_min;
+  logic          o_repair;
   logic          o_eng;
   logic [63:0]   n_set;
   logic [7:0]    n_bmask;
@@ -238,6 +246,7 @@ module llc_issue #(
   logic          x_scan;
   logic          x_mout;
   logic          x_min;
+  logic          x_repair;
   logic          x_first;
   logic          x_row_op;
   logic [7:0]    x_bmask;
@@ -273,6 +282,7 @@ module llc_issue #(
   // cipher input register and arbitration
   logic          ci_eng;
   logic          ci_rep;
+  logic          ci_rpr;
   logic          ci_p2;
   logic          ci_req_q;
   logic          ci_fill_q;
@@ -310,6 +320,11 @@ module llc_issue #(
   logic          sel_count;
   logic          s_eng;
   logic          s_rep;
+  logic          s_rpr;
+  logic          rep_want;
+  logic [2:0]    sel_bank;
+  logic          sel_way;
+  logic [7:0]    sel_row;
   logic          s_p2;
   logic          s_rq;
   logic          s_fill;
@@ -347,11 +362,12 @@ module llc_issue #(
   assign o_scan = o_kind == K_SCAN;
   assign o_mout = o_kind == K_MOUT;
   assign o_min = o_kind == K_MIN;
+  assign o_repair = o_kind == K_REPAIR;
   assign o_eng = o_scan || o_mout || o_min;
 
   assign n_bank_oh = 8'b1 << o_bank;
-  assign n_set = (o_scan || o_mout) ? {8{o_row}} : c_out_text;
-  assign n_bmask = (o_mout || o_min) ? n_bank_oh : 8'hFF;
+  assign n_set = (o_scan || o_mout || o_repair) ? {8{o_row}} : c_out_text;
+  assign n_bmask = (o_mout || o_min || o_repair) ? n_bank_oh : 8'hFF;
   assign n_mod = o_fix || !(o_read || o_scan);
   assign n_inplace = o_mout && c_out_text[8 * o_bank +: 8] == o_row;
 
@@ -388,9 +404,10 @@ module llc_issue #(
   assign x_scan = x_kind == K_SCAN;
   assign x_mout = x_kind == K_MOUT;
   assign x_min = x_kind == K_MIN;
+  assign x_repair = x_kind == K_REPAIR;
   assign x_first = !x_fix && !x_p2;
-  assign x_row_op = x_scan || x_mout;
-  assign x_bmask = (x_mout || x_min) ? 8'b1 << x_bank : 8'hFF;
+  assign x_row_op = x_scan || x_mout || x_repair;
+  assign x_bmask = (x_mout || x_min || x_repair) ? 8'b1 << x_bank : 8'hFF;
 
   // Rule 2: a modifying operation of the last three slots on the same row of a bank. A SCAN
   // or MOVE_OUT names the engine's row, known here; every other kind names its index, whose
@@ -561,7 +578,7 @@ module llc_issue #(
       // MOVE_OUT looks its line up with the old-epoch key: the bank's hit shows that the
       // scanned entry is still there
       cmd_lk_key <= {o_mout ? !o_ep : o_ep, o_dom, o_la};
-      cmd_lk_cmp <= !o_scan;
+      cmd_lk_cmp <= !o_scan && !o_repair;
       cmd_lk_rdhit <= o_read || o_flush;
       cmd_lk_rdcand <= n_rdcand;
       cmd_lk_cway <= o_mout ? o_way : lfsr_r[0];
@@ -625,25 +642,31 @@ module llc_issue #(
   // A new request goes before a waiting fill unless it is the fill's turn; a request that
   // waited goes only when no fill waits. Whether a new request arrives is known a cycle
   // later, so ci holds the rest and the new request only switches the last multiplexer.
-  assign new_ok = !res_now && !rep_valid && !p2_wait && !rq_valid && !p2_clash && !(fill_rdy && fill_turn);
+  assign new_ok = !res_now && !rep_want && !p2_wait && !rq_valid && !p2_clash && !(fill_rdy && fill_turn);
 
   assign s_eng = res_now && eng_rdy;
-  assign s_rep = !res_now && rep_valid;
-  assign s_p2 = !res_now && !rep_valid && p2_wait;
-  assign s_rq = !res_now && !rep_valid && !p2_wait && rq_valid && !p2_clash && !fill_rdy;
+  // A tag repair goes before a replay: a fix lookup that finds an error row that a repair has
+  // still to write is replayed until the repair is done (llc_decide)
+  assign rep_want = rep_valid || rpr_valid;
+  assign s_rpr = !res_now && rpr_valid;
+  assign s_rep = !res_now && !rpr_valid && rep_valid;
+  assign s_p2 = !res_now && !rep_want && p2_wait;
+  assign s_rq = !res_now && !rep_want && !p2_wait && rq_valid && !p2_clash && !fill_rdy;
   // a fill still receiving its beat 1 takes a slot that nothing else wants
-  assign s_fill = !res_now && !rep_valid && !p2_wait && !s_rq && (fill_rdy || fill_soon);
+  assign s_fill = !res_now && !rep_want && !p2_wait && !s_rq && (fill_rdy || fill_soon);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ci_eng <= 1'b0;
       ci_rep <= 1'b0;
+      ci_rpr <= 1'b0;
       ci_p2 <= 1'b0;
       ci_req_q <= 1'b0;
       ci_fill_q <= 1'b0;
     end else if (!odd) begin
       ci_eng <= s_eng;
       ci_rep <= s_rep;
+      ci_rpr <= s_rpr;
       ci_p2 <= s_p2;
       // a new request with a lookup counts as soon as the channel takes it
       ci_req_q <= s_rq || (accept_valid && new_ok);
@@ -663,6 +686,9 @@ module llc_issue #(
     sel_dual = rekeying;
     sel_idx = rq_idx;
     sel_count = !rekeying;
+    sel_bank = eng_bank;
+    sel_way = eng_way;
+    sel_row = eng_row;
     if (s_eng) begin
       sel_ksel = 1'b1;
       sel_kind = eng_kind;
@@ -673,6 +699,17 @@ module llc_issue #(
       sel_dual = 1'b0;
       sel_idx = 5'd0;
       sel_count = 1'b0;
+    end else if (s_rpr) begin
+      // a fix lookup of one bank row, written back as corrected
+      sel_kind = K_REPAIR;
+      sel_fix = 1'b1;
+      sel_single = 1'b0;
+      sel_dual = 1'b0;
+      sel_idx = 5'd0;
+      sel_count = 1'b0;
+      sel_bank = rpr_bank;
+      sel_way = 1'b0;
+      sel_row = rpr_row;
     end else if (s_rep) begin
       sel_ksel = rep_p2;
       sel_kind = {1'b0, rep_kind};
@@ -711,7 +748,7 @@ module llc_issue #(
       ci_dual_q <= sel_dual;
       ci_count_q <= sel_count;
       ci_tag_q <= {sel_kind, sel_la, sel_dom, sel_ksel ? !epoch : epoch, sel_fix, sel_single, sel_probe2, sel_dual, sel_idx,
-                   eng_bank, eng_way, eng_row};
+                   sel_bank, sel_way, sel_row};
       ci_new_epoch <= epoch;
       ci_rekeying <= rekeying;
       ci_fidx <= fill_idx;
@@ -781,7 +818,8 @@ module llc_issue #(
   assign fill_go_count = ci_count;
   assign rq_go = g_p2 || g_new;
   assign rq_go_dual = g_new && ci_dual;
-  assign c_in_valid = eng_go || rep_go || rq_go || fill_go;
+  assign rpr_go = enter && ci_rpr;
+  assign c_in_valid = eng_go || rep_go || rq_go || fill_go || rpr_go;
   assign single_inc = (g_new || fill_go) && ci_count;
 
   // Engine reservation: one input slot in nine while the engine works
@@ -812,7 +850,7 @@ module llc_issue #(
   assign turn_p = ci_fill ? 1'b0 : (ci_req && fill_rdy) ? 1'b1 : fill_turn;
   assign fill_wait = ci_fill ? fill_wait2 : fill_rdy;
   assign first_ok = odd && cfg_en && init_done && !res_t && !(rekeying && res_t2)
-                    && !rep_valid && !(fill_wait && turn_p);
+                    && !rep_want && !(fill_wait && turn_p);
   assign rq_leaves = ci_p2 || (ci_req && !ci_dual);
 
   // ---------------------------------------------------------------- checks

@@ -95,6 +95,12 @@ module llc_slice (
   logic [2:0]    tue_bank;
   logic [7:0]    tue_row;
   logic          tue_way;
+  logic          tag_ce_fixed;
+  logic          tag_ue_fixed;
+  logic          rpr_valid;
+  logic [2:0]    rpr_bank;
+  logic [7:0]    rpr_row;
+  logic          rpr_go;
 
   // cipher
   logic          c_hold;
@@ -445,8 +451,10 @@ module llc_slice (
   // after hresetn waits instead of being lost.
   assign ahb_hreadyout = !hresetn || (hreadyout && hrst_n_s);
 
-  // ECC events of the banks, summed from their row-stage registers in the return network
-  // (llc_return), never from the bank pins across the spine
+  // Data ECC events of the banks, summed from their row-stage registers in the return network
+  // (llc_return), never from the bank pins across the spine. Tag errors count where the decision
+  // writes a corrected row back (llc_decide), once for each bank row however many fix lookups
+  // found it; the banks' tag event pulses are not counted.
   always_ff @(posedge clk) begin
     if (!rst_n_s) begin
       ev_tag_ce <= 4'd0;
@@ -454,8 +462,8 @@ module llc_slice (
       ev_data_ce <= 4'd0;
       ev_data_ue <= 4'd0;
     end else begin
-      ev_tag_ce <= 4'($countones(ev_tag_ce_q));
-      ev_tag_ue <= 4'($countones(ev_tag_ue_q));
+      ev_tag_ce <= {3'd0, tag_ce_fixed};
+      ev_tag_ue <= {3'd0, tag_ue_fixed};
       ev_data_ce <= 4'($countones(ev_data_ce_q));
       ev_data_ue <= 4'($countones(ev_data_ue_q));
     end
@@ -664,6 +672,10 @@ module llc_slice (
     .eng_fix       (eng_fix),
     .eng_go        (eng_go),
     .single_inc    (single_inc),
+    .rpr_valid     (rpr_valid),
+    .rpr_bank      (rpr_bank),
+    .rpr_row       (rpr_row),
+    .rpr_go        (rpr_go),
     .eg_room       (eg_room),
     .wbq_room      (wbq_room),
     .db_b1_wait    (db_b1_wait),
@@ -771,6 +783,12 @@ module llc_slice (
     .tue_bank        (tue_bank),
     .tue_row         (tue_row),
     .tue_way         (tue_way),
+    .tag_ce_fixed    (tag_ce_fixed),
+    .tag_ue_fixed    (tag_ue_fixed),
+    .rpr_valid       (rpr_valid),
+    .rpr_bank        (rpr_bank),
+    .rpr_row         (rpr_row),
+    .rpr_go          (rpr_go),
     .dt_valid        (dt_valid),
     .dt_p1done       (dt_p1done),
     .dt_p1hit        (dt_p1hit),

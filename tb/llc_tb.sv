@@ -2840,6 +2840,244 @@ module llc_tb;
     $display("%s %s", "fill_after_reset", "checked: a fill offered in the first cycle after rst_n (low for 2, 5 and 10 cycles), its READ miss sent before the reset: not looked up before the tag initialisation, answered to its requester with the fill data, nothing installed");
   endtask
 
+  // Tests: repair_other_bank, repair_two_banks, repair_rekey. A fix lookup that finds a tag error in a bank row that its
+  // own action does not write: the corrected row is written back and an uncorrectable entry invalidated all the same,
+  // and each error counts once in CNT_TAG_CE or CNT_TAG_UE (the register map).
+
+  // Line y at way 0 of ybank, and line z at a free way (zway) of the row (row) that y's index names in zbank
+  task automatic lines_sharing_row(int ybank, int zbank, logic [3:0] dom, output la_t y, output la_t z, output int row,
+                                   output int zway);
+    do begin
+      y = free_line(ybank, 0, dom);
+      row = model.set_of(y, dom, zbank);
+    end while (model.tags[zbank][row][0].valid && model.tags[zbank][row][1].valid);
+    zway = model.tags[zbank][row][0].valid ? 1 : 0;
+    z = line_at(zbank, row, dom);
+    line_domain[z] = dom;
+  endtask
+
+  // ERR_INJ (inj: 1 a CE, 2 a UE) taken by a WRITEBACK hit on z, into z's own tag; a UE loses z's entry and its data
+  task automatic tag_error_on(la_t z, logic [3:0] dom, logic [31:0] inj, int bank, int row, int way);
+    reg_write(REG_ERR_INJ, inj);
+    drained_writeback(z, dom, random_line());
+    reg_expect(REG_ERR_INJ, 32'h00, 32'h13);
+    if (inj == 32'h02) begin
+      model.drop_entry(bank, row, way);
+      model.golden[z] = model.memory_line(z);
+    end
+  endtask
+
+  task automatic clear_tag_counts();
+    reg_write(REG_CNT_TAG_CE, 32'h0);
+    reg_write(REG_CNT_TAG_UE, 32'h0);
+    reg_write(REG_STATUS, 32'h8);
+  endtask
+
+  task automatic expect_tag_ue_at(int bank, int row, int way, string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (!status[3] || status[6:4] != 3'(bank) || status[14:7] != 8'(row) || status[15] != 1'(way))
+      fail($sformatf("STATUS %h after %s; expected the tag UE flag with bank %0d row %0d way %0d", status, what, bank, row, way));
+  endtask
+
+  // z in zbank at the row that y's index names there; z's tag gets a CE (inj 1) or a UE (inj 2); then a WRITEBACK or
+  // FLUSH of y (op) hits in ybank, and its lookup finds z's error. It counts the error once and repairs z's row: a READ
+  // of z then counts nothing more; after a UE it misses to memory without rsp_err (the model expects the miss).
+  task automatic check_repair_other_bank(logic [1:0] op, logic [31:0] inj, int ybank, int zbank, logic [3:0] dom);
+    la_t y;
+    la_t z;
+    int row;
+    int zway;
+    string what;
+    lines_sharing_row(ybank, zbank, dom, y, z, row, zway);
+    place(y, dom, ybank, 0, 1'b1, random_line());
+    place(z, dom, zbank, zway, 1'b0);
+    clear_tag_counts();
+    tag_error_on(z, dom, inj, zbank, row, zway);
+    reg_expect(REG_CNT_TAG_CE, 32'h0, 32'hFFFF);
+    reg_expect(REG_CNT_TAG_UE, 32'h0, 32'hFFFF);
+    what = $sformatf("a %s of y (bank %0d) that met a tag %s of z (bank %0d row %0d way %0d)", op_name(op), ybank,
+                     inj == 32'h01 ? "CE" : "UE", zbank, row, zway);
+    if (op == OP_WRITEBACK)
+      drained_writeback(y, dom, random_line());
+    else
+      drained_flush(y, dom);
+    reg_expect(REG_CNT_TAG_CE, inj == 32'h01 ? 32'h1 : 32'h0, 32'hFFFF);
+    reg_expect(REG_CNT_TAG_UE, inj == 32'h02 ? 32'h1 : 32'h0, 32'hFFFF);
+    if (inj == 32'h02)
+      expect_tag_ue_at(zbank, row, zway, what);
+    else
+      reg_expect(REG_STATUS, 32'h0, 32'h8);
+    reg_write(REG_STATUS, 32'h8);
+    drained_read(z, dom, ERR_NO);
+    reg_expect(REG_CNT_TAG_CE, inj == 32'h01 ? 32'h1 : 32'h0, 32'hFFFF);
+    reg_expect(REG_CNT_TAG_UE, inj == 32'h02 ? 32'h1 : 32'h0, 32'hFFFF);
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
+    $display("repair_other_bank: checked %s, then a READ of z", what);
+  endtask
+
+  task automatic test_repair_other_bank();
+    logic [3:0] dom;
+    watchdog_cycles = cycle + 60000;
+    errors_injected = 1'b1;
+    start_slice();
+    dom = 4'd11;
+    check_repair_other_bank(OP_WRITEBACK, 32'h01, 1, 3, dom);
+    check_repair_other_bank(OP_FLUSH, 32'h01, 5, 2, dom);
+    check_repair_other_bank(OP_WRITEBACK, 32'h02, 0, 6, dom);
+    check_repair_other_bank(OP_FLUSH, 32'h02, 7, 4, dom);
+    end_of_run();
+    $display("%s %s", "repair_other_bank", "checked: a WRITEBACK and a FLUSH of y that hit in one bank and meet a tag CE (ERR_INJ 0x01) or UE (0x02) of z in another bank: CNT_TAG_CE or CNT_TAG_UE counts one, STATUS locates the UE, and a READ of z then counts nothing (hit after a CE; miss to memory without rsp_err after a UE)");
+  endtask
+
+  // A new line n whose rows in banks low and high hold z1 and z2, whose tags get CEs (inj 1) or UEs (inj 2). A READ of n
+  // finds both in one lookup: both count once, both rows are repaired. After CEs, the READ misses and its fill installs
+  // n; READs of z1, z2 count nothing more. After UEs, the READ hits nowhere (rsp_err, no memory), STATUS takes the lower
+  // bank; a second READ of n then misses to memory and no UE is left to count or to record.
+  task automatic check_repair_two_banks(logic [31:0] inj, int low, int high, logic [3:0] dom);
+    la_t n;
+    la_t z1;
+    la_t z2;
+    int s1;
+    int s2;
+    int w1;
+    int w2;
+    do begin
+      n = fresh_la();
+      s1 = model.set_of(n, dom, low);
+      s2 = model.set_of(n, dom, high);
+    end while ((model.tags[low][s1][0].valid && model.tags[low][s1][1].valid)
+               || (model.tags[high][s2][0].valid && model.tags[high][s2][1].valid));
+    line_domain[n] = dom;
+    w1 = model.tags[low][s1][0].valid ? 1 : 0;
+    w2 = model.tags[high][s2][0].valid ? 1 : 0;
+    z1 = line_at(low, s1, dom);
+    line_domain[z1] = dom;
+    place(z1, dom, low, w1, 1'b0);
+    z2 = line_at(high, s2, dom);
+    line_domain[z2] = dom;
+    place(z2, dom, high, w2, 1'b0);
+    tag_error_on(z1, dom, inj, low, s1, w1);
+    tag_error_on(z2, dom, inj, high, s2, w2);
+    clear_tag_counts();
+    if (inj == 32'h01) begin
+      drained_read(n, dom, ERR_NO);
+      reg_expect(REG_CNT_TAG_CE, 32'h2, 32'hFFFF);
+      drained_read(z1, dom, ERR_NO);
+      drained_read(z2, dom, ERR_NO);
+      reg_expect(REG_CNT_TAG_CE, 32'h2, 32'hFFFF);
+      reg_expect(REG_CNT_TAG_UE, 32'h0, 32'hFFFF);
+      $display("repair_two_banks: checked tag CEs in bank %0d row %0d and bank %0d row %0d met by one READ", low, s1, high, s2);
+    end else begin
+      // the READ that hits nowhere beside a tag UE gets rsp_err; whether it fetches is not stated (the model does not follow it)
+      model.exact = 1'b0;
+      drained_read(n, dom, ERR_YES);
+      model.exact = 1'b1;
+      reg_expect(REG_CNT_TAG_UE, 32'h2, 32'hFFFF);
+      expect_tag_ue_at(low, s1, w1, $sformatf("a READ that met tag UEs in bank %0d row %0d and bank %0d row %0d", low, s1, high, s2));
+      reg_write(REG_STATUS, 32'h8);
+      drained_read(n, dom, ERR_NO);
+      reg_expect(REG_CNT_TAG_UE, 32'h2, 32'hFFFF);
+      reg_expect(REG_CNT_TAG_CE, 32'h0, 32'hFFFF);
+      reg_expect(REG_STATUS, 32'h0, 32'h8);
+      $display("repair_two_banks: checked tag UEs in bank %0d row %0d and bank %0d row %0d met by one READ", low, s1, high, s2);
+    end
+  endtask
+
+  // Two WRITEBACK hits back to back, on y1 and y2 in two banks, whose lookups find tag CEs in one third bank at two
+  // rows: both rows are repaired and each CE counts once, whichever order the repairs take
+  task automatic check_repair_same_bank(int zbank, logic [3:0] dom);
+    la_t y1;
+    la_t y2;
+    la_t z1;
+    la_t z2;
+    int s1;
+    int s2;
+    int w1;
+    int w2;
+    lines_sharing_row(1, zbank, dom, y1, z1, s1, w1);
+    do
+      lines_sharing_row(2, zbank, dom, y2, z2, s2, w2);
+    while (s2 == s1);
+    place(y1, dom, 1, 0, 1'b1, random_line());
+    place(y2, dom, 2, 0, 1'b1, random_line());
+    place(z1, dom, zbank, w1, 1'b0);
+    place(z2, dom, zbank, w2, 1'b0);
+    tag_error_on(z1, dom, 32'h01, zbank, s1, w1);
+    tag_error_on(z2, dom, 32'h01, zbank, s2, w2);
+    clear_tag_counts();
+    void'(send(OP_WRITEBACK, y1, dom, random_line()));
+    void'(send(OP_WRITEBACK, y2, dom, random_line()));
+    u_req.wait_all();
+    wait_quiet();
+    void'(model.apply_writeback(y1, dom, model.golden_line(y1)));
+    void'(model.apply_writeback(y2, dom, model.golden_line(y2)));
+    reg_expect(REG_CNT_TAG_CE, 32'h2, 32'hFFFF);
+    drained_read(z1, dom, ERR_NO);
+    drained_read(z2, dom, ERR_NO);
+    reg_expect(REG_CNT_TAG_CE, 32'h2, 32'hFFFF);
+    reg_expect(REG_CNT_TAG_UE, 32'h0, 32'hFFFF);
+    $display("repair_two_banks: checked tag CEs in bank %0d rows %0d and %0d met by two WRITEBACKs back to back", zbank, s1, s2);
+  endtask
+
+  task automatic test_repair_two_banks();
+    logic [3:0] dom;
+    watchdog_cycles = cycle + 60000;
+    errors_injected = 1'b1;
+    start_slice();
+    dom = 4'd12;
+    check_repair_two_banks(32'h01, 2, 5, dom);
+    check_repair_two_banks(32'h02, 0, 7, dom);
+    check_repair_two_banks(32'h01, 3, 4, dom);
+    check_repair_two_banks(32'h02, 1, 6, dom);
+    check_repair_same_bank(5, dom);
+    end_of_run();
+    $display("%s %s", "repair_two_banks", "checked: one READ whose lookup finds tag CEs (and, apart, tag UEs) in two banks counts each once and repairs both rows: the READ's fill and later READs count nothing, and after UEs STATUS takes the lower bank and a second READ misses to memory with nothing left to count or record; two WRITEBACKs back to back whose lookups find CEs in two rows of one bank count each once");
+  endtask
+
+  // A line z at a row s of zbank, lines of the old key at row s of three other banks, dirty. z's tag gets a UE; then a
+  // rekey with no other traffic. The engine scans row s again after each move out of it; the UE counts once
+  // (CNT_TAG_UE 1), STATUS locates it, and every moved line keeps its data.
+  task automatic test_repair_rekey();
+    la_t z;
+    la_t moved [$];
+    int zbank;
+    int row;
+    int ybanks [3];
+    logic [3:0] dom;
+    watchdog_cycles = cycle + 60000;
+    errors_injected = 1'b1;
+    start_slice();
+    dom = 4'd13;
+    model.set_next_key(NEXT_W0, NEXT_K0);
+    zbank = 4;
+    ybanks = '{1, 5, 7};
+    z = free_line(zbank, 0, dom);
+    row = model.set_of(z, dom, zbank);
+    place(z, dom, zbank, 0, 1'b0);
+    foreach (ybanks[index]) begin
+      la_t y;
+      y = line_at(ybanks[index], row, dom);
+      line_domain[y] = dom;
+      place(y, dom, ybanks[index], model.tags[ybanks[index]][row][0].valid ? 1 : 0, 1'b1, random_line());
+      moved.push_back(y);
+    end
+    tag_error_on(z, dom, 32'h02, zbank, row, 0);
+    clear_tag_counts();
+    write_key(REG_KEY_NEXT0, NEXT_W0, NEXT_K0);
+    reg_write(REG_CTRL, 32'h3);
+    wait_rekey_done(40000);
+    model.finish_rekey();
+    reg_expect(REG_CNT_TAG_UE, 32'h1, 32'hFFFF);
+    reg_expect(REG_CNT_TAG_CE, 32'h0, 32'hFFFF);
+    expect_tag_ue_at(zbank, row, 0, $sformatf("a rekey whose scans of row %0d met the tag UE in bank %0d", row, zbank));
+    foreach (moved[index])
+      void'(send(OP_READ, moved[index], dom));
+    u_req.wait_all();
+    end_of_run();
+    $display("%s %s", "repair_rekey", "checked: a rekey whose engine scans a row four times (three lines moved out of it) beside a tag UE counts the UE once (CNT_TAG_UE 1), STATUS locates it, and the moved lines keep their data");
+  endtask
+
   // Tests run in sequence in one run: +test=NAME,NAME,... Each new test starts with its own reset and sets its watchdog
   // from the cycle it starts at; of the project's earlier tests, one may stand first in the list (its watchdog is an
   // absolute cycle count). The sign-off bench takes at most twelve runs, so design.json runs the new tests after the
@@ -2856,7 +3094,7 @@ module llc_tb;
   endfunction
 
   function automatic bit new_test(string name);
-    return name inside {"fill_after_reset"};
+    return name inside {"fill_after_reset", "repair_other_bank", "repair_two_banks", "repair_rekey"};
   endfunction
 
   function automatic bit list_known(string list);
@@ -2995,6 +3233,9 @@ module llc_tb;
         case (names[index])
           "latency": test_latency();
           "fill_after_reset": test_fill_after_reset();
+          "repair_other_bank": test_repair_other_bank();
+          "repair_two_banks": test_repair_two_banks();
+          "repair_rekey": test_repair_rekey();
           default: fail($sformatf("unknown test %s in %s", names[index], test));
         endcase
       check_stuck_bit();
