@@ -316,6 +316,49 @@ stalled. The findings:
      - bench ``test=latency`` (15 cycles), ``test=rekey`` (17)
      - pass (bench)
 
+Defects found at the ports
+==========================
+
+Defects of the laid-out RTL, each shown at the slice's ports and traced in the
+RTL, with a bench test that failed before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Decision
+     - Test or run
+     - State
+   * - DP-1
+     - A READ miss is out on ``mem_req`` when ``rst_n`` pulses low; the
+       memory controller, not reset with ``clk``, offers the fill in the first
+       cycle after. The fill's lookup reached the banks while they wrote their
+       256 T rows: a lookup read and an initialisation write on one T macro in
+       one cycle (``a_tag_port`` in every bank).
+     - high
+     - No operation enters the cipher before ``init_done``: fills, replays,
+       second probes, new requests, repairs and the rekeying engine's
+       operations. The fill then answers its requester and installs nothing.
+     - bench ``test=fill_after_reset`` (``rst_n`` low for 2, 5 and 10 cycles)
+     - pass (bench)
+   * - DP-2
+     - A fix lookup that finds a tag error in a bank row its action does not
+       write (a WRITEBACK or FLUSH hit in another bank, a rekeying SCAN that
+       found a line in another bank, a READ meeting errors in two banks)
+       counted it and left it: later lookups counted it again, a UE entry
+       stayed and STATUS took it again as a new UE.
+     - medium
+     - Each such bank row gets a REPAIR, a fix lookup of that row alone sent
+       before any replay, whose decision writes the row back corrected and
+       invalidates uncorrectable entries. Tag errors count where a row is
+       written back, once a row.
+     - bench ``test=repair_other_bank``, ``test=repair_two_banks``,
+       ``test=repair_rekey``
+     - pass (bench)
+
 Model checking
 ==============
 
