@@ -423,8 +423,9 @@ Rekeying:
 
 Errors: a tag UE sets STATUS[3] (write 1 to clear) with bank [6:4], row [14:7] and way [15] of
 the first, and holds ``ahb_irq`` high while set. CNT_TAG_CE, CNT_TAG_UE, CNT_DATA_CE and
-CNT_DATA_UE (0x30 to 0x3C) count to 65,535; any write clears. ERR_INJ (0x40) flips 1 or 2 bits
-of the next tag or data write, for tests.
+CNT_DATA_UE (0x30 to 0x3C) count to 65,535; any write clears. A tag error counts once for its
+bank row, when the slice writes the row back corrected (the plan, Errors). ERR_INJ (0x40) flips
+1 or 2 bits of the next tag or data write, for tests.
 
 Scan
 ====
