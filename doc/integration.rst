@@ -397,8 +397,8 @@ Reset and the first access
   cycles: the ingress takes a first beat only in an even cycle of its slot counter.
 - A reset of ``clk`` alone clears keys, EN, the KEY_CUR lock, counters and every tag: the slice
   takes no request until KEY_CUR has been written and EN set again. A fill that arrives after
-  the reset answers its requester and installs nothing (the interface document, Where requests
-  meet).
+  the reset waits until the tag initialisation is done, then answers its requester and installs
+  nothing (the interface document, Where requests meet).
 - A reset of ``clk`` alone cuts the transfers in progress. A beat offered on ``rsp``,
   ``mem_req`` or ``mem_wb`` before ``rst_n`` falls may still be taken at the first edge after it,
   and the rest of that response or write-back is not sent. The requester and the memory controller drop a
@@ -450,8 +450,9 @@ Rekeying:
 
 Errors: a tag UE sets STATUS[3] (write 1 to clear) with bank [6:4], row [14:7] and way [15] of
 the first, and holds ``ahb_irq`` high while set. CNT_TAG_CE, CNT_TAG_UE, CNT_DATA_CE and
-CNT_DATA_UE (0x30 to 0x3C) count to 65,535; any write clears. ERR_INJ (0x40) flips 1 or 2 bits
-of the next tag or data write, for tests.
+CNT_DATA_UE (0x30 to 0x3C) count to 65,535; any write clears. A tag error counts once for its
+bank row, when the slice writes the row back corrected (the plan, Errors). ERR_INJ (0x40) flips
+1 or 2 bits of the next tag or data write, for tests.
 
 Scan
 ====

@@ -195,7 +195,8 @@ FLUSH of a dirty line             Acknowledged after ``mem_wb`` has taken both
 Fill against a WRITEBACK of its   Cannot happen: the READ miss holds the line
 line                              in the in-flight table until its fill.
 Fill with no matching READ miss   Answers its requester with the fill data and
-(for example after ``rst_n``)     installs nothing.
+(for example after ``rst_n``)     installs nothing. After ``rst_n`` its lookup
+                                  waits until the tag initialisation is done.
 Fill with ``mem_fill_err``        Answers with ``rsp_err`` on both beats;
                                   nothing is installed.
 Two lines of one set and bank     Ordered by rule 2: a lookup never issues
@@ -346,6 +347,10 @@ ev_data_ce        out  1      a beat had a corrected word (one cycle after it)
 ev_data_ue        out  1      a beat had an uncorrectable word (one cycle after)
 ================  ===  =====  ==================================================
 
+The top counts the data events. It counts tag errors where its decision writes
+a corrected row back, so that a row counts once whatever number of fix lookups
+find it; it does not count ``ev_tag_ce`` and ``ev_tag_ue``.
+
 Register map
 ============
 
@@ -376,9 +381,11 @@ Offset  Name         Type  Fields
 0x2C    KEY_NEXT3    WO    k0[63:32]
 0x30    CNT_TAG_CE   RW    [15:0] saturating count; any write clears; one
                            count for each bank row in which a fix lookup
-                           found a corrected entry
+                           found a corrected entry, once, when the row is
+                           written back (the plan, Errors)
 0x34    CNT_TAG_UE   RW    [15:0]; one count for each bank row in which a
-                           fix lookup found an uncorrectable entry
+                           fix lookup found an uncorrectable entry, once,
+                           when the row is written back
 0x38    CNT_DATA_CE  RW    [15:0]; one count for each beat that a bank sends
                            out (READ or FLUSH hit, victim candidate, move)
                            with a corrected word
