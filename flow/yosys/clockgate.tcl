@@ -9,5 +9,6 @@ if {[info exists ::env(CLOCKGATE_MUX_GATES)]} {
   }
 }
 
-# ICGx1 for each group of flops that share a clock and an enable; SE tied low until the scan swap takes it to scan_en
+# ICGx1 for each group of flops that share a clock and an enable; SE tied low until the layout's scan stage
+# takes it to the test enable of the RTL's own clock gates (scan_en | test_mode)
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCKGATE_MIN_FLOPS)

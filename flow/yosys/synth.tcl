@@ -15,7 +15,8 @@ opt -purge
 dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 -cell \$_DFF_PN0_ 01 -cell \$_DFF_PN1_ 01
 opt -purge -nosdff
 
-# Clock gates: one ICG for each enable group; SE is tied low here and taken to scan_en in the layout
+# Clock gates: one ICG for each enable group; SE is tied low here and taken in the layout to the test
+# enable of the RTL's own clock gates (scan_en | test_mode)
 source [file join [file dirname [info script]] clockgate.tcl]
 
 # Adders
