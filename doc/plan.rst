@@ -381,7 +381,8 @@ Each hazard below is decided here and tested by the bench (``doc/review.rst``).
   requests from issue until retired, READ misses until their fill has been
   processed, victims and flushed dirty lines until ``mem_wb`` accepts their
   second beat, and moving lines from MOVE_OUT until MOVE_IN. Later operations
-  on the line wait at the issue stage.
+  on the line wait before the cipher: a new request in the request register,
+  a replay or a second probe at the cipher input.
 * A miss goes to ``mem_req`` at the decision. Its line stays in the in-flight
   table, so no WRITEBACK or FLUSH of the line can overtake the fill, and the
   fill installs the data that memory held when the miss was served.
