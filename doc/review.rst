@@ -358,6 +358,18 @@ RTL, with a bench test that failed before the mend and passes after it.
      - bench ``test=repair_other_bank``, ``test=repair_two_banks``,
        ``test=repair_rekey``
      - pass (bench)
+   * - DP-3
+     - Six WRITEBACK hits back to back whose lookups each meet a tag error
+       (a stuck T bit does it on every lookup of its row): each replays and
+       keeps its write-back queue entry until its decision. With four held,
+       the next new WRITEBACK waits at the issue stage for an entry, and the
+       cipher, frozen behind it, holds the replays that would free one. No
+       request is answered again.
+     - high
+     - Open: not mended. Rule 3 is checked at the issue stage, behind the
+       cipher that replays share with new requests.
+     - bench ``test=replay_stream`` (not among design.json's runs)
+     - open: fails (six requests never answered)
 
 Model checking
 ==============

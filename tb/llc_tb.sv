@@ -3020,6 +3020,56 @@ module llc_tb;
     $display("repair_two_banks: checked tag CEs in bank %0d rows %0d and %0d met by two WRITEBACKs back to back", zbank, s1, s2);
   endtask
 
+  // Requests back to back on lines y, each at way 0 of its own bank, whose lookups find tag CEs of lines z at y's row
+  // in another bank (zbanks[i]; the rows differ within a bank): a WRITEBACK hit (is_wb[i]) leaves z's row to a repair,
+  // a READ hit writes it back itself. The replays wait at the cipher input while the repairs of the first ones come
+  // due, and a lookup may meet a bank whose repair of another row is still due. Every request is answered, every READ
+  // of a z afterwards hits with its data, and each CE counts once, however many lookups met it before its repair.
+  task automatic repair_stream(int zbanks [$], bit is_wb [$], logic [3:0] dom, string what);
+    la_t ys [$];
+    la_t zs [$];
+    int rows [$];
+    int ways [$];
+    bit clash;
+    foreach (zbanks[index]) begin
+      la_t y;
+      la_t z;
+      int row;
+      int zway;
+      do begin
+        lines_sharing_row((zbanks[index] + 1 + index) % BANKS, zbanks[index], dom, y, z, row, zway);
+        clash = 1'b0;
+        foreach (rows[other])
+          if (zbanks[other] == zbanks[index] && rows[other] == row)
+            clash = 1'b1;
+      end while (clash);
+      place(y, dom, (zbanks[index] + 1 + index) % BANKS, 0, 1'b1, random_line());
+      place(z, dom, zbanks[index], zway, 1'b0);
+      ys.push_back(y);
+      zs.push_back(z);
+      rows.push_back(row);
+      ways.push_back(zway);
+    end
+    clear_tag_counts();
+    foreach (zs[index])
+      tag_error_on(zs[index], dom, 32'h01, zbanks[index], rows[index], ways[index]);
+    foreach (ys[index])
+      if (is_wb[index])
+        void'(send(OP_WRITEBACK, ys[index], dom, random_line()));
+      else
+        void'(send(OP_READ, ys[index], dom));
+    u_req.wait_all();
+    wait_quiet();
+    foreach (ys[index])
+      if (is_wb[index])
+        void'(model.apply_writeback(ys[index], dom, model.golden_line(ys[index])));
+    foreach (zs[index])
+      drained_read(zs[index], dom, ERR_NO);
+    reg_expect(REG_CNT_TAG_CE, 32'(zs.size()), 32'hFFFF);
+    reg_expect(REG_CNT_TAG_UE, 32'h0, 32'hFFFF);
+    $display("%s: checked %s", test, what);
+  endtask
+
   task automatic test_repair_two_banks();
     logic [3:0] dom;
     watchdog_cycles = cycle + 60000;
@@ -3031,8 +3081,10 @@ module llc_tb;
     check_repair_two_banks(32'h01, 3, 4, dom);
     check_repair_two_banks(32'h02, 1, 6, dom);
     check_repair_same_bank(5, dom);
+    repair_stream('{3, 3, 5, 6, 5, 6}, '{1, 1, 1, 0, 0, 0}, dom,
+                  "three WRITEBACK and three READ hits back to back meeting tag CEs, two of them at two rows of bank 3");
     end_of_run();
-    $display("%s %s", "repair_two_banks", "checked: one READ whose lookup finds tag CEs (and, apart, tag UEs) in two banks counts each once and repairs both rows: the READ's fill and later READs count nothing, and after UEs STATUS takes the lower bank and a second READ misses to memory with nothing left to count or record; two WRITEBACKs back to back whose lookups find CEs in two rows of one bank count each once");
+    $display("%s %s", "repair_two_banks", "checked: one READ whose lookup finds tag CEs (and, apart, tag UEs) in two banks counts each once and repairs both rows: the READ's fill and later READs count nothing, and after UEs STATUS takes the lower bank and a second READ misses to memory with nothing left to count or record; two WRITEBACKs back to back whose lookups find CEs in two rows of one bank count each once; three WRITEBACK and three READ hits back to back meeting CEs (two WRITEBACKs at two rows of one bank) are all answered and count each CE once");
   endtask
 
   // A line z at a row s of zbank, lines of the old key at row s of three other banks, dirty. z's tag gets a UE; then a
@@ -3078,6 +3130,18 @@ module llc_tb;
     $display("%s %s", "repair_rekey", "checked: a rekey whose engine scans a row four times (three lines moved out of it) beside a tag UE counts the UE once (CNT_TAG_UE 1), STATUS locates it, and the moved lines keep their data");
   endtask
 
+  // Six WRITEBACK hits back to back whose lookups each meet a tag CE (two rows in each of banks 3, 5 and 6): each replays,
+  // and a replaying WRITEBACK keeps its write-back queue entry (four) until its decision. The slice must answer all six.
+  task automatic test_replay_stream();
+    watchdog_cycles = cycle + 40000;
+    errors_injected = 1'b1;
+    start_slice();
+    repair_stream('{3, 5, 6, 3, 5, 6}, '{1, 1, 1, 1, 1, 1}, 4'd14,
+                  "six WRITEBACK hits back to back, each meeting a tag CE");
+    end_of_run();
+    $display("%s %s", "replay_stream", "checked: six WRITEBACK hits back to back whose lookups each meet a tag CE are all answered, and each CE counts once");
+  endtask
+
   // Tests run in sequence in one run: +test=NAME,NAME,... Each new test starts with its own reset and sets its watchdog
   // from the cycle it starts at; of the project's earlier tests, one may stand first in the list (its watchdog is an
   // absolute cycle count). The sign-off bench takes at most twelve runs, so design.json runs the new tests after the
@@ -3094,7 +3158,7 @@ module llc_tb;
   endfunction
 
   function automatic bit new_test(string name);
-    return name inside {"fill_after_reset", "repair_other_bank", "repair_two_banks", "repair_rekey"};
+    return name inside {"fill_after_reset", "repair_other_bank", "repair_two_banks", "repair_rekey", "replay_stream"};
   endfunction
 
   function automatic bit list_known(string list);
@@ -3236,6 +3300,7 @@ module llc_tb;
           "repair_other_bank": test_repair_other_bank();
           "repair_two_banks": test_repair_two_banks();
           "repair_rekey": test_repair_rekey();
+          "replay_stream": test_replay_stream();
           default: fail($sformatf("unknown test %s in %s", names[index], test));
         endcase
       check_stuck_bit();
