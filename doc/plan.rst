@@ -312,14 +312,32 @@ The top holds an operation at the issue stage until all of these hold:
    the return network's row stage (the bench's saturating hits fell to 2.39
    cycles a request at twelve with the row stage; before it, twelve held and ten
    gave 2.49).
+   The probe that holds the reservation takes it at each of its issues and
+   keeps it to its decision: the first issue of a request, fill or MOVE_IN,
+   and every replay of it. A replay decision gives the reservation back, and
+   the replay waits at the issue stage for room as a first issue does. While
+   rekeying, a request's first probe takes the reservation and its second
+   probe takes none at its first issue. A first probe that misses hands the
+   reservation to its second probe, or gives it back when that probe was
+   decided to replay and its replay has not issued. A second probe's replay
+   takes the reservation at its issue once its first probe has missed, and
+   does not issue in a slot in which a probe of its request is decided.
 4. Rekey slot. While rekeying, a slot that is due to the rekeying engine is
    not given to a request.
 
 While rekeying, rule 2 compares the set indices of both probes. Fills,
-replays, repairs and rekeying operations reach the issue arbiter on paths of
-their own, so a request held at the issue stage never blocks the operation it
-waits for. A repair goes before a replay, and only the engine's reserved slot
-goes before a repair.
+replays, repairs, second probes and rekeying operations share the cipher with
+new requests, and an operation held at the issue stage freezes the cipher.
+The other conditions (rules 1 and 2, a WRITEBACK's beat 1 on its way, the
+slot after a replay) hold it only for operations ahead of it or for the ports.
+Under rule 3, room is
+held only by issued operations (they decide in fixed time), by decided
+operations whose beats and write-backs drain through the ports, and by at most
+one request whose first probe missed while its second probe is still behind
+the issue stage (two beats and one write-back entry). An operation needs at
+most two of the thirteen beats and one of the four entries, so it never waits
+for room that only an operation behind it frees. A repair goes before a
+replay, and only the engine's reserved slot goes before a repair.
 
 Rule 2 makes every lookup see all earlier writes to its row, so no decision is
 taken on a stale row. An earlier READ that hit a way which a later operation

@@ -362,15 +362,20 @@ RTL, with a bench test that failed before the mend and passes after it.
    * - DP-3
      - Six WRITEBACK hits back to back whose lookups each meet a tag error
        (a stuck T bit does it on every lookup of its row): each replays and
-       keeps its write-back queue entry until its decision. With four held,
-       the next new WRITEBACK waits at the issue stage for an entry, and the
-       cipher, frozen behind it, holds the replays that would free one. No
-       request is answered again.
+       kept its write-back queue entry until its decision. With four held,
+       the next new WRITEBACK waited at the issue stage for an entry, and the
+       cipher, frozen behind it, held the replays that would free one. No
+       request was answered again. Seven READ hits did the same with the
+       egress's thirteen beats (two each).
      - high
-     - Open: not mended. Rule 3 is checked at the issue stage, behind the
-       cipher that replays share with new requests.
-     - bench ``test=replay_stream`` (not among design.json's runs)
-     - open: fails (six requests never answered)
+     - A replay decision gives back what its probe holds under rule 3, and
+       the replay takes it again at its own issue. While rekeying, the
+       reservation follows the probe that holds it (the plan, Slot
+       scheduling rules). No operation waits at the issue stage for room
+       that only an operation behind it frees.
+     - bench ``test=replay_stream`` (six WRITEBACKs), ``test=replay_read``
+       (seven READs)
+     - pass (bench)
 
 Model checking
 ==============

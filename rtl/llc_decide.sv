@@ -46,6 +46,8 @@ module llc_decide (
   // facts from other units
   input  logic          t_p1d,
   input  logic          t_p1h,
+  // the request's second probe was decided to replay and its replay has not issued yet
+  input  logic          t_rep2,
   input  logic          t_ues,
   input  logic [19:0]   fm_vec,
   input  logic          fm_hit,
@@ -273,6 +275,9 @@ module llc_decide (
   logic         dual_p2;
   logic         skip;
   logic         rep;
+  logic         owner;
+  logic [1:0]   res_eg;
+  logic         res_wbq;
   logic         ue_flag;
   logic [7:0]   sel_bank;
   logic         sel_way;
@@ -558,6 +563,13 @@ module llc_decide (
   assign rep = defer || (!skip && ((!p2_fix && err_any) || (is_req && dual_p2 && !t_p1d)));
   assign ue_flag = t_ues || ue_any;
 
+  // Rule 3's reservation (the plan, Slot scheduling rules): what the kind reserves, and whether
+  // this probe holds it now. A second probe holds it only once its first probe missed; before
+  // that the first probe does, and after a first-probe hit nobody does.
+  assign res_eg = (p2_kind == K_READ || p2_kind == K_FILL) ? 2'd2 : (p2_kind == K_WB || p2_kind == K_FLUSH) ? 2'd1 : 2'd0;
+  assign res_wbq = p2_kind == K_WB || p2_kind == K_FLUSH || p2_kind == K_FILL || p2_kind == K_MIN;
+  assign owner = !(is_req && dual_p2) || (t_p1d && !t_p1h);
+
   // Selected bank and way: the row the action writes, the victim, the entry a SCAN found or a
   // MOVE_OUT moves; by default the first row a fix lookup corrected
   always_comb begin
@@ -638,9 +650,16 @@ module llc_decide (
     e_new = NEW_CLEAR;
     e_new_dirty = 1'b0;
     e_poison = 1'b0;
-    if (skip && !rep) begin
+    if (rep) begin
+      // a replay gives back what its probe holds and takes it again at its own issue, so that no
+      // operation waiting at the issue stage waits for a replay behind it in the cipher
+      if (owner) begin
+        e_eg_release = res_eg;
+        e_release = res_wbq;
+      end
+    end else if (skip) begin
       e_retire = 1'b1;
-    end else if (!rep) begin
+    end else begin
       case (p2_kind)
         K_READ: begin
           if (any_hit) begin
@@ -649,7 +668,13 @@ module llc_decide (
             e_p1hit = dual_p1;
             e_retire = !dual_p1;
           end else if (dual_p1) begin
+            // a first probe that missed hands its reservation to its second probe, or gives it
+            // back when that probe waits to replay (its replay takes it again at its issue)
             e_p1done = 1'b1;
+            if (t_rep2) begin
+              e_eg_release = res_eg;
+              e_release = res_wbq;
+            end
           end else if (ue_flag) begin
             e_eg = EG_ZERO2;
             e_eg_err = 1'b1;
@@ -672,7 +697,13 @@ module llc_decide (
             e_p1hit = dual_p1;
             e_retire = !dual_p1;
           end else if (dual_p1) begin
+            // a first probe that missed hands its reservation to its second probe, or gives it
+            // back when that probe waits to replay (its replay takes it again at its issue)
             e_p1done = 1'b1;
+            if (t_rep2) begin
+              e_eg_release = res_eg;
+              e_release = res_wbq;
+            end
           end else if (ue_flag) begin
             e_eg = EG_ZERO1;
             e_eg_err = 1'b1;
@@ -699,7 +730,13 @@ module llc_decide (
             e_p1hit = dual_p1;
             e_retire = !dual_p1;
           end else if (dual_p1) begin
+            // a first probe that missed hands its reservation to its second probe, or gives it
+            // back when that probe waits to replay (its replay takes it again at its issue)
             e_p1done = 1'b1;
+            if (t_rep2) begin
+              e_eg_release = res_eg;
+              e_release = res_wbq;
+            end
           end else begin
             e_eg = EG_ZERO1;
             e_eg_err = ue_flag;

@@ -35,6 +35,12 @@ module llc_inflight #(
   input  logic         ent_dual,
   input  logic         ent_rep,
 
+  // issue of a second probe's replay (odd cycles)
+  input  logic         iss_rep2,
+  input  logic [4:0]   iss_idx,
+  // entries whose second probe holds the reservation: the first probe missed
+  output logic [N-1:0] own2,
+
   // comparators: the request register and the channel's pins (even cycles)
   input  logic         rq_held,
   input  logic [33:0]  rq_la_held,
@@ -69,6 +75,7 @@ module llc_inflight #(
   input  logic [4:0]   dt_fill_idx,
   output logic         t_p1d,
   output logic         t_p1h,
+  output logic         t_rep2,
   output logic         t_ues,
 
   // response ID of the entry at the decision (odd cycles)
@@ -102,6 +109,7 @@ module llc_inflight #(
   logic [N-1:0]  ues;
   logic [N-1:0]  rep1;
   logic [N-1:0]  rep2;
+  logic [N-1:0]  wait2;
   logic [N-1:0]  miss;
   logic [N-1:0]  rqp;
   logic [1:0]    kind [N];
@@ -306,13 +314,21 @@ module llc_inflight #(
     if (!rst_n) begin
       t_p1d <= 1'b0;
       t_p1h <= 1'b0;
+      t_rep2 <= 1'b0;
       t_ues <= 1'b0;
     end else if (odd) begin
       t_p1d <= !nx_alloc && (p1d[nx_idx] || (nx_dec && dt_p1done));
       t_p1h <= !nx_alloc && (p1h[nx_idx] || (nx_dec && dt_p1hit));
+      t_rep2 <= !nx_alloc && ((wait2[nx_idx] && !(iss_rep2 && iss_idx == nx_idx)) || (nx_dec && dt_rep && dt_rep_p2));
       t_ues <= !nx_alloc && (ues[nx_idx] || (nx_dec && dt_ues));
     end
   end
+
+  // Rule 3's reservation of a request (the plan, Slot scheduling rules): the first probe holds it
+  // until it misses, then the second probe. A second probe's replay takes it again at its issue
+  // when it was given back: the first probe had missed by then. These flags change only at odd
+  // edges, so the issue stage reads them in the even cycle before.
+  assign own2 = p1d & ~p1h;
 
   // Entry state
   for (genvar i = 0; i < N; i++) begin : g_entry
@@ -332,6 +348,7 @@ module llc_inflight #(
         ues[i] <= 1'b0;
         rep1[i] <= 1'b0;
         rep2[i] <= 1'b0;
+        wait2[i] <= 1'b0;
         miss[i] <= 1'b0;
         rqp[i] <= 1'b0;
       end else if (alloc) begin
@@ -344,6 +361,7 @@ module llc_inflight #(
         ues[i] <= 1'b0;
         rep1[i] <= 1'b0;
         rep2[i] <= 1'b0;
+        wait2[i] <= 1'b0;
         miss[i] <= 1'b0;
         rqp[i] <= 1'b0;
       end else begin
@@ -366,8 +384,10 @@ module llc_inflight #(
             p1h[i] <= 1'b1;
           if (dt_ues)
             ues[i] <= 1'b1;
-          if (dt_rep && dt_rep_p2)
+          if (dt_rep && dt_rep_p2) begin
             rep2[i] <= 1'b1;
+            wait2[i] <= 1'b1;
+          end
           if (dt_rep && !dt_rep_p2)
             rep1[i] <= 1'b1;
           if (dt_miss) begin
@@ -377,6 +397,9 @@ module llc_inflight #(
           if (dt_retire)
             v[i] <= 1'b0;
         end
+        // a second probe decided to replay waits until its replay issues
+        if (iss_rep2 && iss_idx == 5'(i))
+          wait2[i] <= 1'b0;
         if (dt_fill_retire && dt_fill_idx == 5'(i))
           v[i] <= 1'b0;
       end
@@ -449,10 +472,12 @@ module llc_inflight #(
 
   a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n) !al_valid || !v[al_idx]);
   a_token_pending: assert property (@(posedge clk) disable iff (!rst_n) !ent_rep || |(tok_q & (tok_p2_q ? rep2 : rep1)));
+  // a second probe's replay issues only while its entry waits for it, never in the cycle its entry is decided
+  a_rep2_wait: assert property (@(posedge clk) disable iff (!rst_n) !iss_rep2 || (wait2[iss_idx] && !(dt_valid && dt_idx == iss_idx)));
   a_dec_valid: assert property (@(posedge clk) disable iff (!rst_n) !dt_valid || v[dt_idx]);
   a_phase_copy: assert property (@(posedge clk) disable iff (!rst_n) odd == odd_in);
   a_sent_odd: assert property (@(posedge clk) disable iff (!rst_n) !mq_sent_q || odd);
   // valid, active and pending flags change only at odd edges
-  a_flags_odd_edges: assert property (@(posedge clk) disable iff (!rst_n) odd || !(al_valid || ent_p1 || dt_valid || dt_fill_retire));
+  a_flags_odd_edges: assert property (@(posedge clk) disable iff (!rst_n) odd || !(al_valid || ent_p1 || dt_valid || dt_fill_retire || iss_rep2));
 
 endmodule

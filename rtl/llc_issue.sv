@@ -116,6 +116,11 @@ module llc_issue #(
   output logic          iss_fire,
   output logic [1:0]    eg_need,
   output logic          wbq_need,
+  // requests whose second probe holds the reservation (the in-flight table), and the issue of a
+  // second probe's replay with its entry
+  input  logic [19:0]   own2,
+  output logic          iss_rep2,
+  output logic [4:0]    iss_idx,
 
   // lookup commands (spine stage 1)
   output logic [7:0]    cmd_lk_valid,
@@ -248,6 +253,10 @@ module llc_issue #(
   logic          x_min;
   logic          x_repair;
   logic          x_first;
+  logic          x_req;
+  logic          x_take;
+  logic          x_own2;
+  logic          x_rep2_race;
   logic          x_row_op;
   logic [7:0]    x_bmask;
   logic [23:0]   x_text_en;
@@ -406,6 +415,16 @@ module llc_issue #(
   assign x_min = x_kind == K_MIN;
   assign x_repair = x_kind == K_REPAIR;
   assign x_first = !x_fix && !x_p2;
+  assign x_req = x_read || x_wb || x_flush;
+  // Rule 3's reservation is taken at every issue of the probe that holds it: the first issue,
+  // and a replay's issue, since a replay gives it back at its replay decision (llc_decide). A
+  // second probe holds it once its first probe missed.
+  assign x_own2 = x_idx < 5'd20 && own2[x_idx];
+  assign x_take = !x_p2 || (x_fix && x_req && x_own2);
+  // a second probe's replay does not issue in the cycle a probe of its request is decided: the
+  // holder of the reservation is known only after that decision
+  assign x_rep2_race = x_req && x_fix && x_p2 && p2_due && p2_idx == x_idx
+                       && (p2_kind == K_READ || p2_kind == K_WB || p2_kind == K_FLUSH);
   assign x_row_op = x_scan || x_mout || x_repair;
   assign x_bmask = (x_mout || x_min || x_repair) ? 8'b1 << x_bank : 8'hFF;
 
@@ -435,13 +454,13 @@ module llc_issue #(
       bmask_q <= x_bmask;
       row_hit_q <= x_row_hit;
       text_en_q <= x_text_en;
-      eg_need_q <= !x_first ? 2'd0 : (x_read || x_fill) ? 2'd2 : (x_wb || x_flush) ? 2'd1 : 2'd0;
-      wbq_need_q <= x_first && (x_wb || x_flush || x_fill || x_min);
+      eg_need_q <= !x_take ? 2'd0 : (x_read || x_fill) ? 2'd2 : (x_wb || x_flush) ? 2'd1 : 2'd0;
+      wbq_need_q <= x_take && (x_wb || x_flush || x_fill || x_min);
       req_q <= x_read || x_wb || x_flush;
       wb_b1_q <= x_wb && x_first && x_idx == db_b1_idx;
       // The slot after a replay stays empty. The fill buffer has one read port: no fill decided
       // two cycles after another fill.
-      slot_block_q <= (p0_v && p0[D_FIX])
+      slot_block_q <= (p0_v && p0[D_FIX]) || x_rep2_race
                       || (x_fill && ((p0_v && p0[D_KIND -: 3] == K_FILL) || (p1_v && p1[D_KIND -: 3] == K_FILL && p1[D_FIX])));
     end
   end
@@ -488,7 +507,7 @@ module llc_issue #(
 
   assign conflict = row_hit_q || |(text_en_q & text_eq);
 
-  // Rule 3: egress beats and a write-back entry reserved at the first issue
+  // Rule 3: egress beats and a write-back entry reserved at the issue of the probe that holds them
   assign rule_space = (eg_need_q == 2'd0 || eg_room[eg_need_q[1]]) && (!wbq_need_q || wbq_room);
 
   // Rule 1 at issue: a victim or flushed line that became pending after the request entered
@@ -504,6 +523,8 @@ module llc_issue #(
   assign hold_now = odd && c_out_valid && blocked;
   assign issue = odd && c_out_valid && !blocked;
   assign iss_fire = issue;
+  assign iss_rep2 = issue && o_fix && o_p2 && (o_read || o_wb || o_flush);
+  assign iss_idx = o_idx;
 
   // a stalled operation keeps the cipher frozen for the whole slot
   assign c_hold = odd ? hold_now : hold_q;

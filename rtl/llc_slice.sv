@@ -221,6 +221,11 @@ module llc_slice (
   logic          rep_go;
   logic          t_p1d;
   logic          t_p1h;
+  logic          t_rep2;
+  // rule 3's reservation of a request held by its second probe, and the issue of a second probe's replay
+  logic [19:0]   own2;
+  logic          iss_rep2;
+  logic [4:0]    iss_idx;
   logic          t_ues;
   logic [11:0]   id_out;
 
@@ -558,6 +563,9 @@ module llc_slice (
     .ent_idx        (rq_idx),
     .ent_dual       (rq_go_dual),
     .ent_rep        (rep_go),
+    .iss_rep2       (iss_rep2),
+    .iss_idx        (iss_idx),
+    .own2           (own2),
     .rq_held        (rq_held),
     .rq_la_held     (rq_la_held),
     .pin_la         (req_addr[39:6]),
@@ -587,6 +595,7 @@ module llc_slice (
     .dt_fill_idx    (dt_fill_idx),
     .t_p1d          (t_p1d),
     .t_p1h          (t_p1h),
+    .t_rep2         (t_rep2),
     .t_ues          (t_ues),
     .id_out         (id_out),
     .mem_req_valid  (mem_req_valid),
@@ -706,6 +715,9 @@ module llc_slice (
     .iss_fire      (iss_fire),
     .eg_need       (eg_need),
     .wbq_need      (wbq_need),
+    .own2          (own2),
+    .iss_rep2      (iss_rep2),
+    .iss_idx       (iss_idx),
     .cmd_lk_valid  (cmd_lk_valid),
     .cmd_lk_set    (cmd_lk_set),
     .cmd_lk_key    (cmd_lk_key),
@@ -785,6 +797,7 @@ module llc_slice (
     .p2_inplace      (p2_inplace),
     .t_p1d           (t_p1d),
     .t_p1h           (t_p1h),
+    .t_rep2          (t_rep2),
     .t_ues           (t_ues),
     .fm_vec          (fm_vec),
     .fm_hit          (fm_hit),

@@ -3172,8 +3172,9 @@ module llc_tb;
     $display("%s %s", "repair_rekey", "checked: a rekey whose engine scans a row four times (three lines moved out of it) beside a tag UE counts the UE once (CNT_TAG_UE 1), STATUS locates it, and the moved lines keep their data");
   endtask
 
-  // Six WRITEBACK hits back to back whose lookups each meet a tag CE (two rows in each of banks 3, 5 and 6): each replays,
-  // and a replaying WRITEBACK keeps its write-back queue entry (four) until its decision. The slice must answer all six.
+  // Six WRITEBACK hits back to back whose lookups each meet a tag CE (two rows in each of banks 3, 5 and 6): each replays.
+  // Four replaying WRITEBACKs holding their write-back queue entries would leave none for the fifth at the issue stage.
+  // The slice must answer all six.
   task automatic test_replay_stream();
     watchdog_cycles = cycle + 40000;
     errors_injected = 1'b1;
@@ -3182,6 +3183,86 @@ module llc_tb;
                   "six WRITEBACK hits back to back, each meeting a tag CE");
     end_of_run();
     $display("%s %s", "replay_stream", "checked: six WRITEBACK hits back to back whose lookups each meet a tag CE are all answered, and each CE counts once");
+  endtask
+
+  // Seven READ hits back to back whose lookups each meet a tag CE (rows in banks 2, 3, 5 and 6): each replays, and a
+  // first issue reserved two of the egress's thirteen beats. Six replaying READs holding theirs would leave one beat for
+  // the seventh. The slice must answer all seven with their data.
+  task automatic test_replay_read();
+    watchdog_cycles = cycle + 40000;
+    errors_injected = 1'b1;
+    start_slice();
+    repair_stream('{3, 5, 6, 3, 5, 6, 2}, '{0, 0, 0, 0, 0, 0, 0}, 4'd14,
+                  "seven READ hits back to back, each meeting a tag CE");
+    end_of_run();
+    $display("%s %s", "replay_read", "checked: seven READ hits back to back whose lookups each meet a tag CE are all answered with their data, and each CE counts once");
+  endtask
+
+  // While rekeying, eighteen WRITEBACKs back to back of lines y that the slice does not hold, each y's row under the old
+  // key holding a line z with a tag CE in another bank (rows 64 and up, which the engine reaches late). Each first probe
+  // (old key) replays; its second probe (new key) is decided before the first probe's outcome and replays too; each
+  // first probe's replay misses. The repairs of the z rows and the replays of lower table entries go first, so a first
+  // probe can miss while its second probe still waits to replay. A reservation given back twice or kept twice there
+  // would overrun or use up the write-back queue's four entries. Every WRITEBACK is answered, and after the rekey every
+  // y reads its new data, every z its own, each CE counted once, and the final flushes find write-back entries.
+  task automatic test_replay_rekey();
+    int zbanks [18] = '{3, 5, 6, 3, 5, 6, 2, 3, 5, 6, 2, 7, 4, 1, 0, 7, 4, 1};
+    la_t ys [$];
+    la_t zs [$];
+    int rows [$];
+    int ways [$];
+    logic [31:0] status;
+    logic [3:0] dom;
+    bit clash;
+    watchdog_cycles = cycle + 60000;
+    errors_injected = 1'b1;
+    start_slice();
+    dom = 4'd15;
+    model.set_next_key(NEXT_W0, NEXT_K0);
+    foreach (zbanks[index]) begin
+      la_t y;
+      la_t z;
+      int row;
+      int zway;
+      do begin
+        lines_sharing_row((zbanks[index] + 1 + index % 7) % BANKS, zbanks[index], dom, y, z, row, zway);
+        clash = row < 64;
+        foreach (rows[other])
+          if (zbanks[other] == zbanks[index] && rows[other] == row)
+            clash = 1'b1;
+      end while (clash);
+      place(z, dom, zbanks[index], zway, 1'b0);
+      ys.push_back(y);
+      zs.push_back(z);
+      rows.push_back(row);
+      ways.push_back(zway);
+    end
+    // a later injection's lookup may meet an earlier CE and repair it: it counts once all the same
+    clear_tag_counts();
+    foreach (zs[index])
+      tag_error_on(zs[index], dom, 32'h01, zbanks[index], rows[index], ways[index]);
+    write_key(REG_KEY_NEXT0, NEXT_W0, NEXT_K0);
+    reg_write(REG_CTRL, 32'h3);
+    model.exact = 1'b0;
+    do
+      reg_read(REG_STATUS, status);
+    while (!status[0] && cycle < watchdog_cycles);
+    if (!status[0])
+      fail("STATUS rekey busy never rose");
+    foreach (ys[index])
+      void'(send(OP_WRITEBACK, ys[index], dom, random_line()));
+    u_req.wait_all();
+    wait_rekey_done(40000);
+    model.finish_rekey();
+    wait_quiet();
+    foreach (ys[index])
+      drained_read(ys[index], dom, ERR_NO);
+    foreach (zs[index])
+      drained_read(zs[index], dom, ERR_NO);
+    reg_expect(REG_CNT_TAG_CE, 32'(zs.size()), 32'hFFFF);
+    reg_expect(REG_CNT_TAG_UE, 32'h0, 32'hFFFF);
+    end_of_run();
+    $display("%s %s", "replay_rekey", "checked: while rekeying, eighteen WRITEBACK misses back to back whose first probes each meet a tag CE (first and second probes replay) are all answered; after the rekey each line reads its data and each CE counts once");
   endtask
 
   // Tests run in sequence in one run: +test=NAME,NAME,... Each new test starts with its own reset and sets its watchdog
@@ -3200,7 +3281,7 @@ module llc_tb;
   endfunction
 
   function automatic bit new_test(string name);
-    return name inside {"fill_after_reset", "repair_other_bank", "repair_two_banks", "repair_rekey", "replay_stream"};
+    return name inside {"fill_after_reset", "repair_other_bank", "repair_two_banks", "repair_rekey", "replay_stream", "replay_read", "replay_rekey"};
   endfunction
 
   function automatic bit list_known(string list);
@@ -3343,6 +3424,8 @@ module llc_tb;
           "repair_two_banks": test_repair_two_banks();
           "repair_rekey": test_repair_rekey();
           "replay_stream": test_replay_stream();
+          "replay_read": test_replay_read();
+          "replay_rekey": test_replay_rekey();
           default: fail($sformatf("unknown test %s in %s", names[index], test));
         endcase
       check_stuck_bit();
