@@ -317,66 +317,6 @@ stalled. The findings:
      - open: ``test=latency`` 15; ``test=rekey`` 21, delays by the
        engine's moves (pending)
 
-Defects found at the ports
-==========================
-
-Defects of the laid-out RTL, each shown at the slice's ports and traced in the
-RTL, with a bench test that failed before the mend and passes after it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 6 30 20 8
-
-   * - Item
-     - Failing case
-     - Severity
-     - Decision
-     - Test or run
-     - State
-   * - DP-1
-     - A READ miss is out on ``mem_req`` when ``rst_n`` pulses low; the
-       memory controller, not reset with ``clk``, offers the fill in the first
-       cycle after. The fill's lookup reached the banks while they wrote their
-       256 T rows: a lookup read and an initialisation write on one T macro in
-       one cycle (``a_tag_port`` in every bank).
-     - high
-     - No operation enters the cipher before ``init_done``: fills, replays,
-       second probes, new requests, repairs and the rekeying engine's
-       operations. The fill then answers its requester and installs nothing.
-     - bench ``test=fill_after_reset`` (``rst_n`` low for 2, 5 and 10 cycles)
-     - pass (bench)
-   * - DP-2
-     - A fix lookup that finds a tag error in a bank row its action does not
-       write (a WRITEBACK or FLUSH hit in another bank, a rekeying SCAN that
-       found a line in another bank, a READ meeting errors in two banks)
-       counted it and left it: later lookups counted it again, a UE entry
-       stayed and STATUS took it again as a new UE.
-     - medium
-     - Each such bank row gets a REPAIR, a fix lookup of that row alone sent
-       before any replay, whose decision writes the row back corrected and
-       invalidates uncorrectable entries. Tag errors count where a row is
-       written back, once a row.
-     - bench ``test=repair_other_bank``, ``test=repair_two_banks``,
-       ``test=repair_rekey``
-     - pass (bench)
-   * - DP-3
-     - Six WRITEBACK hits back to back whose lookups each meet a tag error
-       (a stuck T bit does it on every lookup of its row): each replays and
-       kept its write-back queue entry until its decision. With four held,
-       the next new WRITEBACK waited at the issue stage for an entry, and the
-       cipher, frozen behind it, held the replays that would free one. No
-       request was answered again. Seven READ hits did the same with the
-       egress's thirteen beats (two each).
-     - high
-     - A replay decision gives back what its probe holds under rule 3, and
-       the replay takes it again at its own issue. While rekeying, the
-       reservation follows the probe that holds it (the plan, Slot
-       scheduling rules). No operation waits at the issue stage for room
-       that only an operation behind it frees.
-     - bench ``test=replay_stream`` (six WRITEBACKs), ``test=replay_read``
-       (seven READs)
-     - pass (bench)
-
 Model checking
 ==============
 
@@ -445,8 +385,10 @@ reading of the plan; the plan now carries the decision, and the models pass.
 Defects found after layout
 ==========================
 
-Defects of the laid-out RTL, each shown at the slice's ports. Each row's test
-fails on the RTL before its decision and passes after it.
+Defects of the laid-out RTL (run 16, RTL of 52e84cc), each shown at the slice's
+ports and traced in the RTL. Each row's test fails on the RTL before its decision
+and passes after it. The mended RTL has not been through a whole layout pass
+(runs/README.rst, runs 17 and 18).
 
 .. list-table::
    :header-rows: 1
@@ -469,9 +411,10 @@ fails on the RTL before its decision and passes after it.
        as ``ahb_hreadyout`` is ORed with its own. The pin-to-port paths are
        bounded by one ``clk`` period less the port's output budget (566 ps
        and 426 ps in func).
-     - ``tests/top_ports/run.sh ready_reset``; the new paths wait for the next
-       layout
-     - pass (top_ports); timing open
+     - ``tests/top_ports/run.sh ready_reset``; the new paths in run 17
+       (runs/llc_slice_cts.rst)
+     - pass (top_ports); timing open: ``rst_n`` to ``mem_fill_ready`` -31.0 ps
+       after the tree in run 17
    * - PR-2
      - A master starts an AHB-Lite transfer in the first or second ``hclk``
        cycle after ``hresetn`` rises. The port's synchronised reset, still
@@ -496,6 +439,50 @@ fails on the RTL before its decision and passes after it.
      - One OR, ``scan_en | test_mode``, in llc_slice feeds the test enable of
        every clock gate instance of the top; the floorplan stage connects SE
        of every inferred gate to that net, found from the RTL's gates.
-     - ``tests/top_ports/run.sh test_mode`` (the 44 gate instances, RTL); the
-       inferred gates wait for the next floorplan's netlist
-     - pass (top_ports); inferred gates open
+     - ``tests/top_ports/run.sh test_mode`` (the 44 gate instances, RTL); run
+       17's floorplan connects SE of all 82 inferred gates to ``gate_test_en``
+       (its log, FLW-0204)
+     - pass (top_ports); no capture test on a netlist with inferred gates
+   * - DP-1
+     - A READ miss is out on ``mem_req`` when ``rst_n`` pulses low; the
+       memory controller, not reset with ``clk``, offers the fill in the first
+       cycle after. The fill's lookup reached the banks while they wrote their
+       256 T rows: a lookup read and an initialisation write on one T macro in
+       one cycle (``a_tag_port`` in every bank).
+     - high
+     - No operation enters the cipher before ``init_done``: fills, replays,
+       second probes, new requests, repairs and the rekeying engine's
+       operations. The fill then answers its requester and installs nothing.
+     - bench ``test=fill_after_reset`` (``rst_n`` low for 2, 5 and 10 cycles)
+     - pass (bench)
+   * - DP-2
+     - A fix lookup that finds a tag error in a bank row its action does not
+       write (a WRITEBACK or FLUSH hit in another bank, a rekeying SCAN that
+       found a line in another bank, a READ meeting errors in two banks)
+       counted it and left it: later lookups counted it again, a UE entry
+       stayed and STATUS took it again as a new UE.
+     - medium
+     - Each such bank row gets a REPAIR, a fix lookup of that row alone sent
+       before any replay, whose decision writes the row back corrected and
+       invalidates uncorrectable entries. Tag errors count where a row is
+       written back, once a row.
+     - bench ``test=repair_other_bank``, ``test=repair_two_banks``,
+       ``test=repair_rekey``
+     - pass (bench)
+   * - DP-3
+     - Six WRITEBACK hits back to back whose lookups each meet a tag error
+       (a stuck T bit does it on every lookup of its row): each replays and
+       kept its write-back queue entry until its decision. With four held,
+       the next new WRITEBACK waited at the issue stage for an entry, and the
+       cipher, frozen behind it, held the replays that would free one. No
+       request was answered again. Seven READ hits did the same with the
+       egress's thirteen beats (two each).
+     - high
+     - A replay decision gives back what its probe holds under rule 3, and
+       the replay takes it again at its own issue. While rekeying, the
+       reservation follows the probe that holds it (the plan, Slot
+       scheduling rules). No operation waits at the issue stage for room
+       that only an operation behind it frees.
+     - bench ``test=replay_stream`` (six WRITEBACKs), ``test=replay_read``
+       (seven READs)
+     - pass (bench)

@@ -107,6 +107,12 @@ router and the ECO's route left no violation, the LEF and the Liberty of every c
 committed views/ below their generator line, and the insertion files give 442.7, 312.5 and
 238.8 ps. Sign-off was not run on this build.
 
+And once more at commit 0975c57 (the bank's files unchanged; the synthesis scripts' comments
+changed after this build), ``make bank-final bank-abstract`` on an empty build folder, 8 threads,
+beside bench runs and the slice's synthesis: the same figures (global route -2.9 ps on one
+endpoint, no router or ECO violation, LEF and Liberty equal to views/ below their generator
+line, insertion 442.7 / 312.5 / 238.8 ps). Sign-off was not run on this build.
+
 Survivors, each read against the RTL. Caught by nothing at a release:
 
 - 14 (all; bank_fvb.sv:74, ``in_avail`` without the entry that the outgoing line takes at the

@@ -388,3 +388,27 @@ build; placement 2,982 s (3.6 GB).
   load pin of each tree, followed from the port through its buffers): scan_en 21,086 load pins
   behind 1,290 buffers and inverters, worst 141.1 ps at ``u_decide.h_ent0[324]_reg/SE``; test_mode
   27 pins behind 19, worst 172.8 ps at ``test_mode_node_3/A``; none over the 320 ps limit.
+
+Run 17: the RTL with the reset, tag-repair and clock-gate mends
+===============================================================
+
+``make build/llc_slice/5_2_route.spef slice-final SLICE_FINAL_FROM=5_2_route
+SLICE_BANK_DIR=build/bank_views`` on commit 0975c57, the build folder empty (the machine was
+replaced). The bank built again in the same session from committed files (``make bank-final
+bank-abstract``): its LEF and Liberty equal views/ byte for byte after the header line; insertion
+442.7 / 312.5 / 238.8 ps (SS / TT / FF). Scripts as run 16's, with two changes of the same
+commit: the floorplan stage takes SE of every inferred clock gate to the RTL gates' test enable
+(``gate_test_en``, scan_en or test_mode; 82 gates), and func.sdc names the ``rst_n`` pin's paths
+to ``req_ready`` and ``mem_fill_ready``. 8 threads; synthesis 69,225 cells, 19,737 flops, 126
+clock gates (run 16: 69,191 cells); placement 2,177 s (3.6 GB), beside bench and CI runs.
+
+- Setup at SS after the stage's repair: WNS -62.1 ps, TNS -83.5 ps (run 16: -61.4 ps, -15.1 ns).
+- The worst path is new: ``rst_n`` to ``mem_fill_ready``, 488.1 ps against 426 ps (941 ps less
+  the port's 515 ps budget outside). The pin is on the north edge, the port on the south; the
+  AND with the ready register sits 322.6 ps from the pin, 165.5 ps of buffers and wire from the
+  port. From the register the port has +72.4 ps.
+- Next: ``u_memport.f_state[3]_reg/D`` -9.9 ps, ``req_ready_q_reg/D`` -4.6 ps (``req_valid`` at
+  375 ps through the ingress's accept logic); every other group positive.
+- Trees: scan_en 1,032 leaves, 271 nodes, 4 repeaters; test_mode 9 leaves, 8 nodes, 4 repeaters.
+- Sign-off's early run on ``3_place.odb`` (``--early``): lock, placement (taps), constrained,
+  exceptions and sdc pass (87,466 timed endpoints, 23 exceptions).

@@ -17,24 +17,37 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
 
 - llc_bank: SIGNOFF PASS at its own level (run 8, commit 01d6497), again with `--release`
   (commit 46f5954: rebuilt views, mutants), and built again from committed files on a new
-  machine (commit 6b148d6, SIGNOFF PASS; and at commit 14539a0, views and insertion delays equal
-  to the committed ones, sign-off not run again) (runs/llc_bank_signoff.rst).
-- llc_slice (RTL of 52e84cc): placed, clocked, routed and finished in run 16 (scripts of
-  commit 972856f; the route stops after round 5, 82 markers left, all on the clock trunk's via
-  stacks to M5), without the ECO stage: sign-off on that final database reads setup -124.1 ps at
-  SS, hold -67.0 ps (SS) and -45.4 ps (FF), 238 pins over the slew limit, the top's clock mean
-  722.9 ps; grid, macros, placement, structure, equivalence, power, LVS and the hand-off views
-  pass, and IR drop passes only because the analysis gives the banks no current (pending
-  ir_bank_power) (runs/llc_slice_signoff.rst, runs/llc_slice_route.rst). The worst paths start at the
-  memory fill ports, whose bits each load eight registers along the spine: the far ones miss
-  setup and the near ones hold.
-- The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from that final
-  database and are held by sign-off's rebuilt check; a clean `make signoff` builds the slice
+  machine (commit 6b148d6, SIGNOFF PASS; and at commits 14539a0 and 0975c57, views and insertion
+  delays equal to the committed ones, sign-off not run again) (runs/llc_bank_signoff.rst).
+- llc_slice RTL (commit 4d49aaf) mends six defects found at the ports since run 16's RTL
+  (52e84cc), each with a test that failed before its mend (doc/review.rst, "Defects found
+  after layout"): `req_ready` and `mem_fill_ready` fall with the `rst_n` pin; an AHB transfer in
+  the first `hclk` cycles after `hresetn` is held and carried out; no operation reaches the banks
+  before the tag initialisation; every bank row in which a fix lookup finds a tag error is
+  repaired and counted once (REPAIR operations); `test_mode` opens every clock gate of the top;
+  a replay gives its rule 3 reservation back, so replaying requests no longer deadlock the
+  issue stage.
+- **That RTL has not been through a whole layout pass.** Run 18 (commit 4d49aaf) was started
+  from synthesis and stopped with the session, at the stage runs/README.rst gives; run 17 (commit
+  0975c57: the same mends but the last) reached the global route and its repair
+  (runs/llc_slice_place.rst, runs/llc_slice_cts.rst). Its new worst setup path is `rst_n` to
+  `mem_fill_ready` (-31.0 ps after the tree): the pin is on the north edge and the port on the
+  south.
+- Every slice layout, sign-off, flat-timing, power and scan figure below is of run 16, on the RTL
+  of 52e84cc, which the current RTL replaces: placed, clocked, routed (82 markers left after round
+  5, all on the clock trunk's via stacks to M5) and finished without the ECO stage; sign-off on
+  that final database read setup -124.1 ps at SS, hold -67.0 ps (SS) and -45.4 ps (FF), 238 pins
+  over the slew limit, the top's clock mean 722.9 ps (runs/llc_slice_signoff.rst,
+  runs/llc_slice_route.rst). The worst paths start at the memory fill ports, whose bits each load
+  eight registers along the spine: the far ones miss setup and the near ones hold.
+- The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from run 16's final
+  database (RTL of 52e84cc) and are held by sign-off's rebuilt check; they lack the `rst_n` arcs
+  to `req_ready` and `mem_fill_ready`. A clean `make signoff` builds the slice of the current RTL
   through the ECO stage instead, whose views will differ.
-- Open on the slice: timing, clocks, electrical, routing, levels and record in its sign-off; the
-  ECO stage (a fix for its router's restarts is committed and untried); the clock trunk's via
-  stacks to M5; flat timing (-193.4 ps at SS); the banks' current in the IR analysis; the hit latency
-  while rekeying (21 cycles against 17: the engine's moves delay a lone hit, the plan, Rekeying). The older figures in the table below name their runs.
+- Open on the slice: the layout pass of the current RTL; timing, clocks, electrical, routing,
+  levels and record in its sign-off; the ECO stage; the clock trunk's via stacks to M5; flat
+  timing (-193.4 ps at SS, run 16); the banks' current in the IR analysis; the hit latency while
+  rekeying (21 cycles against 17: the engine's moves delay a lone hit, the plan, Rekeying).
 
 What is open stands in `signoff/pending`, one row an item with its best figure and cause. The
 history of every run is in runs/ (runs/README.rst, the run table); the targets table with each
