@@ -216,11 +216,11 @@ llc_slice
      - func, hclk
      - 1,250 / 0
      - 1,250 / 0
-   * - ``scan_in``, ``scan_out`` (bit 47 on hclk, the others on clk)
+   * - ``scan_in``, ``scan_out`` (bit 55 on hclk, the others on clk)
      - func
      - 100 / 0
      - 100 / 0
-   * - every data and scan port (bit 47 on hclk)
+   * - every data and scan port (bit 55 on hclk)
      - shift, 10 ns
      - 3,000 / 0
      - 3,000 / 0
@@ -463,7 +463,8 @@ Scan
 
   - bits 0 to 31: bank b chain c at bit 4b + c; four chains a bank of 661 flops each (bank run 8).
   - bits 32 to 54: the top's chains on ``clk``, 852 flops each and 832 in bit 54.
-  - bit 55: the top's chain on ``hclk``, the AHB block's 86 flops.
+  - bit 55: the top's chain on ``hclk``, the AHB block's flops: 86 in run 16, 87 with the current
+    RTL's AHB hold register (run 17's placement, its chains).
 
 - ``scan_en`` high shifts every chain. The clock gates pass the clock while ``scan_en`` or
   ``test_mode`` is high; the SRAMs' chip enables are held off while ``scan_en`` is high.

@@ -374,6 +374,25 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - 32,431 after round 0, 82 after round 5 (all on the clock trunk)
      - not read
      - llc_slice_place.rst, run 16; llc_slice_cts.rst, run 16; llc_slice_route.rst; llc_slice_signoff.rst; llc_slice_flat.rst
+   * - llc_slice, the mended RTL but the replay reservations (0975c57), run 16's scripts with the
+       inferred gates' SE on ``gate_test_en`` (run 17)
+     - global route and its repair; stopped before the detailed route (the RTL was superseded)
+     - -62.1 placed, -102.1 after the tree, -121.7 at global route
+     - -84 placed, -11,222 after the tree, -34,718 at global route
+     - -56.7 after the tree (FF -40.0); -91.4 at global route (FF -61.7)
+     - 0
+     - not run
+     - not read
+     - llc_slice_place.rst, run 17; llc_slice_cts.rst, run 17
+   * - llc_slice, the mended RTL with the replay reservations (4d49aaf), run 17's scripts (run 18)
+     - RUN18_STAGE
+     - RUN18_WNS
+     - RUN18_TNS
+     - RUN18_HOLD
+     - RUN18_OVF
+     - not run
+     - not read
+     - llc_slice_place.rst, run 18; llc_slice_cts.rst, run 18
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

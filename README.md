@@ -56,25 +56,26 @@ run's full figures as it stood before this summary is runs/targets.rst.
 ## Targets and results
 
 Timing at SS with 5% derates and 28 ps setup uncertainty. Figures that rest on the SRAM, which has
-only a typical timing view (derated 10%), are estimates. Bench figures from the RTL of 52e84cc;
-the bank from its run 8; the slice from the run named.
+only a typical timing view (derated 10%), are estimates. Bench figures from sign-off's bench on
+the RTL of 4d49aaf (its figures equal those of 52e84cc but where the row says); the bank from its
+run 8; the slice's layout from the run named.
 
 | Target | Limit | Measured | Run (commit of its scripts) |
 |---|---|---|---|
-| Saturating hits (`bench_req_interval`) | 2.0 cycles | 2.0 | sign-off bench, `test=workload` (a2bc1f2) |
+| Saturating hits (`bench_req_interval`) | 2.0 cycles | 2.0 | sign-off bench, `test=workload` (4d49aaf) |
 | Line rate from one bank (`bench_line_interval`) | 2.0 cycles | 2.0 | same |
 | Write-back line rate (`bench_wb_line_interval`) | 2.0 cycles | 2.0 | same |
 | Write-backs and READ hits mixed (`mixed_req_interval`) | 2.0 cycles | 2.0 | same |
-| Hit latency, farthest bank (`bench_hit_latency`) | 16 cycles | 15 | `test=latency` (a2bc1f2) |
-| Hit latency while rekeying (`bench_hit_latency_rekey`: worst of 400 lone READ hits) | 17 cycles | 21, not met: a hit waits behind the engine's moves (rule 2 up to 23, a line being moved up to 45); 23 in the project's bench; pending | sign-off bench, `test=rekey` (f426bb4) |
-| Requests while rekeying (`bench_req_interval_rekey`) | 4.6 cycles | 4.49 to 4.52 | `test=rekey` (f426bb4) |
+| Hit latency, farthest bank (`bench_hit_latency`) | 16 cycles | 15 | `test=latency` (4d49aaf) |
+| Hit latency while rekeying (`bench_hit_latency_rekey`: worst of 400 lone READ hits) | 17 cycles | 21, not met: a hit waits behind the engine's moves (rule 2 up to 23, a line being moved up to 45); 23 in the project's bench; pending | sign-off bench, `test=rekey` (f426bb4; 21 again at 4d49aaf) |
+| Requests while rekeying (`bench_req_interval_rekey`) | 4.6 cycles | 4.50 in sign-off's bench run; 4.52 in the project's | `test=rekey` (4d49aaf) |
 | Saturating READ misses (`miss_interval`) | none (two slots allow 4) | 4.25 to 4.4 | `test=workload`; pending |
 | llc_bank sign-off, every check, both modes | SIGNOFF PASS | PASS (27 checks); `--release` PASS (30 checks, rebuilt 4 of 4) | run 8 (01d6497; release 46f5954) |
 | llc_bank final, extracted, setup / hold | 0 ps | SS +5.2 / +13.8 ps; FF +187.2 / +9.8 ps | run 8, runs/llc_bank_route.rst |
 | llc_bank static IR drop | 3% | 0.75% VDD, 0.64% VSS | run 8 (sign-off ir) |
 | llc_bank cells / outline | 24,000; die 31,593 to 31,594 um2 | 11,792; 31,593.4 um2 | run 8 |
-| llc_slice top cells (synthesis) | 120,000 | 69,191 | run 16 (fa84c79) |
-| llc_slice placed, SS | -47 ps | -61.4 ps, TNS -15.1 ns | placement run 16 (fa84c79), runs/llc_slice_place.rst |
+| llc_slice top cells (synthesis) | 120,000 | 69,739 (run 16, RTL of 52e84cc: 69,191) | run 18 (4d49aaf) |
+| llc_slice placed, SS | -47 ps | -26.9 ps, TNS -1.7 ns (`rst_n` to `mem_fill_ready` -25.2 ps; run 17: -62.1 ps on that path; run 16: -61.4 ps, TNS -15.1 ns) | placement run 18 (4d49aaf), runs/llc_slice_place.rst |
 | Scan enable and test mode slew, placed, SS | 320 ps | 141.1 and 172.8 ps | placement run 16 |
 | Top's register mean clock arrival, SS | 700 ps | 722.9 ps routed (670.3 ps at global route) | run 16 final, no ECO (972856f), runs/llc_slice_route.rst |
 | Banks' registers against the top's mean | 15 ps at SS and FF | by the bank's view: SS -13.1 to +14.0 ps, FF +4.3 to +18.4 ps; flat: SS +11.0 to +39.8 ps, FF +15.1 to +29.6 ps | run 16 final; runs/llc_slice_flat.rst |
