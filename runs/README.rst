@@ -377,9 +377,9 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
    * - llc_slice, the mended RTL but the replay reservations (0975c57), run 16's scripts with the
        inferred gates' SE on ``gate_test_en`` (run 17)
      - global route and its repair; stopped before the detailed route (the RTL was superseded)
-     - -62.1 placed, -102.1 after the tree, -121.7 at global route
-     - -84 placed, -11,222 after the tree, -34,718 at global route
-     - -56.7 after the tree (FF -40.0); -91.4 at global route (FF -61.7)
+     - -62.1 placed, -102.1 after the tree, -121.7 at global route, -56.5 after its repair
+     - -84 placed, -11,222 after the tree, -34,718 at global route, -13,626 after repair
+     - -56.7 after the tree (FF -40.0); -47.6 after the global-route repair (FF -33.7)
      - 0
      - not run
      - not read
