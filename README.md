@@ -30,9 +30,10 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
 - **That RTL has not been through a whole layout pass.** Run 18 (commit 4d49aaf) was started
   from synthesis and stopped with the session, at the stage runs/README.rst gives; run 17 (commit
   0975c57: the same mends but the last) reached the global route and its repair
-  (runs/llc_slice_place.rst, runs/llc_slice_cts.rst). Its new worst setup path is `rst_n` to
-  `mem_fill_ready` (-31.0 ps after the tree): the pin is on the north edge and the port on the
-  south.
+  (runs/llc_slice_place.rst, runs/llc_slice_cts.rst): setup SS -56.5 ps, hold SS -47.6 ps after
+  the global-route repair, both at the memory fill ports. Of the new paths, `rst_n` to
+  `mem_fill_ready` crosses the die (-31.0 ps after the tree, +15.0 ps after that repair) and
+  `test_mode` into the inferred gates' test enable ends at -6.7 ps.
 - Every slice layout, sign-off, flat-timing, power and scan figure below is of run 16, on the RTL
   of 52e84cc, which the current RTL replaces: placed, clocked, routed (82 markers left after round
   5, all on the clock trunk's via stacks to M5) and finished without the ECO stage; sign-off on
