@@ -3198,27 +3198,16 @@ module llc_tb;
     $display("%s %s", "replay_read", "checked: seven READ hits back to back whose lookups each meet a tag CE are all answered with their data, and each CE counts once");
   endtask
 
-  // While rekeying, eighteen WRITEBACKs back to back of lines y that the slice does not hold, each y's row under the old
-  // key holding a line z with a tag CE in another bank (rows 64 and up, which the engine reaches late). Each first probe
-  // (old key) replays; its second probe (new key) is decided before the first probe's outcome and replays too; each
-  // first probe's replay misses. The repairs of the z rows and the replays of lower table entries go first, so a first
-  // probe can miss while its second probe still waits to replay. A reservation given back twice or kept twice there
-  // would overrun or use up the write-back queue's four entries. Every WRITEBACK is answered, and after the rekey every
-  // y reads its new data, every z its own, each CE counted once, and the final flushes find write-back entries.
-  task automatic test_replay_rekey();
-    int zbanks [18] = '{3, 5, 6, 3, 5, 6, 2, 3, 5, 6, 2, 7, 4, 1, 0, 7, 4, 1};
-    la_t ys [$];
-    la_t zs [$];
+  // Lines y that the slice does not hold, each y's row under the old key holding a line z at a free way in another
+  // bank (zbanks[i]; rows 64 and up, which the engine reaches late; the rows differ within a bank). z is placed and its
+  // tag gets a CE (ERR_INJ 0x01); CNT_TAG_CE is cleared before the first injection, since a later injection's lookup may
+  // meet an earlier CE and repair it: each counts once all the same.
+  task automatic ce_pairs(int zbanks [], logic [3:0] dom, output la_t ys [$], output la_t zs [$]);
     int rows [$];
     int ways [$];
-    logic [31:0] status;
-    logic [3:0] dom;
     bit clash;
-    watchdog_cycles = cycle + 60000;
-    errors_injected = 1'b1;
-    start_slice();
-    dom = 4'd15;
-    model.set_next_key(NEXT_W0, NEXT_K0);
+    ys.delete();
+    zs.delete();
     foreach (zbanks[index]) begin
       la_t y;
       la_t z;
@@ -3237,18 +3226,43 @@ module llc_tb;
       rows.push_back(row);
       ways.push_back(zway);
     end
-    // a later injection's lookup may meet an earlier CE and repair it: it counts once all the same
     clear_tag_counts();
     foreach (zs[index])
       tag_error_on(zs[index], dom, 32'h01, zbanks[index], rows[index], ways[index]);
-    write_key(REG_KEY_NEXT0, NEXT_W0, NEXT_K0);
+  endtask
+
+  // CTRL rekey with the next key already in KEY_NEXT (model.set_next_key), until STATUS shows the engine busy
+  task automatic start_rekey(logic [63:0] w0, logic [63:0] k0);
+    logic [31:0] status;
+    write_key(REG_KEY_NEXT0, w0, k0);
     reg_write(REG_CTRL, 32'h3);
-    model.exact = 1'b0;
     do
       reg_read(REG_STATUS, status);
     while (!status[0] && cycle < watchdog_cycles);
     if (!status[0])
       fail("STATUS rekey busy never rose");
+  endtask
+
+  // While rekeying, eighteen WRITEBACKs back to back of lines y that the slice does not hold, each y's row under the old
+  // key holding a line z with a tag CE in another bank (rows 64 and up, which the engine reaches late). Each first probe
+  // (old key) replays; its second probe (new key) is decided before the first probe's outcome and replays too; each
+  // first probe's replay misses. The repairs of the z rows and the replays of lower table entries go first, so a first
+  // probe can miss while its second probe still waits to replay. A reservation given back twice or kept twice there
+  // would overrun or use up the write-back queue's four entries. Every WRITEBACK is answered, and after the rekey every
+  // y reads its new data, every z its own, each CE counted once, and the final flushes find write-back entries.
+  task automatic test_replay_rekey();
+    int zbanks [18] = '{3, 5, 6, 3, 5, 6, 2, 3, 5, 6, 2, 7, 4, 1, 0, 7, 4, 1};
+    la_t ys [$];
+    la_t zs [$];
+    logic [3:0] dom;
+    watchdog_cycles = cycle + 60000;
+    errors_injected = 1'b1;
+    start_slice();
+    dom = 4'd15;
+    model.set_next_key(NEXT_W0, NEXT_K0);
+    ce_pairs(zbanks, dom, ys, zs);
+    start_rekey(NEXT_W0, NEXT_K0);
+    model.exact = 1'b0;
     foreach (ys[index])
       void'(send(OP_WRITEBACK, ys[index], dom, random_line()));
     u_req.wait_all();
@@ -3263,6 +3277,87 @@ module llc_tb;
     reg_expect(REG_CNT_TAG_UE, 32'h0, 32'hFFFF);
     end_of_run();
     $display("%s %s", "replay_rekey", "checked: while rekeying, eighteen WRITEBACK misses back to back whose first probes each meet a tag CE (first and second probes replay) are all answered; after the rekey each line reads its data and each CE counts once");
+  endtask
+
+  // READ misses of fresh lines whose rows under either key miss the row of every z line in its bank, so that none
+  // meets a CE meant for a y; memory answers them after latency cycles, so they hold the lowest free in-flight table
+  // entries that long; memory takes up to 32 misses at a time meanwhile. Returns once memory has taken every miss,
+  // with memory's latency back at 20 cycles and its depth as it was.
+  task automatic hold_entries(int count, int latency, logic [3:0] dom, int zbanks [], la_t zs [$], output la_t held [$]);
+    int base;
+    int depth;
+    held.delete();
+    while (held.size() < count) begin
+      la_t la;
+      bit clash;
+      la = fresh_la();
+      clash = 1'b0;
+      foreach (zs[index])
+        if (model.set_of(la, dom, zbanks[index]) == model.set_of(zs[index], dom, zbanks[index])
+            || model.set_of(la, dom, zbanks[index], 1'b1) == model.set_of(zs[index], dom, zbanks[index]))
+          clash = 1'b1;
+      if (!clash)
+        held.push_back(la);
+    end
+    base = u_mem.requests;
+    depth = u_mem.fill_depth;
+    u_mem.fill_depth = 32;
+    u_mem.latency_min = latency;
+    u_mem.latency_max = latency;
+    foreach (held[index])
+      void'(send(OP_READ, held[index], dom));
+    while (u_mem.requests < base + count && cycle < watchdog_cycles)
+      clocks(1);
+    u_mem.latency_min = 20;
+    u_mem.latency_max = 20;
+    u_mem.fill_depth = depth;
+  endtask
+
+  // As replay_rekey, with in-flight table entries 0 to 15 held by sixteen READ misses that memory answers late: the
+  // WRITEBACKs take entries 16 to 19, the top of the table, where a second probe's replay takes its reservation again
+  // at its issue. Seventy-two WRITEBACKs, so that a first probe misses while its second probe waits to replay several
+  // times at each of the four entries (5, 7, 1 and 4 times at entries 16 to 19 at 0.941 ns, counted by a probe of the
+  // table in a debug build): a reservation kept twice there leaks a write-back queue entry each time, and four leaks
+  // stop the later WRITEBACKs; one given back twice leaves the queue's count below zero and stops them at once. Every
+  // request is answered, and after the rekey every y and every held line reads its data and every z its own, each CE
+  // counted once.
+  task automatic test_replay_high();
+    int pattern [18] = '{3, 5, 6, 3, 5, 6, 2, 3, 5, 6, 2, 7, 4, 1, 0, 7, 4, 1};
+    int pairs;
+    int zbanks [];
+    la_t ys [$];
+    la_t zs [$];
+    la_t held [$];
+    logic [3:0] dom;
+    watchdog_cycles = cycle + 60000;
+    errors_injected = 1'b1;
+    start_slice();
+    dom = 4'd10;
+    pairs = 72;
+    zbanks = new[pairs];
+    foreach (zbanks[index])
+      zbanks[index] = pattern[index % 18];
+    model.set_next_key(NEXT_W0, NEXT_K0);
+    ce_pairs(zbanks, dom, ys, zs);
+    start_rekey(NEXT_W0, NEXT_K0);
+    model.exact = 1'b0;
+    hold_entries(16, 1500, dom, zbanks, zs, held);
+    foreach (ys[index])
+      void'(send(OP_WRITEBACK, ys[index], dom, random_line()));
+    u_req.wait_all();
+    wait_rekey_done(40000);
+    model.finish_rekey();
+    wait_quiet();
+    foreach (ys[index])
+      drained_read(ys[index], dom, ERR_NO);
+    foreach (zs[index])
+      drained_read(zs[index], dom, ERR_NO);
+    foreach (held[index])
+      drained_read(held[index], dom, ERR_NO);
+    reg_expect(REG_CNT_TAG_CE, 32'(zs.size()), 32'hFFFF);
+    reg_expect(REG_CNT_TAG_UE, 32'h0, 32'hFFFF);
+    end_of_run();
+    $display("%s %s", "replay_high", "checked: while rekeying, sixteen READ misses that memory answers late hold in-flight table entries 0 to 15, and seventy-two WRITEBACK misses back to back whose first probes each meet a tag CE take entries 16 to 19; all are answered, and after the rekey each line reads its data and each CE counts once");
   endtask
 
   // Tests run in sequence in one run: +test=NAME,NAME,... Each new test starts with its own reset and sets its watchdog
@@ -3281,7 +3376,8 @@ module llc_tb;
   endfunction
 
   function automatic bit new_test(string name);
-    return name inside {"fill_after_reset", "repair_other_bank", "repair_two_banks", "repair_rekey", "replay_stream", "replay_read", "replay_rekey"};
+    return name inside {"fill_after_reset", "repair_other_bank", "repair_two_banks", "repair_rekey", "replay_stream", "replay_read", "replay_rekey",
+                   "replay_high"};
   endfunction
 
   function automatic bit list_known(string list);
@@ -3426,6 +3522,7 @@ module llc_tb;
           "replay_stream": test_replay_stream();
           "replay_read": test_replay_read();
           "replay_rekey": test_replay_rekey();
+          "replay_high": test_replay_high();
           default: fail($sformatf("unknown test %s in %s", names[index], test));
         endcase
       check_stuck_bit();
