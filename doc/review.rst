@@ -374,8 +374,15 @@ RTL, with a bench test that failed before the mend and passes after it.
        scheduling rules). No operation waits at the issue stage for room
        that only an operation behind it frees.
      - bench ``test=replay_stream`` (six WRITEBACKs), ``test=replay_read``
-       (seven READs)
-     - pass (bench)
+       (seven READs), ``test=replay_rekey`` (eighteen WRITEBACK misses
+       while rekeying), ``test=replay_high`` (seventy-two, at in-flight
+       table entries 16 to 19); sign-off's mutants check at 0.941 ns: a
+       second probe's replay at entries 16 to 19 that takes no reservation
+       is caught; a reservation kept twice at one handover (entry 17) is
+       not, since the bench's run meets one handover there and a leak
+       shows only after four. All-draw 25 of 30 caught (limit 26, 2
+       equivalent), control 14 of 20.
+     - pass (bench); mutants all-draw below its limit
 
 Model checking
 ==============

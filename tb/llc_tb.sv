@@ -3315,12 +3315,12 @@ module llc_tb;
 
   // As replay_rekey, with in-flight table entries 0 to 15 held by sixteen READ misses that memory answers late: the
   // WRITEBACKs take entries 16 to 19, the top of the table, where a second probe's replay takes its reservation again
-  // at its issue. Seventy-two WRITEBACKs, so that a first probe misses while its second probe waits to replay several
-  // times at each of the four entries (5, 7, 1 and 4 times at entries 16 to 19 at 0.941 ns, counted by a probe of the
-  // table in a debug build): a reservation kept twice there leaks a write-back queue entry each time, and four leaks
-  // stop the later WRITEBACKs; one given back twice leaves the queue's count below zero and stops them at once. Every
-  // request is answered, and after the rekey every y and every held line reads its data and every z its own, each CE
-  // counted once.
+  // at its issue. Seventy-two WRITEBACKs, so that a first probe misses while its second probe waits to replay at
+  // these entries (a probe of the table in a debug build counted 2, 1, 2 and 0 such handovers at entries 16 to 19 in
+  // design.json's run at the bench's seed, 1, 1, 2 and 1 at sign-off's seed 1). A reservation that such a replay does
+  // not take again is given back twice: the write-back queue's count falls below zero and the later WRITEBACKs stop.
+  // One kept twice leaks an entry at each handover and stops them only after four. Every request is answered, and
+  // after the rekey every y and every held line reads its data and every z its own, each CE counted once.
   task automatic test_replay_high();
     int pattern [18] = '{3, 5, 6, 3, 5, 6, 2, 3, 5, 6, 2, 7, 4, 1, 0, 7, 4, 1};
     int pairs;
