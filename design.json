@@ -70,7 +70,7 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload",
-      "+test=latency,fill_after_reset,repair_other_bank,repair_two_banks,repair_rekey,replay_stream,replay_read,replay_rekey,replay_high",
+      "+test=latency,fill_after_reset,repair_other_bank,repair_two_banks,repair_rekey,replay_stream,replay_read,replay_rekey,replay_high,replay_handover",
       "+test=rekey",
       "+test=memory +stuck_inst=u_bank6.u_tag +stuck_row=77 +stuck_bit=18 +stuck_val=0",
       "+test=hazards +stuck_inst=u_bank2.u_tag +stuck_row=200 +stuck_bit=82 +stuck_val=0",
