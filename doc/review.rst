@@ -376,13 +376,15 @@ RTL, with a bench test that failed before the mend and passes after it.
      - bench ``test=replay_stream`` (six WRITEBACKs), ``test=replay_read``
        (seven READs), ``test=replay_rekey`` (eighteen WRITEBACK misses
        while rekeying), ``test=replay_high`` (seventy-two, at in-flight
-       table entries 16 to 19); sign-off's mutants check at 0.941 ns: a
-       second probe's replay at entries 16 to 19 that takes no reservation
-       is caught; a reservation kept twice at one handover (entry 17) is
-       not, since the bench's run meets one handover there and a leak
-       shows only after four. All-draw 25 of 30 caught (limit 26, 2
+       table entries 16 to 19), ``test=replay_handover`` (ten, one at a
+       time at entry 17, each second probe's replay held by rule 2 until
+       its first probe's replay missed); sign-off's mutants check at
+       0.941 ns (868 s, -j 4): a second probe's replay at entries 16 to 19
+       that takes no reservation is caught, and a reservation kept twice
+       at a handover at entry 17 is caught (the latency run's WRITEBACKs
+       stop after four leaks). All-draw 26 of 30 caught (limit 26, 2
        equivalent), control 14 of 20.
-     - pass (bench); mutants all-draw below its limit
+     - pass (bench); mutants pass
 
 Model checking
 ==============
