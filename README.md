@@ -90,8 +90,8 @@ run 8; the slice's layout from the run named.
 | SLVT share | 25% | 1.77% of the slice's cells (run 16's final databases); bank 0% | runs/power_final.rst |
 | Scan shift through every chain | every chain | 56 of 56 chains, 40,814 flops (run 16's final netlists, no ECO); bank 4 of 4 | `make slice-scan-final`, `make bank-scan` |
 | No control output unknown after reset | none | none | `tests/fourstate/run.sh` |
-| Line and branch coverage | 90% | bank 100% / 100%; slice 99.94% / 99.49% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | bank 27 and 17 (own bench); slice 26 and 14 (25 of 30 when the proof of mutant 24 does not decide on a loaded machine) | sign-off mutants (fa84c79), runs/ci_time.rst |
+| Line and branch coverage | 90% | bank 100% / 100%; slice 99.67% / 99.38% | sign-off coverage (e1c1904's bench on the RTL of 4d49aaf) |
+| Mutants | 26 of 30, 14 of 20 | bank 27 and 17 (own bench); slice 26 and 14, both at the limit (the RTL of 4d49aaf draws its own 30 and 20; survivors in the review table, DP-3) | sign-off mutants (e1c1904), runs/ci_time.rst |
 
 ## RTL
 
