@@ -129,3 +129,11 @@ test at the ports catches them (runs/llc_slice_signoff.rst, "Mutants on the revi
 (three KLayout jobs), two Icarus scan-shift runs and a power estimate (about 13 busy cores of
 15): **786 s, every part passed**; ci-signoff-slice ended at 494 s (mutants 492 s, 26 of 30 with
 24 proved under patience 8), ci-signoff-bank at 560 s, test-ci at 659 s, ci-flow at 786 s.
+
+``.ci/run`` on a clean clone of 87e1137 (the mended RTL of 4d49aaf, its draw of 30 and 20
+mutants), empty HOME, ``CI_JOBS=8``, beside a slice layout run (clock-tree stage, 8 threads):
+**1,064 s, every part passed**; ci-signoff-slice ended at 592 s (mutants 590 s, 26 of 30 and 14
+of 20, both at the limit), ci-signoff-bank at 689 s, ci-flow at 1,020 s, test-ci at 1,064 s
+(with ``tests/top_ports`` and the longer latency run). The first CI of the mended RTL (0975c57,
+before the REPAIR path's stream test) had failed the slice's mutants at 25 of 30; tests that
+see the survivors were added before this run (the review table, DP-3).
