@@ -91,7 +91,7 @@ run 8; the slice's layout from the run named.
 | Scan shift through every chain | every chain | 56 of 56 chains, 40,814 flops (run 16's final netlists, no ECO); bank 4 of 4 | `make slice-scan-final`, `make bank-scan` |
 | No control output unknown after reset | none | none | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.67% / 99.38% | sign-off coverage (e1c1904's bench on the RTL of 4d49aaf) |
-| Mutants | 26 of 30, 14 of 20 | bank 27 and 17 (own bench); slice 26 and 14, both at the limit (the RTL of 4d49aaf draws its own 30 and 20; survivors in the review table, DP-3) | sign-off mutants (e1c1904), runs/ci_time.rst |
+| Mutants | 26 of 30, 14 of 20 | bank 27 and 17 (own bench); slice 26 and 14, both at the limit (the RTL of 4d49aaf draws its own 30 and 20; survivors in `signoff/pending`, slice_mutants) | sign-off mutants (e1c1904), runs/ci_time.rst |
 
 ## RTL
 
