@@ -412,3 +412,18 @@ clock gates (run 16: 69,191 cells); placement 2,177 s (3.6 GB), beside bench and
 - Trees: scan_en 1,032 leaves, 271 nodes, 4 repeaters; test_mode 9 leaves, 8 nodes, 4 repeaters.
 - Sign-off's early run on ``3_place.odb`` (``--early``): lock, placement (taps), constrained,
   exceptions and sdc pass (87,466 timed endpoints, 23 exceptions).
+
+Run 18: the current RTL (the replay reservations' mend added)
+=============================================================
+
+The same command in a checkout of commit 4d49aaf (``build/`` empty, the bank's views and GDS
+copied from the bank build of run 17's session), run 17's scripts. 8 threads; synthesis 69,739
+cells (run 17: 69,225); placement 2,175 s (3.6 GB), beside run 17's tree and bench, sign-off and
+CI runs.
+
+- Floorplan: 82 inferred clock gates take SE from ``gate_test_en``; the hclk chain has 87 flops.
+- Setup at SS after the stage's repair: **WNS -26.9 ps, TNS -1.7 ns** (run 17: -62.1 ps, -83.5
+  ps; run 16: -61.4 ps, -15.1 ns). Worst by group: ``rq_la_held[19]_reg/D`` -26.9 ps,
+  ``rst_n`` to ``mem_fill_ready`` -25.2 ps, ``u_decide.wd_data[48]_reg/D`` -24.2 ps,
+  ``rsp_data[249]`` -5.8 ps, ``u_ahb.u_regs.key_next_write[4]_reg/D`` -3.8 ps.
+- Trees: scan_en 1,029 leaves, 273 nodes, 4 repeaters; test_mode 9 leaves, 8 nodes, 4 repeaters.

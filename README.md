@@ -27,8 +27,9 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   repaired and counted once (REPAIR operations); `test_mode` opens every clock gate of the top;
   a replay gives its rule 3 reservation back, so replaying requests no longer deadlock the
   issue stage.
-- **That RTL has not been through a whole layout pass.** Run 18 (commit 4d49aaf) was started
-  from synthesis and stopped with the session, at the stage runs/README.rst gives; run 17 (commit
+- **That RTL has not been through a whole layout pass.** Run 18 (commit 4d49aaf) was placed
+  (setup SS -26.9 ps) and clocked (setup SS -89.4 ps, hold SS -57.2 ps, FF -40.6 ps) and stopped
+  in its global route with the session; run 17 (commit
   0975c57: the same mends but the last) reached the global route and its repair
   (runs/llc_slice_place.rst, runs/llc_slice_cts.rst): setup SS -56.5 ps, hold SS -47.6 ps after
   the global-route repair, both at the memory fill ports. Of the new paths, `rst_n` to
