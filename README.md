@@ -35,8 +35,9 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   the global-route repair, both at the memory fill ports. Of the new paths, `rst_n` to
   `mem_fill_ready` crosses the die (-31.0 ps after the tree, +15.0 ps after that repair) and
   `test_mode` into the inferred gates' test enable ends at -6.7 ps.
-- Every slice layout, sign-off, flat-timing, power and scan figure below is of run 16, on the RTL
-  of 52e84cc, which the current RTL replaces: placed, clocked, routed (82 markers left after round
+- The slice's synthesis and placement figures below are of run 18; every later layout figure
+  (tree, route, sign-off, flat timing, power, scan) is of run 16, on the RTL of 52e84cc, which the
+  current RTL replaces: placed, clocked, routed (82 markers left after round
   5, all on the clock trunk's via stacks to M5) and finished without the ECO stage; sign-off on
   that final database read setup -124.1 ps at SS, hold -67.0 ps (SS) and -45.4 ps (FF), 238 pins
   over the slew limit, the top's clock mean 722.9 ps (runs/llc_slice_signoff.rst,
