@@ -385,11 +385,11 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - not read
      - llc_slice_place.rst, run 17; llc_slice_cts.rst, run 17
    * - llc_slice, the mended RTL with the replay reservations (4d49aaf), run 17's scripts (run 18)
-     - clock tree; stopped in its global route with the session
-     - -26.9 placed, -89.4 after the tree
-     - -1,705 placed, -69,843 after the tree
-     - -57.2 after the tree (FF -40.6)
-     - not read
+     - global route (first session); stopped in its repair with the session
+     - -26.9 placed, -89.4 after the tree, -114.9 at global route
+     - -1,705 placed, -69,843 after the tree, -73,297 at global route
+     - -57.2 after the tree (FF -40.6); -115.8 at global route (FF -64.6)
+     - 0
      - not run
      - not read
      - llc_slice_place.rst, run 18; llc_slice_cts.rst, run 18

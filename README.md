@@ -28,8 +28,8 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   a replay gives its rule 3 reservation back, so replaying requests no longer deadlock the
   issue stage.
 - **That RTL has not been through a whole layout pass.** Run 18 (commit 4d49aaf) was placed
-  (setup SS -26.9 ps) and clocked (setup SS -89.4 ps, hold SS -57.2 ps, FF -40.6 ps) and stopped
-  in its global route with the session; run 17 (commit
+  (setup SS -26.9 ps) and clocked (setup SS -89.4 ps, hold SS -57.2 ps, FF -40.6 ps) and globally
+  routed (no overflow) and stopped in that stage's repair with the session; run 17 (commit
   0975c57: the same mends but the last) reached the global route and its repair
   (runs/llc_slice_place.rst, runs/llc_slice_cts.rst): setup SS -56.5 ps, hold SS -47.6 ps after
   the global-route repair, both at the memory fill ports. Of the new paths, `rst_n` to
