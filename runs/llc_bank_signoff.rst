@@ -111,7 +111,20 @@ And once more at commit 0975c57 (the bank's files unchanged; the synthesis scrip
 changed after this build), ``make bank-final bank-abstract`` on an empty build folder, 8 threads,
 beside bench runs and the slice's synthesis: the same figures (global route -2.9 ps on one
 endpoint, no router or ECO violation, LEF and Liberty equal to views/ below their generator
-line, insertion 442.7 / 312.5 / 238.8 ps). Sign-off was not run on this build.
+line, insertion 442.7 / 312.5 / 238.8 ps). Sign-off was not run on this build then.
+
+Sign-off of that build, at commit 43a2eeb (scripts and RTL of the current slice): the hand-off's
+bank views written from its final database (``make build/handoff/views/llc_bank.lef`` and the
+three Liberty views, ``HANDOFF_BANK_DB`` pointed at that build's final files, 3 threads; 6 to 17 s
+each), then ``signoff run signoff/llc_bank.toml -j 5`` beside the slice's global-route repair
+on 8 threads. Verdict::
+
+    SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+
+rebuilt 4 of 4 (the committed views equal the hand-off's), slack 36 of 36, electrical 13 of 13,
+drc 3 of 3 (68 of 338 windows), mutants 90.0% and 85.0% by the design's own bench alone;
+figures ``setup_slack_ns=0.005241 hold_slack_ns=0.0098 power_mw=46.921 synth_cells=11782``, the
+same slack as run 8. 736 s for the whole run. The slice's levels check reads this run.
 
 Survivors, each read against the RTL. Caught by nothing at a release:
 
