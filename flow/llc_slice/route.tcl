@@ -34,12 +34,13 @@ close $regions
 
 # A report after every round (route_drc.rpt-N.rpt), so that round 0's violations can be read
 # while the later rounds run
-# Rounds 0 to 5 (-droute_end_iter 5). The route of global route run 16 held 44 to 48 GB from
-# round 0 on (8 threads; the machine has 48 GB) and was killed for memory by the kernel as round
-# 6 (the router's first "guides tiles" round) began, with 82 markers left after round 5; what is
-# left after round 5 goes to the report and to the ECO stage's router.
+# Rounds 0 to 4 (-droute_end_iter 4). The router holds 40 to 45 GB from round 0 on (8 threads;
+# the machine has 48 GB), and its first "guides tiles" round (round 5) takes more: run 18's
+# route was killed for memory by the kernel as that round began (48.6 GB), with 81 markers left
+# after round 4, all "rect only" on M5 and M6, as run 16's 82 after its last round. What is left
+# after round 4 goes to the report and to the ECO stage's router.
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 5 -verbose 1
+  -droute_end_iter 4 -verbose 1
 slice_save 5_2_route
 
 set violations 0
