@@ -379,3 +379,24 @@ and 238.8 ps at FF):
   (u_bank4), with u_bank0 +15.8, u_bank4 +18.4 and u_bank5 +16.6 over 15 ps.
 
 runs/llc_slice_layout.png is this final database (flow/llc_slice/common.tcl, slice_image).
+
+Route of global route run 18 (RTL 4d49aaf), first try: killed for memory in round 5
+===================================================================================
+
+``make build/llc_slice/5_2_route.spef slice-final SLICE_FINAL_FROM=5_2_route
+SLICE_BANK_DIR=build/bank_views`` from the global-route repair of run 18 (runs/llc_slice_cts.rst,
+run 18: setup SS -74.6 ps, no overflow), route.tcl of commit 43a2eeb (``-droute_end_iter 5``), 8
+threads, alone on the machine: 95,434 nets, 110,128 components. Pin access 4 min 43 s.
+
+Violations after each round: 32,085 (28 min 30 s); 4,676 (38 min 21 s); 2,997 (15 min 6 s); 139
+(6 min 20 s); 81 (36 s), all 'rect only', 66 on M5 and 15 on M6. The process held 40 to 45.7 GB
+through rounds 0 to 4. The kernel killed it (out of memory, 48.6 GB resident, swap unused: the
+memory control group of the session kept a swappiness of 60 while the machine's was 100) as
+round 5, the router's first "guides tiles" round, began, after 5,720 s; the stage writes its
+database only at its end, so nothing was kept.
+
+The stage now ends after round 4 (``-droute_end_iter 4``, commit 54f4b45): round 4 had left the
+same kind of markers as run 16's last round (on M5 and M6, where the clock trunk's
+double-width wires drop through their via stacks), and the guides-tiles round is the one that
+runs out of memory. The group's swappiness was set to 100 before the second try (not part of the
+flow).
