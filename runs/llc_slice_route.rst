@@ -389,7 +389,10 @@ run 18: setup SS -74.6 ps, no overflow), route.tcl of commit 43a2eeb (``-droute_
 threads, alone on the machine: 95,434 nets, 110,128 components. Pin access 4 min 43 s.
 
 Violations after each round: 32,085 (28 min 30 s); 4,676 (38 min 21 s); 2,997 (15 min 6 s); 139
-(6 min 20 s); 81 (36 s), all 'rect only', 66 on M5 and 15 on M6. The process held 40 to 45.7 GB
+(6 min 20 s); 81 (36 s), all 'rect only', 66 on M5 and 15 on M6, all on the clock trunk's nets
+(``clk_trunk_root_rep2_net`` 15, ``clk_trunk_root_net`` 12, 9 each on ``clk_trunk_rootss_net``,
+``clk_trunk_rootns_net``, ``clk_trunk_rootnn_net`` and ``clk_trunk_root_rep1_net``, 6 each on
+the other three), read from the router's report after round 4. The process held 40 to 45.7 GB
 through rounds 0 to 4. The kernel killed it (out of memory, 48.6 GB resident, swap unused: the
 memory control group of the session kept a swappiness of 60 while the machine's was 100) as
 round 5, the router's first "guides tiles" round, began, after 5,720 s; the stage writes its
