@@ -124,8 +124,9 @@ reason = "the answer, held on clk from the acknowledge toggle until the next req
 # flow/llc_slice/abstract.tcl on the final database ('make handoff-slice-views', 'make
 # views-slice'), committed under views/. These entries hold them equal to a fresh build (the LEF
 # byte for byte, against the copy with the generator's line that 'make views' makes; Liberty by
-# its figures). The committed ones come from the final database of global route run 16's route,
-# built without the ECO stage (runs/llc_slice_route.rst), which is not signed off.
+# its figures). The committed ones come from the final database of run 18 (RTL of 4d49aaf),
+# built from its detailed route without the ECO stage (runs/llc_slice_route.rst), which is not
+# signed off.
 [[rebuilt]]
 committed = "views/llc_slice.lef"
 built = "$handoff/views/llc_slice.lef"
