@@ -403,3 +403,43 @@ same kind of markers as run 16's last round (on M5 and M6, where the clock trunk
 double-width wires drop through their via stacks), and the guides-tiles round is the one that
 runs out of memory. The group's swappiness was set to 100 before the second try (not part of the
 flow).
+
+Route of global route run 18, second try (rounds 0 to 4), and its final database without ECO
+=============================================================================================
+
+The same command at commit 54f4b45 (``-droute_end_iter 4``), 8 threads, alone on the machine,
+21:13 to 22:47 UTC: 5,628 s, 47.0 GB peak (up to 8 GB in swap during round 1). Violations after
+each round: 32,085; 4,676; 2,997; 139; 81, equal to the first try's, round for round. The 81
+markers are those of the first try: 'rect only', 66 on M5 and 15 on M6, all on the nine clock
+trunk nets, at the trunk's via stacks (reports/route_drc.rpt). 1,605,773 um of wire.
+
+Extraction (flow/llc_slice/extract.tcl, 146 s) and the final database (``SLICE_FINAL_FROM=
+5_2_route``: fillers, DEF, netlist, extraction; 188 s; GDS merged with the bank's, 19 s):
+
+==========  ==============  ================  ===============  ================
+Corner      Setup WNS (ps)  Setup TNS (ns)    Hold WNS (ps)    Hold TNS (ns)
+==========  ==============  ================  ===============  ================
+SS          -103.2          -52.5             -57.0            -5.2
+FF          +61.2           0                 -42.2            -8.4
+==========  ==============  ================  ===============  ================
+
+The global route's repair had left -74.6 ps, hold SS -33.6 ps and FF -23.6 ps (run 16's route:
+-115.0 ps, hold -73.3 and -52.3 ps).
+
+- Worst setup: ``mem_fill_data[142]`` into ``u_memport.f_data[1422]`` -103.2 ps, into
+  ``f_data[1166]`` and ``f_data[142]`` -98.6 and -97.2 ps; ``mem_fill_last`` into
+  ``u_memport.f_state[7]`` -98.7 ps; ``req_addr[21]`` into ``u_inflight.pin_grp_q[30]``
+  -81.0 ps. Worst hold: ``mem_fill_data[245]`` into ``u_memport.f_data[2037]`` -57.0 ps. The
+  fill ports' fan-out, as in every run since 14.
+- Clock arrivals (reports/final_clock.rpt): the top's registers at SS 663.7 to 814.8 ps, mean
+  715.4 ps (run 16: 722.9 ps; target 700); at FF mean 446.4 ps. Bank clock pins 270.8 to
+  297.6 ps at SS and 216.0 to 229.4 ps at FF; with the bank's insertion (442.7 and 238.8 ps)
+  its registers lie at SS -1.9 (``u_bank6``) to +24.9 ps (``u_bank2``) of the top's mean, and
+  at FF +8.4 (``u_bank6``) to +21.8 ps (``u_bank2``): the middle rows' four banks (2 to 5) are
+  19 to 25 ps late at SS, over the 15 ps target.
+- Hand-off views of this database (``make views-slice``, one corner a session, 125 to 130 s
+  each): insertion ``clk`` 694.6 / 528.9 / 437.3 ps and ``hclk`` 176.0 / 132.3 / 106.3 ps at
+  SS / TT / FF. The Liberty views now carry the combinational arcs ``rst_n`` to ``req_ready``
+  and to ``mem_fill_ready`` beside ``hresetn`` to ``ahb_hreadyout``.
+
+runs/llc_slice_layout.png is this final database (flow/llc_slice/common.tcl, slice_image).
