@@ -135,3 +135,34 @@ Against the levels alone on the same databases: the slice's sign-off reads -124.
   of insertion). The view's insertion is the bank's at its
   own sign-off's clock slew at the pin; the slice's trunk reaches the bank pins with a slower
   edge. Not yet measured: the bank pins' clock slew in the slice.
+
+Final database of run 18 (RTL 4d49aaf), bank rebuilt at 0975c57
+================================================================
+
+``make flat-sta`` (``-o`` on both levels' netlists and SPEF, so that no stage ran) on the slice's
+final database of run 18, built from its detailed route without the ECO stage
+(runs/llc_slice_route.rst, last section), and the bank's final database of its rebuild at
+0975c57 (views equal to run 8's), beside the slice's sign-off, 22:57 to 23:11 UTC.
+
+==================================  ==============  ==============
+Figure                              SS              FF
+==================================  ==============  ==============
+Setup WNS (ps)                      -150.9          +36.4
+Setup TNS (ns), endpoints           -194.5, 4,889   0, 0
+Hold WNS (ps)                       -31.4           -18.9
+Hold TNS (ns), endpoints            -0.9, 90        -1.5, 295
+Into the banks, setup / hold (ps)   -66.3 / +20.9   +316.3 / -8.2
+Out of the banks, setup / hold      +109.0 / +47.9  +500.7 / -15.0
+Top's register mean (ps)            715.2           446.3
+Banks' registers against it (ps)    +22.8 to +49.3  +19.2 to +32.0
+==================================  ==============  ==============
+
+- Worst flat path (build/flat/flat_ss.paths.rpt): ``mem_fill_data[142]`` into
+  ``u_memport.f_data[1422]``, -150.9 ps, the same endpoint as the slice's worst with the bank's
+  views (-103.2 ps in the final stage's report). Why the same top-only path reads 47.7 ps worse
+  flat was not traced.
+- The banks' registers, flat, are 22.8 (``u_bank6``) to 49.3 ps (``u_bank2``) after the top's
+  mean at SS, where the bank pins plus the view's insertion give -1.9 to +24.9 ps: 24.4 to
+  24.7 ps later flat for every bank, as in run 16 (22.4 to 28.4 ps).
+- Against run 16's final database: setup into the banks -66.3 ps (was -193.4 ps); hold into
+  and out of the banks at FF -8.2 and -15.0 ps (were -3.2 and -21.1 ps).
