@@ -82,9 +82,9 @@ llc_slice
   only. Its LEF obstructs M1 to M9 over the whole die: the chip routes nothing over the slice and
   connects to its signal pins and its M9 supply straps.
 - Pins of the hand-off LEF (views/llc_slice.lef, ``llc_slice_pins.txt`` of ``make
-  handoff-slice-views``) from the final database of global route run 16's route, finished without
-  the ECO stage ("llc_slice: detailed route and final", last section); the ECO moves no pin.
-  1,446 signal pins:
+  handoff-slice-views``) from the final database of run 18 (RTL of 4d49aaf), finished from its
+  detailed route without the ECO stage (runs/llc_slice_route.rst, last section); the ECO moves
+  no pin. 1,446 signal pins:
 
   .. list-table::
      :header-rows: 1
@@ -97,15 +97,15 @@ llc_slice
        - M5, M7
        - ``req_*`` (317), ``rsp_*`` (272), ``ahb_*`` (83), ``clk``, ``rst_n``, ``hclk``,
          ``hresetn``, two ``scan_*`` (the hclk chain's)
-       - x 257.9 to 355.6; ``clk`` at x 307.92 (M7)
+       - x 257.9 to 356.1; ``clk`` at x 307.92 (M7)
      * - South
        - M5, M7
        - ``mem_*`` (656)
-       - x 269.4 to 351.6
+       - x 268.5 to 352.7
      * - West
        - M6
        - 79 ``scan_*`` (banks 0, 2, 4, 6 and the top's chains), ``test_mode``
-       - y 9.4 to 542.5
+       - y 6.0 to 541.4; ``test_mode`` at y 277.58
      * - East
        - M6
        - 32 ``scan_*`` (banks 1, 3, 5, 7)
@@ -139,8 +139,8 @@ llc_slice
   both at 10 ns (100 MHz).
 - Insertion delay: the top's registers' mean clock arrival from the pin, banks' registers apart
   (their own arrival is the bank pins' plus the bank's insertion). From the hand-off's Liberty
-  sessions (one corner a session) on the final database of global route run 16's route,
-  extracted, propagated clocks, the bank's run-8 views (``llc_slice_*.insertion``):
+  sessions (one corner a session) on the final database of run 18, extracted, propagated
+  clocks, the bank's run-8 views (``llc_slice_*.insertion``):
 
   .. list-table::
      :header-rows: 1
@@ -149,24 +149,19 @@ llc_slice
        - ``clk`` (ps)
        - ``hclk`` (ps)
      * - SS
-       - 702.0
-       - 149.8
+       - 694.6
+       - 176.0
      * - TT
-       - 531.2
-       - 107.3
+       - 528.9
+       - 132.3
      * - FF
-       - 436.9
-       - 83.2
+       - 437.3
+       - 106.3
 
 - The final stage's report of the same database (reports/final_clock.rpt) gives the top's
-  registers at SS 674.3 to 815.5 ps (mean 722.9 ps) and the bank clock pins at 267.1 to 294.2
-  ps; at FF mean 446.1 ps and 211.6 to 225.7 ps. The Liberty sessions' figure is lower than the
+  registers at SS 663.7 to 814.8 ps (mean 715.4 ps) and the bank clock pins at 270.8 to 297.6
+  ps; at FF mean 446.4 ps and 216.0 to 229.4 ps. The Liberty sessions' figure is lower than the
   final report's mean; the two count different register sets, which this note has not resolved.
-- Earlier, on the tree-stage database of run 8: mean 815.5 ps at SS (Liberty session).
-- The tree-stage report of run 8 gave the top's registers at SS 821.4 to 932.4 ps (mean
-  840.5 ps) and the bank pins at 400.3 to 400.9 ps; at FF 449.8 to 532.0 ps (mean 466.6 ps)
-  and 250.0 to 250.5 ps. The last extracted run (RTL bcc95c1, bank run 4; "llc_slice: detailed
-  route and final") gave a mean of 846.6 ps at SS.
 - The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
   on the clock pins.
 
@@ -281,11 +276,11 @@ corner a session (with several corners loaded, every view got the slow clock-to-
 holds, per port: setup and hold against its clock on an input, clock-to-output against the
 output's load on an output, and the clock pins' ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The bank's models have no port-to-port arc: every bank port ends at or
-starts from a register. The slice's have one, ``hresetn`` to ``ahb_hreadyout`` (combinational,
-97.3 ps rising at SS into 11.52 fF on the tree-stage database of run 8); the netlist path behind
-it was not traced. The RTL has two more, ``rst_n`` to ``req_ready`` and ``rst_n`` to
-``mem_fill_ready`` (combinational: each ready register ANDed with the pin), which the committed
-views, from run 16, predate; no layout or model of them has been built.
+starts from a register. The slice's have three, each combinational (a ready register ANDed
+with the reset pin), rising at SS into 11.52 fF in the views of run 18's final database:
+``rst_n`` to ``req_ready`` 214.9 ps, ``rst_n`` to ``mem_fill_ready`` 283.6 ps, ``hresetn`` to
+``ahb_hreadyout`` 287.6 ps. The SDCs bound the first two by ``set_max_delay`` (566 ps and
+426 ps in func: the period less each port's output budget).
 
 What the models leave out, which integration checks by other means:
 
@@ -539,11 +534,11 @@ misses: 4.25 cycles):
      - 14.2% with leakage, 12.7% without (both levels' final databases: run 16 of RTL 52e84cc
        without the ECO stage and the bank's rebuild; "Power of both routed levels: idle ratio")
 
-Taken from run 16's final database, and still to be taken
+Taken from run 18's final database, and still to be taken
 =========================================================
 
-Taken from the final database of global route run 16's route, finished without the ECO stage
-(not signed off; "llc_slice: detailed route and final", last section):
+Taken from the final database of run 18 (RTL of 4d49aaf), finished from its detailed route
+without the ECO stage (not signed off; runs/llc_slice_route.rst, last section):
 
 - The slice's pins (Pins above), its insertion delay at SS, TT and FF (Clocks above), and its
   Liberty models and LEF (views/llc_slice.lef, views/llc_slice_*.lib; ``make
@@ -552,7 +547,6 @@ Taken from the final database of global route run 16's route, finished without t
 
 Still to be taken:
 
-- The slice's drop at the banks' pins: sign-off's ir check on run 16's final database gave the
-  banks no current ("llc_slice: sign-off", last section), so the figure above stays the older
-  run's.
+- The slice's drop at the banks' pins: sign-off's ir check on the final databases since run 16
+  gives the banks no current, so the figure above stays the older run's.
 - All of the above again from the database that passes sign-off.

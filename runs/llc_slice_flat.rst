@@ -162,7 +162,7 @@ Banks' registers against it (ps)    +22.8 to +49.3  +19.2 to +32.0
   views (-103.2 ps in the final stage's report). Why the same top-only path reads 47.7 ps worse
   flat was not traced.
 - The banks' registers, flat, are 22.8 (``u_bank6``) to 49.3 ps (``u_bank2``) after the top's
-  mean at SS, where the bank pins plus the view's insertion give -1.9 to +24.9 ps: 24.4 to
-  24.7 ps later flat for every bank, as in run 16 (22.4 to 28.4 ps).
+  mean at SS, where the bank pins plus the view's insertion give -1.9 to +24.9 ps: 23.1 to
+  27.3 ps later flat, bank by bank, as in run 16 (22.4 to 28.4 ps).
 - Against run 16's final database: setup into the banks -66.3 ps (was -193.4 ps); hold into
   and out of the banks at FF -8.2 and -15.0 ps (were -3.2 and -21.1 ps).
