@@ -346,25 +346,26 @@ Power hook-up
        - Run
      * - slice, at the banks' pins
        - 2.5%
-       - 1.80%
-       - 1.88%
-       - slice sign-off ``ir``, RTL bcc95c1, bank run-4 views ("llc_slice: sign-off"); run 16's
-         final database gave the banks no current in the analysis, so this figure stands
+       - 2.00% (12.58 mV at ``u_bank3``)
+       - 2.08% (13.08 mV at ``u_bank0``)
+       - slice sign-off ``ir`` on run 18's final database, each bank at the 46.92 mW of its
+         own run ("llc_slice: sign-off", last section)
      * - each bank, inside
        - 0.5%
-       - 0.753%
-       - 0.641%
-       - bank sign-off ``ir``, run 8 ("llc_bank: sign-off run 8")
+       - 0.81% (5.09 mV)
+       - 0.64% (4.01 mV)
+       - bank sign-off ``ir`` of the rebuild at 0975c57, run at 43a2eeb (runs/llc_bank_signoff.rst,
+         "The bank's own bench, on run 8's layout")
      * - sum
        - 3%
-       - 2.55%
-       - 2.52%
-       - the two rows above; not measured together on the same databases
+       - 2.81%
+       - 2.71%
+       - ``scripts/ir_combined.py`` on those two sign-off runs
 
-- The bank's own drop is over its 0.5% share on both rails in run 8 (worst VDD node at an input
-  buffer by the west pins, (0.78, 12.69) um). The bank's sign-off holds it to 3%, not 0.5%. The
-  sum stays under 3% with the slice's 1.80% and 1.88%.
-- Each bank draws some 37 mA ("llc_slice: detailed route and final", Static IR drop).
+- The bank's own drop is over its 0.5% share on VDD and VSS. The bank's sign-off holds it to
+  3%, not 0.5%. The sum stays under 3%.
+- The slice's ir check counts each bank at 46.92 mW, some 74 mA at 0.63 V (the bank's own
+  sign-off run's power).
 - The drops rest on the workload's power at SS with each SRAM taken at 2 mW (the bank's sign-off
   configuration), an estimate (see Estimates).
 
@@ -547,6 +548,4 @@ without the ECO stage (not signed off; runs/llc_slice_route.rst, last section):
 
 Still to be taken:
 
-- The slice's drop at the banks' pins: sign-off's ir check on the final databases since run 16
-  gives the banks no current, so the figure above stays the older run's.
 - All of the above again from the database that passes sign-off.

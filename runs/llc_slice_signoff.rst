@@ -370,3 +370,85 @@ to the cells' pins, as the kit has no LVS deck).
   stacks below the trunk's M7 wires at x 307.9 um); opens and shorts passed.
 - drc: had not ended when the session stopped (the deck over the whole die took 3,340 s in the
   run of bcc95c1); no result.
+
+Final database of run 18 (RTL 4d49aaf), without the ECO stage
+=============================================================
+
+Sign-off of run 18's final database (runs/llc_slice_route.rst, last section) at commit 54f4b45,
+in the same session as the bank's sign-off of its rebuild (runs/llc_bank_signoff.rst: SIGNOFF
+PASS, which the levels check reads), with the hand-off views of this database committed
+(views/, 2e65186). Three runs side by side, 22:54 to 23:55 UTC (signoff 1.6d), so that every
+check ran once: (a) ``--only function,logic,timing,project,placement,macros,grid,antenna,power,ir
+-j 7`` (build/signoff/llc_slice), (b) ``--only routing,lvs -j 4``
+(build/signoff/llc_slice_rl), (c) ``--only drc -j 3`` (build/signoff/llc_slice_drc). Run (a)::
+
+    SIGNOFF FAIL llc_slice (not signed off): 22 passed; failed: levels; open: slack, clocks, electrical, goals, record; not applicable: frozen, antenna, faults; not run: routing, drc, lvs
+
+Each check's first line, run (a)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  placement    4 of 4 items passed, 59 s
+    PASS  structure    7 of 7 items passed, 92 s
+    PASS  crossings    10 of 10 items passed, 139 s
+    PASS  equiv        6 of 6 items passed, 149 s
+    PASS  bench        16 of 16 items passed, 154 s
+    PASS  coverage     3 of 3 items passed, 210 s
+    PASS  grid         7 of 7 items passed, 315 s
+    PASS  parasitics   3 of 3 items passed, 704 s
+    OPEN  electrical   6 of 13 items passed, 704 s
+    PASS  corners      11 of 11 items passed, 707 s
+    OPEN  slack        27 of 36 items passed, 708 s
+    PASS  macros       7 of 7 items passed, 802 s
+    PASS  power        4 of 4 items passed, 803 s
+    PASS  gatesim      24 of 24 items passed, 939 s
+    PASS  rtl          6 of 6 items passed, 1041 s
+    PASS  ir           2 of 2 items passed, 1397 s
+    PASS  mutants      2 of 2 items passed, 1476 s
+    PASS  exceptions   3 of 3 items passed, 2150 s
+    PASS  constrained  19 of 19 items passed, 2150 s
+    OPEN  clocks       12 of 16 items passed, 2150 s
+    PASS  sdc          21 of 21 items passed, 2152 s
+    FAIL  levels       1 of 2 items passed, 0 s
+    OPEN  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+
+Run (b)::
+
+    PASS  lvs          7 of 7 items passed, 610 s
+    OPEN  routing      5 of 7 items passed, 2330 s
+
+levels failed only on its pending row: the bank's own run now passes on this GDS and RTL, so
+nothing fails under the row, which is removed; with that, levels passes. What is open, each in
+``signoff/pending`` with its figure:
+
+- slack: setup func SS -121.8 ps at ``mem_fill_data[142]`` into ``u_memport.f_data[1422]``
+  (3,269 of 43,132 endpoints, TNS -94.5 ns); output setup SS -0.3 ps (``mem_wb_data[237]``);
+  TT -6.8 ps (one endpoint); hold SS -41.4 ps (``mem_fill_data[245]`` into
+  ``u_memport.f_data[2037]``, 152), TT -35.4 ps (194), FF -32.3 ps (469), the same in shift.
+  Run 16: setup SS -124.1 ps (2,912), hold SS -67.0 ps, FF -45.4 ps (972).
+- electrical: 160 pins over the slew limit at SS, 54 at TT, 53 at FF (run 16: 238, 111, 95),
+  worst 505.5 ps at ``place34758/A``; ``scan_in[55]`` meets logic with no buffer.
+- clocks: port registers outside the window of the mean at SS, 66.2 ps against 47.05 ps
+  (``u_egress.o_data[131]`` at 781.7 ps, mean 715.4 ps; 427 of 6,909), TT 49.2 ps (10); clock
+  slew at TT 133.7 ps on 9 pins (limit 60).
+- routing: the router's 81 'rect only' markers (66 on M5, 15 on M6), all on the clock trunk;
+  opens and shorts pass.
+- goals: ``bench_hit_latency_rekey`` 21 cycles against 17.
+- record: runs/signoff.csv gets the slice's row from the first run that passes.
+
+Against run 16's database: levels now passes (the bank's own run on this GDS); crossings
+passes 10 of 10, the AHB hold register's entry (``u_ahb.u_port.busy_reg``) among them, checked
+on a netlist for the first time; lvs passes. ir passes as before and now counts each bank instance at the 46.92 mW of the bank's own run:
+VDD 2.00%, VSS 2.08% across the slice (397 mW in all); with the bank's own drop
+(``scripts/ir_combined.py --top build/signoff/llc_slice --bank build/signoff/llc_bank``): VDD
+12.58 mV at ``u_bank3`` plus 5.09 mV inside it, 2.81%; VSS 13.08 mV at ``u_bank0`` plus 4.01 mV,
+2.71% (limit 3%). power 396.73 mW with the banks; mutants 26 of 30 and 14 of 20, the survivors
+of the CI run (``signoff/pending``, slice_mutants). Figures of run (a): ``synth_cells=69739
+cell_area_um2=15363 setup_slack_ns=-0.12182 hold_slack_ns=-0.041439 timed_endpoints=87554
+exceptions=23 power_mw=396.73``.

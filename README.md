@@ -9,16 +9,16 @@ Tcl stages.
 
 <img src="runs/llc_slice_layout.png" width="420" alt="llc_slice routed: eight llc_bank copies as four mirrored pairs either side of the 100 um spine that holds the top's logic">
 
-The slice as last finished (runs/llc_slice_layout.png: the final database of run 16, RTL 52e84cc, without the ECO stage); the bank: runs/llc_bank_layout.png.
+The slice as last finished (runs/llc_slice_layout.png: the final database of run 18, RTL 4d49aaf, without the ECO stage); the bank: runs/llc_bank_layout.png.
 
 ## Status
 
 **llc_bank is signed off. llc_slice is not, and release 1.0 is not declared.**
 
 - llc_bank: SIGNOFF PASS at its own level (run 8, commit 01d6497), again with `--release`
-  (commit 46f5954: rebuilt views, mutants), and built again from committed files on a new
-  machine (commit 6b148d6, SIGNOFF PASS; and at commits 14539a0 and 0975c57, views and insertion
-  delays equal to the committed ones, sign-off not run again) (runs/llc_bank_signoff.rst).
+  (commit 46f5954: rebuilt views, mutants), and built again from committed files on new
+  machines (commit 6b148d6, SIGNOFF PASS; commit 0975c57, SIGNOFF PASS at commit 43a2eeb with
+  the views rebuilt equal) (runs/llc_bank_signoff.rst).
 - llc_slice RTL (commit 4d49aaf) mends six defects found at the ports since run 16's RTL
   (52e84cc), each with a test that failed before its mend (doc/review.rst, "Defects found
   after layout"): `req_ready` and `mem_fill_ready` fall with the `rst_n` pin; an AHB transfer in
@@ -27,30 +27,26 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   repaired and counted once (REPAIR operations); `test_mode` opens every clock gate of the top;
   a replay gives its rule 3 reservation back, so replaying requests no longer deadlock the
   issue stage.
-- **That RTL has not been through a whole layout pass.** Run 18 (commit 4d49aaf) was placed
-  (setup SS -26.9 ps) and clocked (setup SS -89.4 ps, hold SS -57.2 ps, FF -40.6 ps) and globally
-  routed (no overflow) and stopped in that stage's repair with the session; run 17 (commit
-  0975c57: the same mends but the last) reached the global route and its repair
-  (runs/llc_slice_place.rst, runs/llc_slice_cts.rst): setup SS -56.5 ps, hold SS -47.6 ps after
-  the global-route repair, both at the memory fill ports. Of the new paths, `rst_n` to
-  `mem_fill_ready` crosses the die (-31.0 ps after the tree, +15.0 ps after that repair) and
-  `test_mode` into the inferred gates' test enable ends at -6.7 ps.
-- The slice's synthesis and placement figures below are of run 18; every later layout figure
-  (tree, route, sign-off, flat timing, power, scan) is of run 16, on the RTL of 52e84cc, which the
-  current RTL replaces: placed, clocked, routed (82 markers left after round
-  5, all on the clock trunk's via stacks to M5) and finished without the ECO stage; sign-off on
-  that final database read setup -124.1 ps at SS, hold -67.0 ps (SS) and -45.4 ps (FF), 238 pins
-  over the slew limit, the top's clock mean 722.9 ps (runs/llc_slice_signoff.rst,
-  runs/llc_slice_route.rst). The worst paths start at the memory fill ports, whose bits each load
-  eight registers along the spine: the far ones miss setup and the near ones hold.
-- The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from run 16's final
-  database (RTL of 52e84cc) and are held by sign-off's rebuilt check; they lack the `rst_n` arcs
-  to `req_ready` and `mem_fill_ready`. A clean `make signoff` builds the slice of the current RTL
-  through the ECO stage instead, whose views will differ.
-- Open on the slice: the layout pass of the current RTL; timing, clocks, electrical, routing,
-  levels and record in its sign-off; the ECO stage; the clock trunk's via stacks to M5; flat
-  timing (-193.4 ps at SS, run 16); the banks' current in the IR analysis; the hit latency while
-  rekeying (21 cycles against 17: the engine's moves delay a lone hit, the plan, Rekeying).
+- Run 18 takes that RTL through the whole layout: placed, clocked, globally routed with its
+  repair, routed to round 4 (81 markers left, all on the clock trunk's via stacks), extracted and
+  finished without the ECO stage (`SLICE_FINAL_FROM=5_2_route`, scripts of 54f4b45), then
+  signed off (runs/llc_slice_route.rst, runs/llc_slice_signoff.rst, last sections). The layout
+  rows below are of run 18 but where a row names run 16 (power, SLVT share, scan). Sign-off: slack, clocks, electrical, routing, goals and record open;
+  every other check passes, levels and lvs among them.
+- The worst paths start at the memory fill ports, whose bits each load eight registers along the
+  spine: the far ones miss setup (-121.8 ps at SS) and the near ones hold (-41.4 ps at SS,
+  -32.3 ps at FF). `rst_n` to `mem_fill_ready` is met after the global-route repair; `test_mode`
+  into the clock gates' test enable is met (+25.1 ps at global route).
+- The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from run 18's
+  final database and carry the `rst_n` arcs to `req_ready` and `mem_fill_ready`; sign-off's
+  rebuilt check holds them. A clean `make signoff` builds the slice through the ECO stage instead,
+  whose views will differ.
+- Open on the slice: timing (the fill ports' fan-out), the port registers' clock window and
+  clock slew, slew on 160 pins (the ECO stage's repair, never finished on a route), the clock
+  trunk's via stacks to M5, flat timing (-150.9 ps at SS), the banks' clock arrival against the
+  top's (up to +24.9 ps at SS by the views), the hit latency while rekeying (21 cycles against
+  17: the engine's moves delay a lone hit, the plan, Rekeying). Scan shift has not been run on
+  run 18's netlists.
 
 What is open stands in `signoff/pending`, one row an item with its best figure and cause. The
 history of every run is in runs/ (runs/README.rst, the run table); the targets table with each
@@ -80,20 +76,20 @@ run 8; the slice's layout from the run named.
 | llc_slice top cells (synthesis) | 120,000 | 69,739 (run 16, RTL of 52e84cc: 69,191) | run 18 (4d49aaf) |
 | llc_slice placed, SS | -47 ps | -26.9 ps, TNS -1.7 ns (`rst_n` to `mem_fill_ready` -25.2 ps; run 17: -62.1 ps on that path; run 16: -61.4 ps, TNS -15.1 ns) | placement run 18 (4d49aaf), runs/llc_slice_place.rst |
 | Scan enable and test mode slew, placed, SS | 320 ps | 141.1 and 172.8 ps | placement run 16 |
-| Top's register mean clock arrival, SS | 700 ps | 722.9 ps routed (670.3 ps at global route) | run 16 final, no ECO (972856f), runs/llc_slice_route.rst |
-| Banks' registers against the top's mean | 15 ps at SS and FF | by the bank's view: SS -13.1 to +14.0 ps, FF +4.3 to +18.4 ps; flat: SS +11.0 to +39.8 ps, FF +15.1 to +29.6 ps | run 16 final; runs/llc_slice_flat.rst |
-| llc_slice global route and repair | 0 gcells over, 0 ps | 0 over; setup SS -98.0 ps (TNS -52.3 ns); hold SS -40.4 ps, FF -30.5 ps | global route run 16 |
-| llc_slice detailed route | 0 markers | 82 markers after round 5, all on the clock trunk's via stacks to M5 (round 6 was killed for memory at 48.9 GB) | route of global route run 16 (972856f), runs/llc_slice_route.rst |
-| llc_slice routed, extracted | 0 ps | sign-off: setup SS -124.1 ps (TNS -93.1 ns), TT -17.1 ps; hold SS -67.0 ps, FF -45.4 ps; no ECO | run 16 final (972856f), runs/llc_slice_signoff.rst |
-| llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 16's final database: slack and electrical open, placement, grid, macros, structure, equiv, power, ir, corners, parasitics, rebuilt pass; see runs/llc_slice_signoff.rst | `signoff/pending` |
-| Flat timing, both levels | 0 ps at SS and FF | SS setup -193.4 ps, hold -62.3 ps; FF setup +22.5 ps, hold -36.8 ps | run 16 final, runs/llc_slice_flat.rst |
+| Top's register mean clock arrival, SS | 700 ps | 715.4 ps routed (658.4 ps at global route) | run 18 final, no ECO (54f4b45), runs/llc_slice_route.rst |
+| Banks' registers against the top's mean | 15 ps at SS and FF | by the bank's view: SS -1.9 to +24.9 ps, FF +8.4 to +21.8 ps (banks 2 to 5 over at SS); flat: SS +22.8 to +49.3 ps, FF +19.2 to +32.0 ps; pending | run 18 final; runs/llc_slice_flat.rst |
+| llc_slice global route and repair | 0 gcells over, 0 ps | 0 over; setup SS -74.6 ps (TNS -21.1 ns); hold SS -33.6 ps, FF -23.6 ps | global route run 18 (43a2eeb), runs/llc_slice_cts.rst |
+| llc_slice detailed route | 0 markers | 81 markers after round 4, all 'rect only' on the clock trunk's via stacks (M5, M6); round 5 was killed for memory at 48.6 GB in a first try | route of global route run 18 (54f4b45), runs/llc_slice_route.rst |
+| llc_slice routed, extracted | 0 ps | sign-off: setup SS -121.8 ps (TNS -94.5 ns), TT -6.8 ps; hold SS -41.4 ps, TT -35.4 ps, FF -32.3 ps; no ECO | run 18 final (54f4b45), runs/llc_slice_signoff.rst |
+| llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 18's final database: slack, clocks, electrical, routing, goals and record open, every other check passes (drc: see runs/llc_slice_signoff.rst) | `signoff/pending` |
+| Flat timing, both levels | 0 ps at SS and FF | SS setup -150.9 ps, hold -31.4 ps; FF setup +36.4 ps, hold -18.9 ps | run 18 final, runs/llc_slice_flat.rst |
 | Idle over sustained standard-cell power, SS | 15% | 14.2% (final databases of run 16, no ECO, and the bank's rebuild) | runs/power_final.rst |
-| Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.42%, VSS 2.53% (an older final database) | `scripts/ir_combined.py`, runs/llc_slice_route.rst |
+| Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.81%, VSS 2.71% (sign-off ir with each bank at its own run's 46.92 mW: 2.00% and 2.08% across the slice) | `scripts/ir_combined.py` on both sign-off runs, runs/llc_slice_signoff.rst |
 | SLVT share | 25% | 1.77% of the slice's cells (run 16's final databases); bank 0% | runs/power_final.rst |
 | Scan shift through every chain | every chain | 56 of 56 chains, 40,814 flops (run 16's final netlists, no ECO); bank 4 of 4 | `make slice-scan-final`, `make bank-scan` |
 | No control output unknown after reset | none | none | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.67% / 99.38% | sign-off coverage (e1c1904's bench on the RTL of 4d49aaf) |
-| Mutants | 26 of 30, 14 of 20 | bank 27 and 17 (own bench); slice 26 and 14, both at the limit (the RTL of 4d49aaf draws its own 30 and 20; survivors in `signoff/pending`, slice_mutants) | sign-off mutants (e1c1904), runs/ci_time.rst |
+| Mutants | 26 of 30, 14 of 20 | bank 27 and 17 (own bench); slice 26 and 14, both at the limit (the RTL of 4d49aaf draws its own 30 and 20; survivors in `signoff/pending`, slice_mutants) | sign-off mutants (run 18's sign-off; CI of 87e1137), runs/ci_time.rst |
 
 ## RTL
 
