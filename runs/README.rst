@@ -385,14 +385,19 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - not read
      - llc_slice_place.rst, run 17; llc_slice_cts.rst, run 17
    * - llc_slice, the mended RTL with the replay reservations (4d49aaf), run 17's scripts (run 18)
-     - global route (first session); stopped in its repair with the session
-     - -26.9 placed, -89.4 after the tree, -114.9 at global route
-     - -1,705 placed, -69,843 after the tree, -73,297 at global route
-     - -57.2 after the tree (FF -40.6); -115.8 at global route (FF -64.6)
+     - global route and its repair (resumed from the saved first global route), detailed route
+       (rounds 0 to 4; round 5 killed for memory in the first try), extraction, final without
+       ECO, hand-off views, sign-off, flat timing
+     - -26.9 placed, -89.4 after the tree, -114.9 at global route, -74.6 after its repair,
+       -103.2 extracted, -121.8 at sign-off
+     - -1,705 placed, -69,843 after the tree, -21,063 after repair, -52,528 extracted, -94,480
+       at sign-off
+     - -23.6 after repair (SS -33.6); -42.2 extracted (SS -57.0); sign-off FF -32.3 (SS -41.4)
      - 0
-     - not run
+     - 32,085 after round 0, 81 after round 4 (all on the clock trunk)
      - not read
-     - llc_slice_place.rst, run 18; llc_slice_cts.rst, run 18
+     - llc_slice_place.rst, run 18; llc_slice_cts.rst, run 18; llc_slice_route.rst;
+       llc_slice_signoff.rst; llc_slice_flat.rst
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

@@ -130,7 +130,7 @@ at the end if one did (CI times: runs/ci_time.rst).
 Stages, one target each, redone when an input's content changes: `make bank-synth`, `bank-place`, `bank-cts`,
 `bank-groute`, `bank-route`, `bank-eco`, `bank-vt`, `bank-final`, `bank-abstract`, `slice-synth`, `slice-place`, `slice-cts`, `slice-groute`, `slice-route`,
 `slice-eco`, `slice-final`; `flat-sta`; `handoff` and `views` (the hand-off for chip integration,
-doc/integration.rst). `SLICE_FINAL_FROM=5_2_route` builds the slice's final database from the detailed route without the ECO and Vt stages (how run 16's was built). `make signoff` builds every level from a clean checkout and runs
+doc/integration.rst). `SLICE_FINAL_FROM=5_2_route` builds the slice's final database from the detailed route without the ECO and Vt stages (how runs 16 and 18 were built). `make signoff` builds every level from a clean checkout and runs
 `signoff run` on the bank, then on the slice. `build/` may be a link to a folder elsewhere.
 
 Own checks beside sign-off: `tests/scan_shift/check.sh` and `check_slice.sh` (a pattern through
