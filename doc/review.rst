@@ -387,8 +387,8 @@ Defects found after layout
 
 Defects of the laid-out RTL (run 16, RTL of 52e84cc), each shown at the slice's
 ports and traced in the RTL. Each row's test fails on the RTL before its decision
-and passes after it. The mended RTL has not been through a whole layout pass
-(runs/README.rst, runs 17 and 18).
+and passes after it. The mended RTL was laid out in run 18 and signed off there, not passing
+(runs/README.rst, run 18; runs/llc_slice_signoff.rst, last section).
 
 .. list-table::
    :header-rows: 1
@@ -411,10 +411,11 @@ and passes after it. The mended RTL has not been through a whole layout pass
        as ``ahb_hreadyout`` is ORed with its own. The pin-to-port paths are
        bounded by one ``clk`` period less the port's output budget (566 ps
        and 426 ps in func).
-     - ``tests/top_ports/run.sh ready_reset``; the new paths in run 17
-       (runs/llc_slice_cts.rst)
-     - pass (top_ports); timing open: ``rst_n`` to ``mem_fill_ready`` -31.0 ps
-       after the tree in run 17
+     - ``tests/top_ports/run.sh ready_reset``; the new paths in runs 17 and 18
+       (runs/llc_slice_cts.rst, runs/llc_slice_route.rst)
+     - pass (top_ports); timing met on run 18's final database: ``rst_n`` to
+       ``mem_fill_ready`` +74.4 ps, to ``req_ready`` +303.4 ps at SS (OpenSTA
+       on the extracted top with the bank's SS view, func.sdc)
    * - PR-2
      - A master starts an AHB-Lite transfer in the first or second ``hclk``
        cycle after ``hresetn`` rises. The port's synchronised reset, still
