@@ -440,9 +440,9 @@ and passes after it. The mended RTL was laid out in run 18 and signed off there,
      - One OR, ``scan_en | test_mode``, in llc_slice feeds the test enable of
        every clock gate instance of the top; the floorplan stage connects SE
        of every inferred gate to that net, found from the RTL's gates.
-     - ``tests/top_ports/run.sh test_mode`` (the 44 gate instances, RTL); run
-       17's floorplan connects SE of all 82 inferred gates to ``gate_test_en``
-       (its log, FLW-0204)
+     - ``tests/top_ports/run.sh test_mode`` (the 44 gate instances, RTL); the
+       floorplans of runs 17 and 18 connect SE of all 82 inferred gates to
+       ``gate_test_en`` (their logs, FLW-0204)
      - pass (top_ports); no capture test on a netlist with inferred gates
    * - DP-1
      - A READ miss is out on ``mem_req`` when ``rst_n`` pulses low; the
