@@ -377,8 +377,8 @@ Final database of run 18 (RTL 4d49aaf), without the ECO stage
 Sign-off of run 18's final database (runs/llc_slice_route.rst, last section) at commit 54f4b45,
 in the same session as the bank's sign-off of its rebuild (runs/llc_bank_signoff.rst: SIGNOFF
 PASS, which the levels check reads), with the hand-off views of this database committed
-(views/, 2e65186). Three runs side by side, 22:54 to 23:55 UTC (signoff 1.6d), so that every
-check ran once: (a) ``--only function,logic,timing,project,placement,macros,grid,antenna,power,ir
+(views/, 2e65186). Three runs side by side from 22:54 UTC (signoff 1.6d), so that every check
+would run once: (a) ``--only function,logic,timing,project,placement,macros,grid,antenna,power,ir
 -j 7`` (build/signoff/llc_slice), (b) ``--only routing,lvs -j 4``
 (build/signoff/llc_slice_rl), (c) ``--only drc -j 3`` (build/signoff/llc_slice_drc). Run (a)::
 
@@ -417,6 +417,11 @@ Each check's first line, run (a)::
     OPEN  goals        5 of 6 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     OPEN  record       0 of 1 items passed, 0 s
+
+Run (a) took 2,152 s, run (b) 2,330 s. Run (c), drc, did not finish: at three windows at a time
+it had reached window 196 of the deck's windows after 66 minutes (run 16's drc had run on 682
+windows in 3,340 s on more cores), and it was stopped with the session, so drc has no verdict on
+run 18's GDS; it stands in ``signoff/pending`` (slice_drc).
 
 Run (b)::
 
