@@ -420,7 +420,7 @@ Each check's first line, run (a)::
 
 Run (a) took 2,152 s, run (b) 2,330 s. Run (c), drc, did not finish: at three windows at a time
 it had reached window 196 of the deck's windows after 66 minutes (run 16's drc had run on 682
-windows in 3,340 s on more cores), and it was stopped with the session, so drc has no verdict on
+windows in 3,340 s in a run of its own), and it was stopped with the session, so drc has no verdict on
 run 18's GDS; it stands in ``signoff/pending`` (slice_drc).
 
 Run (b)::
