@@ -137,3 +137,8 @@ of 20, both at the limit), ci-signoff-bank at 689 s, ci-flow at 1,020 s, test-ci
 (with ``tests/top_ports`` and the longer latency run). The first CI of the mended RTL (0975c57,
 before the REPAIR path's stream test) had failed the slice's mutants at 25 of 30; tests that
 see the survivors were added before this run (the review table, DP-3).
+
+``.ci/run`` on a clean clone of 7e911ac (the same RTL; run 18's views, records and the route
+stage's round limit), empty HOME, ``CI_JOBS=8``, beside sign-off's drc deck (three KLayout jobs)
+and two Icarus scan-shift runs: **848 s, every part passed**; ci-signoff-slice ended at 511 s
+(mutants 509 s), ci-signoff-bank at 590 s, ci-flow at 815 s, test-ci at 848 s.
