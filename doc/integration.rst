@@ -454,13 +454,13 @@ Scan
 ====
 
 - Mux-D scan flops (SDFH) replace every flop but the reset synchronisers. 56 chains,
-  ``scan_in[55:0]`` to ``scan_out[55:0]``, 40,814 flops (final netlist of run 16, ``make
+  ``scan_in[55:0]`` to ``scan_out[55:0]``, 40,907 flops (final netlist of run 18, ``make
   slice-scan-final``):
 
   - bits 0 to 31: bank b chain c at bit 4b + c; four chains a bank of 661 flops each (bank run 8).
-  - bits 32 to 54: the top's chains on ``clk``, 852 flops each and 832 in bit 54.
-  - bit 55: the top's chain on ``hclk``, the AHB block's flops: 86 in run 16, 87 with the current
-    RTL's AHB hold register (run 17's placement, its chains).
+  - bits 32 to 54: the top's chains on ``clk``, 856 flops each and 836 in bit 54.
+  - bit 55: the top's chain on ``hclk``, the AHB block's 87 flops (86 before the AHB hold
+    register).
 
 - ``scan_en`` high shifts every chain. The clock gates pass the clock while ``scan_en`` or
   ``test_mode`` is high; the SRAMs' chip enables are held off while ``scan_en`` is high.
@@ -468,13 +468,14 @@ Scan
   and holds it for the whole session. The shift SDC holds it low (the gates open under
   ``scan_en``).
 - Shift clock: ``clk`` and ``hclk`` at 10 ns (100 MHz), 3 ns outside the slice on every port.
-  The longest chain (852 flops) loads in 8.52 us.
+  The longest chain (856 flops) loads in 8.56 us.
 - Chains are stitched by location and ordered by clock leaf, latest first, so that a flop's scan
   input comes from a flop clocked no earlier than itself.
-- Shift through every chain passed on the final netlists of run 16 (RTL 52e84cc, without the
-  ECO stage) and of the bank's rebuild: 56 of 56 chains, 40,814 flops, 1,141 s in Icarus (``make
-  slice-scan-final``); the copy with chain 32 broken fails as it must.
-- Scan ports sit on the west and east edges on M6 (run 16's final database; the plan lets them
+- Shift through every chain passed on the final netlists of run 18 (RTL 4d49aaf, without the
+  ECO stage) and of the bank's rebuild: 56 of 56 chains, 40,907 flops, 1,222 s in Icarus
+  (``tests/scan_shift/check_slice.sh``, the script of ``make slice-scan-final``); the copy with
+  chain 32 broken fails as it must.
+- Scan ports sit on the west and east edges on M6 (run 18's final database; the plan lets them
   stay there), each bank's beside its row; the hclk chain's two on the north edge.
 
 Estimates: the SRAM's typical-only view

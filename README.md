@@ -31,7 +31,7 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   repair, routed to round 4 (81 markers left, all on the clock trunk's via stacks), extracted and
   finished without the ECO stage (`SLICE_FINAL_FROM=5_2_route`, scripts of 54f4b45), then
   signed off (runs/llc_slice_route.rst, runs/llc_slice_signoff.rst, last sections). The layout
-  rows below are of run 18 but where a row names run 16 (power, SLVT share, scan). Sign-off: slack, clocks, electrical, routing, goals and record open;
+  rows below are of run 18 but where a row names run 16 (power, SLVT share). Sign-off: slack, clocks, electrical, routing, goals and record open;
   drc not finished (stopped with the session; pending); every other check passes, levels and
   lvs among them.
 - The worst paths start at the memory fill ports, whose bits each load eight registers along the
@@ -46,8 +46,7 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   clock slew, slew on 160 pins (the ECO stage's repair, never finished on a route), the clock
   trunk's via stacks to M5, flat timing (-150.9 ps at SS), the banks' clock arrival against the
   top's (up to +24.9 ps at SS by the views), the hit latency while rekeying (21 cycles against
-  17: the engine's moves delay a lone hit, the plan, Rekeying). Scan shift has not been run on
-  run 18's netlists.
+  17: the engine's moves delay a lone hit, the plan, Rekeying).
 
 What is open stands in `signoff/pending`, one row an item with its best figure and cause. The
 history of every run is in runs/ (runs/README.rst, the run table); the targets table with each
@@ -87,7 +86,7 @@ run 8; the slice's layout from the run named.
 | Idle over sustained standard-cell power, SS | 15% | 14.2% (final databases of run 16, no ECO, and the bank's rebuild) | runs/power_final.rst |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.81%, VSS 2.71% (sign-off ir with each bank at its own run's 46.92 mW: 2.00% and 2.08% across the slice) | `scripts/ir_combined.py` on both sign-off runs, runs/llc_slice_signoff.rst |
 | SLVT share | 25% | 1.77% of the slice's cells (run 16's final databases); bank 0% | runs/power_final.rst |
-| Scan shift through every chain | every chain | 56 of 56 chains, 40,814 flops (run 16's final netlists, no ECO); bank 4 of 4 | `make slice-scan-final`, `make bank-scan` |
+| Scan shift through every chain | every chain | 56 of 56 chains, 40,907 flops (run 18's final netlists, no ECO); bank 4 of 4 | `make slice-scan-final` (`tests/scan_shift/check_slice.sh`, run 18), `make bank-scan` |
 | No control output unknown after reset | none | none | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.67% / 99.38% | sign-off coverage (e1c1904's bench on the RTL of 4d49aaf) |
 | Mutants | 26 of 30, 14 of 20 | bank 27 and 17 (own bench); slice 26 and 14, both at the limit (the RTL of 4d49aaf draws its own 30 and 20; survivors in `signoff/pending`, slice_mutants) | sign-off mutants (run 18's sign-off; CI of 87e1137), runs/ci_time.rst |
