@@ -443,3 +443,8 @@ The global route's repair had left -74.6 ps, hold SS -33.6 ps and FF -23.6 ps (r
   and to ``mem_fill_ready`` beside ``hresetn`` to ``ahb_hreadyout``.
 
 runs/llc_slice_layout.png is this final database (flow/llc_slice/common.tcl, slice_image).
+
+Scan shift on this final database (``tests/scan_shift/check_slice.sh``, in Icarus, beside CI and
+the drc run): the bank 4 chains, 2,644 flops, 29 s, SCAN PASS; the slice 56 chains, 40,907 flops
+(top chains of 856 flops, 836 in bit 54, 87 in the hclk chain), 1,222 s, SCAN PASS; the copy with
+chain 32 broken fails (chain 32 does not shift), as the bank's copy with chain 1 broken does.
