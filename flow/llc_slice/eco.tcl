@@ -1,10 +1,11 @@
-# llc_slice ECO on the routed top: slew, setup and hold repair on extracted parasitics at SS and
-# FF, only what the repair changed routed again, then antennas. Routing the whole top again, as
-# the bank's ECO does, would take over an hour and 47 GB.
+# llc_slice ECO on the routed top, first session: slew, setup and hold repair on extracted
+# parasitics at SS and FF, the trunk's nets under a rule that routes clean, and guides for every
+# changed net (5_3_eco_groute.odb). The second session (flow/llc_slice/eco_route.tcl) lays the
+# detailed route again over the whole top from those guides.
 #
 # Parasitics: 5_2_route.spef, extracted from the routed database in a session of its own
-# (flow/llc_slice/extract.tcl) and read here at each corner. The procedure (flow/common/eco.tcl)
-# was proved on the routed bank (runs/llc_bank_route.rst, Incremental ECO trial).
+# (flow/llc_slice/extract.tcl) and read here at each corner. New nets have none, so the repair
+# times them without wire (EST-0027).
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
@@ -22,17 +23,11 @@ set_dont_use $slice_dont_use
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
-# Margins, ps, on extracted parasitics. The wires of every untouched net stay as they are, so
-# only the repaired nets' new routes move the timing; hold keeps the global-route repair's 15 ps
-# for the scan ports (runs/llc_slice_route.rst).
+# Margins, ps, on extracted parasitics; the route laid again from the same guides moves the
+# untouched nets' wires little (run 18's route ran to the same counts twice). Hold keeps the
+# global-route repair's 15 ps for the scan ports (runs/llc_slice_route.rst).
 set eco_setup_margin 5
 set eco_hold_margin 15
-# Search-and-repair rounds for the changed nets; the router stops once clean
-set eco_droute_iterations 20
-# Times the router may stop on a pin without access (DRT-1231) before the stage fails
-set eco_droute_retries 3
-# Rounds of antenna repair, each followed by a detailed route of its diodes' nets
-set eco_antenna_rounds 3
 
 eco_read_spef $build_dir/5_2_route.spef {ss ff}
 cts_report_corners [file rootname [slice_report_file eco_before timing]]
@@ -62,48 +57,64 @@ set clk_root [[$block findBTerm [get_full_name [lindex [get_property [get_clocks
 $clk_root setNonDefaultRule NULL
 eco_destroy_wires $block [list [$clk_root getName]]
 
-# Nets of the unchanged cells beside a new, moved or resized one are routed again with the
-# touched nets (flow/common/eco.tcl, eco_neighbour_nets): the route of global route run 15's ECO
-# stopped three times on DRT-1231 at SI and SE pins of untouched flops next to new buffers.
-set eco_neighbour_halo_um 0.5
-set result [eco_incremental_end $block $state $eco_neighbour_halo_um]
-check_placement -verbose
-slice_save 5_3_eco_groute
-
-# The router keeps every wired net as it is in its first rounds and routes those without wire; a
-# pin without access (DRT-1231) on a kept net takes that net's wire too. Holding the kept nets as
-# special wiring (eco_route_held) did not serve on the bank: 21 markers after twenty rounds, then
-# the router stopped with a segmentation fault while writing access points back (the bank's route
-# record, Incremental ECO trial).
-set route [eco_detailed_route $block $build_dir/reports/eco_droute $eco_droute_retries \
-  -output_drc [slice_report_file eco drc] -droute_end_iter $eco_droute_iterations -verbose 1]
-
-# Antennas on the new routes. The kit's technology LEF has no antenna rules today, so this
-# finds none; a diode that repair_antennas adds takes its net's wire, which the router routes again.
-set antennas [check_antennas -report_file [slice_report_file eco antenna]]
-for {set round 1} {$antennas > 0 && $round <= $eco_antenna_rounds} {incr round} {
-  repair_antennas
-  eco_detailed_route $block $build_dir/reports/eco_droute_antenna$round $eco_droute_retries \
-    -output_drc [slice_report_file eco drc] -droute_end_iter $eco_droute_iterations -verbose 1
-  set antennas [check_antennas -report_file [slice_report_file eco antenna]]
+# The trunk's nine nets under clk_trunk_2w2s left the route of global route run 18 its 81
+# markers, all 'rect only' on M5 and M6 where a double-width wire meets its via stack down to a
+# repeater (runs/llc_slice_route.rst). Each net runs 64 to 135 um on M7 and at most 7 um on M5
+# and M6 together, so a rule of default width on M5 and M6, double width on M7 and double
+# spacing on all three keeps the trunk's resistance; the nets' wires go and are routed again.
+set trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clk_trunk_2w2s"} {
+    lappend trunk_nets $net
+  }
 }
-set markers [eco_route_markers [slice_report_file eco drc]]
+set tech [ord::get_db_tech]
+set unit [$tech getDbUnitsPerMicron]
+set widths {}
+set spacings {}
+foreach name {M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  lappend widths $name [expr {($name eq "M7" ? 2.0 : 1.0) * [$layer getWidth] / $unit}]
+  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $unit}]
+}
+create_ndr -name clk_trunk_m7w2s -width $widths -spacing $spacings
+set trunk_rule [$block findNonDefaultRule clk_trunk_m7w2s]
+set trunk_names {}
+foreach net $trunk_nets {
+  $net setNonDefaultRule $trunk_rule
+  lappend trunk_names [$net getName]
+}
+utl::info FLW 395 "trunk rule clk_trunk_m7w2s on [llength $trunk_names] nets"
+eco_destroy_wires $block $trunk_names
+
+# Legalise the new and resized cells with every other cell LOCKED, and close the incremental
+# global route, which lays guides for the touched nets; every other net keeps the guides of the
+# global route that the detailed route was made from. The detailed route is then laid again over
+# the whole top from these guides (flow/llc_slice/eco_route.tcl), in a session of its own: an
+# incremental route on this top restarted from its round 0 after each DRT-1231 on an untouched scan
+# pin, about 53 minutes a run (the route record, ECO of global route run 15's route), and the
+# full route from guides ran the same rounds to the same counts twice (run 18's route).
+eco_detailed_placement $block [dict get $state before]
+set touched [eco_touched_nets $block [dict get $state before] [dict get $state before_nets]]
+global_route -end_incremental
+check_placement -verbose
+
+# Every net that the router will route needs a guide
+set missing {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    lappend missing [$net getName]
+  }
+}
+if {[llength $missing]} {
+  utl::error FLW 396 "[llength $missing] routable nets without guides after the incremental global route, first [lrange $missing 0 9]"
+}
 
 set out [open $build_dir/reports/eco.txt w]
-puts $out "eco_nets_touched [dict get $result touched]"
-puts $out "eco_wires_destroyed_before_groute [dict get $result destroyed]"
-puts $out "eco_nets_unrouted_after_groute [llength [dict get $result unrouted]]"
-puts $out "eco_kept_nets_guides_cleared [dict get $result kept_guides_cleared]"
-puts $out "eco_neighbour_nets_routed_again [dict get $result neighbours]"
-puts $out "eco_droute_runs [dict get $route runs]"
-puts $out "eco_untouched_nets_taken [llength [dict get $route untouched_taken]]"
-puts $out "route_drc_violations $markers"
-puts $out "antenna_violating_nets $antennas"
+puts $out "eco_nets_touched [llength $touched]"
+puts $out "eco_trunk_nets_rule_changed [llength $trunk_names]"
 close $out
-
-# A stage that leaves markers or antenna violations fails; its database is kept for a look
-if {$markers > 0 || $antennas > 0} {
-  slice_save 5_3_eco_failed
-  utl::error FLW 370 "ECO left $markers router markers and $antennas antenna violations (5_3_eco_failed.odb)"
-}
-slice_save 5_3_eco
+slice_save 5_3_eco_groute

@@ -134,15 +134,24 @@ $(SLICE_BUILD)/5_2_route.spef: $(SLICE_BUILD)/5_2_route.odb $(SLICE_COMMON) $(SL
 		|| { tail -25 $(SLICE_BUILD)/logs/extract_route.log; exit 1; }
 	cat $(SLICE_BUILD)/logs/extract_route.time $(SLICE_BUILD)/reports/5_2_route_extracted_timing.ss.txt $(SLICE_BUILD)/reports/5_2_route_extracted_timing.ff.txt
 
-# ECO: slew, setup and hold repair on those parasitics, only the changed nets routed again, the
-# antenna check; the stage fails while router markers or antenna violations remain
-$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/5_2_route.spef $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
+# ECO, first session: slew, setup and hold repair on those parasitics, the trunk's rule, and the
+# incremental global route's guides for the changed nets
+$(SLICE_BUILD)/5_3_eco_groute.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/5_2_route.spef $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
 		$(call hashes,$(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/hold.tcl flow/common/eco.tcl flow/common/cts.tcl $(SLICE_FLOW)/report.tcl)
 	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/eco.time \
 		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
 		$(SLICE_FLOW)/eco.tcl > $(SLICE_BUILD)/logs/eco.log 2>&1 \
 		|| { tail -25 $(SLICE_BUILD)/logs/eco.log; exit 1; }
 	cat $(SLICE_BUILD)/logs/eco.time $(SLICE_BUILD)/reports/eco.txt $(SLICE_BUILD)/reports/eco_repaired_timing.ss.txt $(SLICE_BUILD)/reports/eco_repaired_timing.ff.txt
+
+# ECO, second session: the detailed route again over the whole top from those guides; the stage
+# fails while router markers or antenna violations remain (5_3_eco_failed.odb is then kept)
+$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_3_eco_groute.odb $(SLICE_COMMON) $(call hashes,$(SLICE_FLOW)/eco_route.tcl)
+	$(SLICE_ENV) $(SLICE_TIME) -o $(SLICE_BUILD)/logs/eco_route.time \
+		openroad -threads $(SLICE_THREADS) -no_init -no_splash -exit \
+		$(SLICE_FLOW)/eco_route.tcl > $(SLICE_BUILD)/logs/eco_route.log 2>&1 \
+		|| { tail -25 $(SLICE_BUILD)/logs/eco_route.log; exit 1; }
+	cat $(SLICE_BUILD)/logs/eco_route.time $(SLICE_BUILD)/reports/eco.txt
 
 # Vt swap: chosen on the ECO's extraction (flow/llc_slice/vt.tcl, which writes 5_3_eco.spef),
 # put onto the ECO's database as read in a second session (flow/common/vt_apply.tcl)
