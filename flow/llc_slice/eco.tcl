@@ -1,4 +1,4 @@
-# llc_slice ECO on the routed top, first session: slew, setup and hold repair on extracted
+# llc_slice ECO on the routed top, first session: slew and hold repair on extracted
 # parasitics at SS and FF, the trunk's nets under a rule that routes clean, and guides for every
 # changed net (5_3_eco_groute.odb). The second session (flow/llc_slice/eco_route.tcl) lays the
 # detailed route again over the whole top from those guides.
@@ -23,10 +23,9 @@ set_dont_use $slice_dont_use
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
-# Margins, ps, on extracted parasitics; the route laid again from the same guides moves the
-# untouched nets' wires little (run 18's route ran to the same counts twice). Hold keeps the
-# global-route repair's 15 ps for the scan ports (runs/llc_slice_route.rst).
-set eco_setup_margin 5
+# Hold margin, ps, on extracted parasitics: the global-route repair's 15 ps for the scan ports
+# (runs/llc_slice_route.rst); the route laid again from the same guides moves the untouched nets'
+# wires little (run 18's route ran to the same counts twice).
 set eco_hold_margin 15
 
 eco_read_spef $build_dir/5_2_route.spef {ss ff}
@@ -40,10 +39,15 @@ set state [eco_incremental_begin $block]
 # that end setup misses also capture hold paths from the scan and fill ports (the route record,
 # ECO of that route).
 
-# Slew first, then setup at SS, then hold at SS and FF with scan_en free, so that shift paths
-# are repaired too (as after the tree and the global route)
+# Slew first, then hold at SS and FF with scan_en free, so that shift paths are repaired too (as
+# after the tree and the global route). No setup repair: on run 18's route it took setup SS from
+# -103.2 to -98.7 ps (947 cells resized, 868 of them to a faster Vt, on the fill ports' shared
+# fan-out among others) and hold SS from -57.0 to -110.6 ps before hold repair (-82.1 ps, TNS
+# -37.5 ns, after 952 hold buffers; FF -42.2 to -49.2 ps). The worst misses either way are at the
+# fill ports' registers, where one fan-out feeds registers that miss setup and others that miss
+# hold, and port registers' clocks lie up to 66.2 ps from the mean at SS (sign-off's clocks check
+# on run 18): that is the clock tree's and the placement's to mend, not the ECO's.
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 slice_repair_hold $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
