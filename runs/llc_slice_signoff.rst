@@ -457,3 +457,27 @@ VDD 2.00%, VSS 2.08% across the slice (397 mW in all); with the bank's own drop
 of the CI run (``signoff/pending``, slice_mutants). Figures of run (a): ``synth_cells=69739
 cell_area_um2=15363 setup_slack_ns=-0.12182 hold_slack_ns=-0.041439 timed_endpoints=87554
 exceptions=23 power_mw=396.73``.
+
+
+drc of run 18's GDS, in a run of its own
+----------------------------------------
+
+``signoff run signoff/llc_slice.toml --only drc -j 14 --out build/signoff/llc_slice_drc`` at
+commit 767cccb (the same GDS; only records had changed), 00:55 to 01:36 UTC, beside a
+one-thread OpenROAD session and, from 01:12, the ECO's repair session (runs/llc_slice_route.rst)::
+
+    FAIL  drc          3 of 8 items passed, 2439 s
+        fail rule/M5.AUX.3: 36 of 'M5 may not bend' at (311.95, 278.25) in llc_slice, (311.98, 278.25) in llc_slice, (312.82, 280.88) in llc_slice and 33 more; stock blocks have none
+        fail rule/M5.W.3: 12 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (311.96, 278.20) in llc_slice, (308.22, 169.96) in llc_slice, (308.03, 235.96) in llc_slice and 9 more; stock blocks have none
+        fail rule/M6.AUX.3: 8 of 'M6 may not bend' at (308.27, 373.82) in llc_slice, (308.27, 373.86) in llc_slice, (308.02, 440.58) in llc_slice and 5 more; stock blocks have none
+        fail rule/M6.W.3: 40 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (307.89, 321.94) in llc_slice, (308.59, 307.41) in llc_slice, (308.02, 307.41) in llc_slice and 37 more; stock blocks have none
+        fail rule/M7.W.3: 6 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (311.12, 278.26) in llc_slice, (311.12, 277.81) in llc_slice, (308.24, 310.32) in llc_slice and 3 more; stock blocks have none
+        note: the deck ran on 682 of the die's 3410 windows; --seed draws others
+        note: 1055444 markers lie in 18 rules that stock blocks break too, and are not judged
+
+All 102 markers of the five rules (drc/violations.txt of the run) lie at x 307.7 to 312.8 um,
+between y 169 and 542 um: the clock trunk's column, where the trunk's rule (twice the width and
+spacing on M5 to M7) draws the only double-width wires of the top and their via stacks, and
+where the router left its 81 'rect only' markers. Run 16's GDS, whose route left 82 such
+markers, passed drc on its 682 windows, which did not hold these spots. drc
+stands in ``signoff/pending`` (llc_slice:drc), with the trunk's rule as its cause.
