@@ -63,9 +63,12 @@ eco_destroy_wires $block [list [$clk_root getName]]
 
 # The trunk's nine nets under clk_trunk_2w2s left the route of global route run 18 its 81
 # markers, all 'rect only' on M5 and M6 where a double-width wire meets its via stack down to a
-# repeater (runs/llc_slice_route.rst). Each net runs 64 to 135 um on M7 and at most 7 um on M5
-# and M6 together, so a rule of default width on M5 and M6, double width on M7 and double
-# spacing on all three keeps the trunk's resistance; the nets' wires go and are routed again.
+# repeater (runs/llc_slice_route.rst), and sign-off's drc found 102 markers on the same column
+# (runs/llc_slice_signoff.rst): the deck forbids a wire whose width is an even multiple of the
+# layer's minimum (M5.W.3, M6.W.3, M7.W.3, at the ends of the vertical M7 wires too) and any bend
+# (M5.AUX.3, M6.AUX.3), which a wide wire makes where it meets a via. The nets go to a rule of the
+# default width and double spacing on M5 to M7, and their wires are routed again. Each net runs
+# 64 to 135 um on M7 (at most 7 um on M5 and M6), so the trunk's wire resistance doubles.
 set trunk_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -79,17 +82,17 @@ set widths {}
 set spacings {}
 foreach name {M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {($name eq "M7" ? 2.0 : 1.0) * [$layer getWidth] / $unit}]
+  lappend widths $name [expr {double([$layer getWidth]) / $unit}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $unit}]
 }
-create_ndr -name clk_trunk_m7w2s -width $widths -spacing $spacings
-set trunk_rule [$block findNonDefaultRule clk_trunk_m7w2s]
+create_ndr -name clk_trunk_1w2s -width $widths -spacing $spacings
+set trunk_rule [$block findNonDefaultRule clk_trunk_1w2s]
 set trunk_names {}
 foreach net $trunk_nets {
   $net setNonDefaultRule $trunk_rule
   lappend trunk_names [$net getName]
 }
-utl::info FLW 395 "trunk rule clk_trunk_m7w2s on [llength $trunk_names] nets"
+utl::info FLW 395 "trunk rule clk_trunk_1w2s on [llength $trunk_names] nets"
 eco_destroy_wires $block $trunk_names
 
 # Legalise the new and resized cells with every other cell LOCKED, and close the incremental
