@@ -620,8 +620,9 @@ tap to bank clock pins      2 x 50 um INVx13 LVT at the tap, on the spine's cent
 ==========================  ========  =============================================
 
 Six inverters from the pin to each tap, 563 um of wire to each bank pin. The
-trunk's nets carry a non-default rule of twice the width and spacing on M5 to
-M7. LVT INVx13 every 103 to 136 um is the fastest of the cells tried from the
+trunk's nets carry a non-default rule of twice the spacing on M5 to M7, at the
+default width: the kit's rule deck forbids widths at even multiples of the minimum
+and bends, which wider wires make at their vias. LVT INVx13 every 103 to 136 um is the fastest of the cells tried from the
 north edge to row 3 on placement estimates (0.40 ps/um at SS, against 0.50 for
 RVT INVx13 and 0.53 to 0.63 for RVT BUFx24); the trunk is shared, so its own
 FF/SS ratio does not enter the balance.

@@ -568,9 +568,11 @@ proc cts_sinks_to_taps {iterms taps tap_nets} {
   return $moved
 }
 
-# A non-default rule at twice the width and spacing of each layer from first to last, put on the
-# nets: the trunk's long wires get half the resistance, and their neighbours' coupling less
-proc cts_wide_rule {block name first last nets} {
+# A non-default rule of the default width and twice the spacing on each layer from first to last,
+# put on the nets: their neighbours' coupling less. The width stays: ASAP7's deck forbids a wire
+# whose width is an even multiple of the layer's minimum, and any bend, which a wider wire makes
+# where it meets a via (102 drc markers on run 18's trunk at twice the width, runs/llc_slice_signoff.rst).
+proc cts_spaced_rule {block name first last nets} {
   set tech [ord::get_db_tech]
   set unit [$tech getDbUnitsPerMicron]
   set widths {}
@@ -580,7 +582,7 @@ proc cts_wide_rule {block name first last nets} {
     if {[$layer getType] ne "ROUTING"} continue
     if {[$layer getName] eq $first} { set on 1 }
     if {$on} {
-      lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $unit}]
+      lappend widths [$layer getName] [expr {double([$layer getWidth]) / $unit}]
       lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $unit}]
     }
     if {[$layer getName] eq $last} { set on 0 }

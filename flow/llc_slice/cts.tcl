@@ -34,13 +34,14 @@ foreach iterm [$root_net getITerms] {
 # every 140 um at most: on this floorplan, chains from the north edge to row 3 gave 0.40 ps/um at
 # SS against 0.50 for RVT INVx13 and 0.53 to 0.63 for RVT BUFx24 (design plan, "The top's clock tree"). The
 # trunk is shared by the banks and the top's registers, so its own FF/SS ratio does not enter
-# their balance. Twice the width and spacing on M5 to M7 halves its wires' resistance.
+# their balance. Twice the spacing on M5 to M7 (flow/common/cts.tcl, cts_spaced_rule); the route
+# of run 18 laid its long wires on M7.
 set rows [cts_pin_rows $block $banks]
 set taps [lmap row $rows { lrange $row 0 2 }]
 set tap_nets [cts_trunk $block $root_net $taps INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L 140 clk_trunk]
 set moved [cts_sinks_to_taps $sinks $taps $tap_nets]
 utl::info FLW 363 "clock pins moved to the taps: $moved"
-cts_wide_rule $block clk_trunk_2w2s M5 M7 $::cts_trunk_nets
+cts_spaced_rule $block clk_trunk_1w2s M5 M7 $::cts_trunk_nets
 detailed_placement
 foreach net $::cts_trunk_nets {
   foreach iterm [$net getITerms] {

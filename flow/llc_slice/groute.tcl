@@ -21,13 +21,13 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 # The tree's non-default rules (double spacing on its upper nets) go before routing: on the
 # 50 um spine the router dropped them from one clock net after another, a phase each, and had
-# not ended after an hour (runs/llc_slice_cts.rst). The trunk's own rule (clk_trunk_2w2s, some
-# twenty nets on M5 to M7) stays: its wires carry the clock to every tap.
+# not ended after an hour (runs/llc_slice_cts.rst). The trunk's own rule (clk_trunk_1w2s on its
+# nets, M5 to M7) stays: its wires carry the clock to every tap.
 set block [ord::get_db_block]
 set rules 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clk_trunk_2w2s"} {
+  if {$rule ne "NULL" && [$rule getName] ni {clk_trunk_1w2s clk_trunk_2w2s}} {
     $net setNonDefaultRule NULL
     incr rules
   }
