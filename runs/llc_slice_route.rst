@@ -448,3 +448,55 @@ Scan shift on this final database (``tests/scan_shift/check_slice.sh``, in Icaru
 the drc run): the bank 4 chains, 2,644 flops, 29 s, SCAN PASS; the slice 56 chains, 40,907 flops
 (top chains of 856 flops, 836 in bit 54, 87 in the hclk chain), 1,222 s, SCAN PASS; the copy with
 chain 32 broken fails (chain 32 does not shift), as the bank's copy with chain 1 broken does.
+
+ECO of run 18's route
+=====================
+
+``make build/llc_slice/6_final.odb build/llc_slice/6_final.gds SLICE_BANK_DIR=build/bank_views``
+(``-o`` on the route and its SPEF) from run 18's route and its SPEF (``5_2_route.odb``, ``5_2_route.spef``), 8 threads. The stage
+now runs in two sessions: flow/llc_slice/eco.tcl repairs and closes the incremental global route
+(``5_3_eco_groute.odb``); flow/llc_slice/eco_route.tcl takes every signal wire, keeps the
+guides, and routes the whole top again to round 4, as the route stage does, since the incremental
+route of global route run 15 had restarted its whole route after each DRT-1231.
+
+First try (commit b020127, stopped by hand before its route): slew repair (94 violations, 37
+cells resized, 28 buffers in 69 nets), then setup repair at SS: 2,636 endpoints, -103.2 to -98.7
+ps (TNS -52.5 to -7.7 ns), 947 cells resized, 868 of them to a faster Vt, 15 cloned; hold repair
+then began at -110.6 ps (shift paths included) and ended at SS -82.1 ps (TNS -37.5 ns) and FF
+-49.2 ps (TNS -30.6 ns) after 952 hold buffers, against -57.0 ps (TNS -5.2 ns) and -42.2 ps (TNS
+-8.4 ns) before the stage: the Vt swaps on the fill ports' shared fan-out sped up the near
+registers' hold paths with the far ones' setup paths. 707 s, 6.9 GB. Its trunk rule (default
+width on M5 and M6, double on M7) was also set aside once sign-off's drc of run 18's GDS showed
+M7.W.3 at the ends of the trunk's double-width M7 wires (runs/llc_slice_signoff.rst).
+
+Second try (commit 8c59a21): no setup repair; the trunk's nine nets under a rule of the default
+width and double spacing on M5 to M7 (``clk_trunk_1w2s``), their wires routed again.
+
+- Repair, 349 s, 6.9 GB: slew as above; hold 2,028 endpoints, -84.3 ps (shift included) to
+  -57.0 ps, 1,011 hold buffers, RSZ-0064. After it (new nets without parasitics, EST-0027): setup
+  SS -103.2 ps (TNS -49.9 ns), FF +61.2 ps; hold SS -57.0 ps (TNS -5.2 ns), FF -42.2 ps (TNS
+  -7.7 ns). 2,210 instances added, moved or resized, 2,139 nets touched; legalisation moved cells
+  503.6 um in all, 1.7 um at most.
+- Route from guides (flow/llc_slice/eco_route.tcl), 8 threads, alone on the machine: wires of
+  94,298 nets destroyed; pin access 4 min 34 s; violations after rounds 0 to 4: 32,450; 4,531;
+  2,896; 57; 4 (run 18's route: 32,085; 4,676; 2,997; 139; 81), 5,965 s in all, 47.1 GB peak
+  (up to 9 GB in swap); 1,608,197 um of wire. No marker on the trunk: the 4 left are two shorts
+  (M2 at 266.8, 235.4 um; M3 at 351.3, 289.6 um) and two M3 spacings to VDD (281.8 and 292.6,
+  279.4 um) on signal nets. No antenna violation. The stage failed on its 4 markers and kept
+  ``5_3_eco_failed.odb``.
+- Final database from it (``SLICE_FINAL_FROM=5_3_eco_failed``, no Vt swap; 259,667 fillers,
+  80% utilization): setup SS **-383.8 ps** (TNS -62.2 ns), FF +5.1 ps; hold SS -54.8 ps (TNS
+  -4.6 ns), FF -40.2 ps (TNS -5.9 ns). The top's registers at SS 655.8 to 809.5 ps, mean 708.0
+  ps (7.4 ps earlier than run 18's final with the double-width trunk); bank clock pins 261.9
+  to 290.7 ps at SS.
+- The setup loss is the hold repair's: timed without wire on its new nets, it put HB4xp67 hold
+  cells where they drive several loads, ``hold44571`` nine (588 ps of slew at SS once routed)
+  and ``hold44596`` two (``place34759`` and ``place34760``, which carries fourteen of
+  ``req_addr[39]``'s loads; 411 ps of slew, 368 ps of delay): ``req_addr[39]`` into ``u_inflight.pin_grp_q[107]`` -383.8 ps. Read with
+  OpenSTA on the extracted database (SS): 349 endpoints under -100 ps, 90 under -130 ps, 47 under
+  -200 ps; 69 pins over the slew limit, ``hold44571``'s loads the worst.
+- Reading: the trunk's rule at the default width routes clean (81 markers to none on the trunk),
+  and the trunk's wires at twice the resistance left the tree no later. The ECO's hold repair
+  must time its new nets with wire (global-route estimates, as the global-route repair does)
+  before it can stand on a route; this database is not taken. The hand-off stays run 18's final
+  database without ECO, rebuilt from its route (the same figures as before, to the ps).
