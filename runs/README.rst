@@ -398,6 +398,18 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - not read
      - llc_slice_place.rst, run 18; llc_slice_cts.rst, run 18; llc_slice_route.rst;
        llc_slice_signoff.rst; llc_slice_flat.rst
+   * - llc_slice, ECO of run 18's route: slew and hold repair, the trunk at the default width,
+       the whole top routed again from guides (8c59a21; a first try with setup repair stopped
+       before its route)
+     - ECO, detailed route (rounds 0 to 4), final without Vt swap; not taken
+     - -103.2 after repair (no setup repair; new nets without wire), -383.8 extracted (hold cells
+       on shared nets)
+     - -49,869 after repair, -62,239 extracted
+     - -42.2 after repair (SS -57.0); -40.2 extracted (SS -54.8)
+     - not read (incremental)
+     - 32,450 after round 0, 4 after round 4 (none on the clock trunk)
+     - not read
+     - llc_slice_route.rst, ECO of run 18's route
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

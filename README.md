@@ -32,8 +32,13 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   finished without the ECO stage (`SLICE_FINAL_FROM=5_2_route`, scripts of 54f4b45), then
   signed off (runs/llc_slice_route.rst, runs/llc_slice_signoff.rst, last sections). The layout
   rows below are of run 18 but where a row names run 16 (power, SLVT share). Sign-off: slack, clocks, electrical, routing, goals and record open;
-  drc not finished (stopped with the session; pending); every other check passes, levels and
-  lvs among them.
+  drc fails on 102 markers, all on the clock trunk's double-width wires (pending); every other
+  check passes, levels and lvs among them.
+- The ECO stage was run on run 18's route (scripts of 8c59a21, runs/llc_slice_route.rst, ECO of
+  run 18's route): with the trunk's nets at the default width the whole top routed again to 4
+  markers, none on the trunk, but its hold repair, timed without wire on its new nets, left
+  setup at -383.8 ps, so that database is not taken. The tree stage now gives the trunk the
+  default width with double spacing (flow/common/cts.tcl); no run has used it yet.
 - The worst paths start at the memory fill ports, whose bits each load eight registers along the
   spine: the far ones miss setup (-121.8 ps at SS) and the near ones hold (-41.4 ps at SS,
   -32.3 ps at FF). `rst_n` to `mem_fill_ready` is met after the global-route repair; `test_mode`
@@ -43,8 +48,8 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   rebuilt check holds them. A clean `make signoff` builds the slice through the ECO stage instead,
   whose views will differ.
 - Open on the slice: timing (the fill ports' fan-out), the port registers' clock window and
-  clock slew, slew on 160 pins (the ECO stage's repair, never finished on a route), the clock
-  trunk's via stacks to M5, flat timing (-150.9 ps at SS), the banks' clock arrival against the
+  clock slew, slew on 160 pins (the ECO stage's repair, whose one routed result was not taken),
+  the clock trunk's double-width wires (routing and drc), flat timing (-150.9 ps at SS), the banks' clock arrival against the
   top's (up to +24.9 ps at SS by the views), the hit latency while rekeying (21 cycles against
   17: the engine's moves delay a lone hit, the plan, Rekeying).
 
@@ -79,9 +84,9 @@ run 8; the slice's layout from the run named.
 | Top's register mean clock arrival, SS | 700 ps | 715.4 ps routed (658.4 ps at global route) | run 18 final, no ECO (54f4b45), runs/llc_slice_route.rst |
 | Banks' registers against the top's mean | 15 ps at SS and FF | by the bank's view: SS -1.9 to +24.9 ps, FF +8.4 to +21.8 ps (banks 2 to 5 over at SS); flat: SS +22.8 to +49.3 ps, FF +19.2 to +32.0 ps; pending | run 18 final; runs/llc_slice_flat.rst |
 | llc_slice global route and repair | 0 gcells over, 0 ps | 0 over; setup SS -74.6 ps (TNS -21.1 ns); hold SS -33.6 ps, FF -23.6 ps | global route run 18 (43a2eeb), runs/llc_slice_cts.rst |
-| llc_slice detailed route | 0 markers | 81 markers after round 4, all 'rect only' on the clock trunk's via stacks (M5, M6); round 5 was killed for memory at 48.6 GB in a first try | route of global route run 18 (54f4b45), runs/llc_slice_route.rst |
+| llc_slice detailed route | 0 markers | 81 markers after round 4, all 'rect only' on the clock trunk's via stacks (M5, M6); round 5 was killed for memory at 48.6 GB in a first try; the ECO's route of the same top with the trunk at the default width: 4 markers, none on the trunk (database not taken) | route of global route run 18 (54f4b45); ECO (8c59a21); runs/llc_slice_route.rst |
 | llc_slice routed, extracted | 0 ps | sign-off: setup SS -121.8 ps (TNS -94.5 ns), TT -6.8 ps; hold SS -41.4 ps, TT -35.4 ps, FF -32.3 ps; no ECO | run 18 final (54f4b45), runs/llc_slice_signoff.rst |
-| llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 18's final database: slack, clocks, electrical, routing, goals and record open, drc not finished (stopped with the session), every other check passes | `signoff/pending` |
+| llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 18's final database: slack, clocks, electrical, routing, goals and record open, drc fails (102 markers on the clock trunk's double-width wires, 682 of 3,410 windows), every other check passes | `signoff/pending`; runs/llc_slice_signoff.rst |
 | Flat timing, both levels | 0 ps at SS and FF | SS setup -150.9 ps, hold -31.4 ps; FF setup +36.4 ps, hold -18.9 ps | run 18 final, runs/llc_slice_flat.rst |
 | Idle over sustained standard-cell power, SS | 15% | 14.2% (final databases of run 16, no ECO, and the bank's rebuild) | runs/power_final.rst |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.81%, VSS 2.71% (sign-off ir with each bank at its own run's 46.92 mW: 2.00% and 2.08% across the slice) | `scripts/ir_combined.py` on both sign-off runs, runs/llc_slice_signoff.rst |
