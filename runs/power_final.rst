@@ -89,3 +89,29 @@ without parasitics. Excerpt (mW)::
   cells counted with each level times its instances.
 - The top's leakage reads higher in the idle window than in the sustained one (0.864 against
   0.627 mW), state-dependent leakage as report_power gives it; not looked into further.
+
+Final databases of run 18 (RTL 4d49aaf, no ECO) and the bank's rebuild
+=======================================================================
+
+The same command, at commit 8c59a21 (the script as before): the slice's final database of run
+18's route, finished without the ECO stage (runs/llc_slice_route.rst), and the bank's final
+database of its rebuild at 0975c57; SS, the bench's ``test=workload`` windows; 7 min 19 s. The
+script reports 2,494 of the top's drivers and 322 of the bank's without parasitics. Excerpt
+(mW)::
+
+    level                      window             leakage           clock  other internal other switching           total
+    llc_slice top cells        idle                 0.953           5.001           4.559           1.757          12.269
+    llc_bank x8 cells          idle                 0.693           1.121           0.017           0.028           1.859
+    llc_slice standard cells   idle                 1.646           6.122           4.576           1.785          14.128
+    llc_slice top cells        sustained            0.648           8.742          33.331          19.618          62.338
+    llc_bank x8 cells          sustained            0.579           6.957          12.368          13.562          33.466
+    llc_slice standard cells   sustained            1.227          15.699          45.699          33.180          95.804
+    idle_over_sustained_pct 14.7 with leakage (limit 15%: met)
+    idle_over_sustained_dynamic_pct 13.2 without leakage
+    slvt_share_pct 2.19 (limit 25%: met)
+
+- The idle ratio is 14.7% with leakage (run 16: 14.2%), 0.3 points under the limit. The top's
+  cells alone are at 19.7%: idle clock power rose from 4.714 to 5.001 mW and other internal
+  power from 3.778 to 4.559 mW against run 16's databases; the causes were not traced.
+- SLVT: 5,106 of the top's 94,308 cells (5.4%), none in the bank; 2.19% of the slice's 233,124
+  cells counted with each level times its instances.

@@ -31,7 +31,7 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   repair, routed to round 4 (81 markers left, all on the clock trunk's via stacks), extracted and
   finished without the ECO stage (`SLICE_FINAL_FROM=5_2_route`, scripts of 54f4b45), then
   signed off (runs/llc_slice_route.rst, runs/llc_slice_signoff.rst, last sections). The layout
-  rows below are of run 18 but where a row names run 16 (power, SLVT share). Sign-off: slack, clocks, electrical, routing, goals and record open;
+  rows below are of run 18 but where a row names run 16 (scan enable and test mode slew at placement). Sign-off: slack, clocks, electrical, routing, goals and record open;
   drc fails on 102 markers, all on the clock trunk's double-width wires (pending); every other
   check passes, levels and lvs among them.
 - The ECO stage was run on run 18's route (scripts of 8c59a21, runs/llc_slice_route.rst, ECO of
@@ -88,9 +88,9 @@ run 8; the slice's layout from the run named.
 | llc_slice routed, extracted | 0 ps | sign-off: setup SS -121.8 ps (TNS -94.5 ns), TT -6.8 ps; hold SS -41.4 ps, TT -35.4 ps, FF -32.3 ps; no ECO | run 18 final (54f4b45), runs/llc_slice_signoff.rst |
 | llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 18's final database: slack, clocks, electrical, routing, goals and record open, drc fails (102 markers on the clock trunk's double-width wires, 682 of 3,410 windows), every other check passes | `signoff/pending`; runs/llc_slice_signoff.rst |
 | Flat timing, both levels | 0 ps at SS and FF | SS setup -150.9 ps, hold -31.4 ps; FF setup +36.4 ps, hold -18.9 ps | run 18 final, runs/llc_slice_flat.rst |
-| Idle over sustained standard-cell power, SS | 15% | 14.2% (final databases of run 16, no ECO, and the bank's rebuild) | runs/power_final.rst |
+| Idle over sustained standard-cell power, SS | 15% | 14.7% (final databases of run 18, no ECO, and the bank's rebuild; run 16: 14.2%) | `scripts/power_estimate.sh`, runs/power_final.rst |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.81%, VSS 2.71% (sign-off ir with each bank at its own run's 46.92 mW: 2.00% and 2.08% across the slice) | `scripts/ir_combined.py` on both sign-off runs, runs/llc_slice_signoff.rst |
-| SLVT share | 25% | 1.77% of the slice's cells (run 16's final databases); bank 0% | runs/power_final.rst |
+| SLVT share | 25% | 2.19% of the slice's cells (run 18's final databases); bank 0% | runs/power_final.rst |
 | Scan shift through every chain | every chain | 56 of 56 chains, 40,907 flops (run 18's final netlists, no ECO); bank 4 of 4 | `make slice-scan-final` (`tests/scan_shift/check_slice.sh`, run 18), `make bank-scan` |
 | No control output unknown after reset | none | none | `tests/fourstate/run.sh` |
 | Line and branch coverage | 90% | bank 100% / 100%; slice 99.67% / 99.38% | sign-off coverage (e1c1904's bench on the RTL of 4d49aaf) |
