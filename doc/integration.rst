@@ -83,7 +83,7 @@ llc_slice
   connects to its signal pins and its M9 supply straps.
 - Pins of the hand-off LEF (views/llc_slice.lef, ``llc_slice_pins.txt`` of ``make
   handoff-slice-views``) from the final database of run 18 (RTL of 4d49aaf), finished from its
-  detailed route without the ECO stage (runs/llc_slice_route.rst, last section); the ECO moves
+  detailed route without the ECO stage (runs/llc_slice_route.rst, "Route of global route run 18, second try"); the ECO moves
   no pin. 1,446 signal pins:
 
   .. list-table::
@@ -540,7 +540,7 @@ Taken from run 18's final database, and still to be taken
 =========================================================
 
 Taken from the final database of run 18 (RTL of 4d49aaf), finished from its detailed route
-without the ECO stage (not signed off; runs/llc_slice_route.rst, last section):
+without the ECO stage (not signed off; runs/llc_slice_route.rst, "Route of global route run 18, second try"):
 
 - The slice's pins (Pins above), its insertion delay at SS, TT and FF (Clocks above), and its
   Liberty models and LEF (views/llc_slice.lef, views/llc_slice_*.lib; ``make

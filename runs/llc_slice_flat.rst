@@ -104,7 +104,7 @@ Final database of global route run 16's route (RTL 52e84cc), bank run 8
 =======================================================================
 
 ``make flat-sta`` on the slice's final database built from the route of global route run 16
-without the ECO stage (runs/llc_slice_route.rst, last section) and the bank's final database of
+without the ECO stage (runs/llc_slice_route.rst, "Route of global route run 16, rounds 0 to 5") and the bank's final database of
 its rebuild at 14539a0 (equal views to run 8's), 06:00 to 06:06 UTC.
 
 ==================================  ==============  ==============
@@ -141,7 +141,7 @@ Final database of run 18 (RTL 4d49aaf), bank rebuilt at 0975c57
 
 ``make flat-sta`` (``-o`` on both levels' netlists and SPEF, so that no stage ran) on the slice's
 final database of run 18, built from its detailed route without the ECO stage
-(runs/llc_slice_route.rst, last section), and the bank's final database of its rebuild at
+(runs/llc_slice_route.rst, "Route of global route run 18, second try"), and the bank's final database of its rebuild at
 0975c57 (views equal to run 8's), beside the slice's sign-off, 22:57 to 23:11 UTC.
 
 ==================================  ==============  ==============

@@ -374,7 +374,7 @@ to the cells' pins, as the kit has no LVS deck).
 Final database of run 18 (RTL 4d49aaf), without the ECO stage
 =============================================================
 
-Sign-off of run 18's final database (runs/llc_slice_route.rst, last section) at commit 54f4b45,
+Sign-off of run 18's final database (runs/llc_slice_route.rst, "Route of global route run 18, second try") at commit 54f4b45,
 in the same session as the bank's sign-off of its rebuild (runs/llc_bank_signoff.rst: SIGNOFF
 PASS, which the levels check reads), with the hand-off views of this database committed
 (views/, 2e65186). Three runs side by side from 22:54 UTC (signoff 1.6d), so that every check

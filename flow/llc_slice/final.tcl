@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
 source $flow_dir/../common/cts.tcl
 slice_read_libs_corners
-# The ECO's routed database with its Vt swaps (slice-eco, slice-vt), or the stage that
-# SLICE_FINAL_FROM names (flow/llc_slice/stages.mk)
-set final_from 5_4_vt
+# The detailed route, or the stage that SLICE_FINAL_FROM names (flow/llc_slice/stages.mk), such
+# as the ECO's routed database with its Vt swaps (5_4_vt)
+set final_from 5_2_route
 if {[info exists ::env(SLICE_FINAL_FROM)] && $::env(SLICE_FINAL_FROM) ne ""} {
   set final_from $::env(SLICE_FINAL_FROM)
 }

@@ -167,10 +167,11 @@ $(SLICE_BUILD)/5_4_vt.odb: $(SLICE_BUILD)/5_3_eco.odb $(SLICE_COMMON) $(SLICE_BA
 		|| { tail -25 $(SLICE_BUILD)/logs/vt_apply.log; exit 1; }
 	cat $(SLICE_BUILD)/logs/vt.time $(SLICE_BUILD)/reports/vt.txt $(SLICE_BUILD)/reports/vt_after_timing.ss.txt $(SLICE_BUILD)/reports/vt_after_timing.ff.txt
 
-# The final stage starts from the ECO's database with its Vt swaps. SLICE_FINAL_FROM=5_2_route
-# starts it from the detailed route instead, without ECO and swaps: a finished database to measure
-# and sign off when the ECO has not run; a record that uses it says so.
-SLICE_FINAL_FROM ?= 5_4_vt
+# The final stage starts from the detailed route, without ECO and Vt swaps: the ECO's one routed
+# result (run 18's route) read setup -383.8 ps against -103.2 ps without it (runs/llc_slice_route.rst,
+# ECO of run 18's route), so the hand-off is built without it. SLICE_FINAL_FROM=5_4_vt starts the
+# final stage from the ECO's database with its Vt swaps; a record that uses it says so.
+SLICE_FINAL_FROM ?= 5_2_route
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef &: \
 		$(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb $(SLICE_COMMON) $(SLICE_BANK_VIEWS) \
 		$(call hashes,$(SLICE_FLOW)/final.tcl flow/common/cts.tcl $(SLICE_FLOW)/report.tcl)

@@ -30,7 +30,7 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
 - Run 18 takes that RTL through the whole layout: placed, clocked, globally routed with its
   repair, routed to round 4 (81 markers left, all on the clock trunk's via stacks), extracted and
   finished without the ECO stage (`SLICE_FINAL_FROM=5_2_route`, scripts of 54f4b45), then
-  signed off (runs/llc_slice_route.rst, runs/llc_slice_signoff.rst, last sections). The layout
+  signed off (runs/llc_slice_route.rst, "Route of global route run 18, second try"; runs/llc_slice_signoff.rst, "Final database of run 18"). The layout
   rows below are of run 18 but where a row names run 16 (scan enable and test mode slew at placement). Sign-off: slack, clocks, electrical, routing, goals and record open;
   drc fails on 102 markers, all on the clock trunk's double-width wires (pending); every other
   check passes, levels and lvs among them.
@@ -45,8 +45,8 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   into the clock gates' test enable is met (+25.1 ps at global route).
 - The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from run 18's
   final database and carry the `rst_n` arcs to `req_ready` and `mem_fill_ready`; sign-off's
-  rebuilt check holds them. A clean `make signoff` builds the slice through the ECO stage instead,
-  whose views will differ.
+  rebuilt check holds them. A clean `make signoff` builds the slice in the same way, without the
+  ECO stage.
 - Open on the slice: timing (the fill ports' fan-out), the port registers' clock window and
   clock slew, slew on 160 pins (the ECO stage's repair, whose one routed result was not taken),
   the clock trunk's double-width wires (routing and drc), flat timing (-150.9 ps at SS), the banks' clock arrival against the
@@ -135,7 +135,7 @@ at the end if one did (CI times: runs/ci_time.rst).
 Stages, one target each, redone when an input's content changes: `make bank-synth`, `bank-place`, `bank-cts`,
 `bank-groute`, `bank-route`, `bank-eco`, `bank-vt`, `bank-final`, `bank-abstract`, `slice-synth`, `slice-place`, `slice-cts`, `slice-groute`, `slice-route`,
 `slice-eco`, `slice-final`; `flat-sta`; `handoff` and `views` (the hand-off for chip integration,
-doc/integration.rst). `SLICE_FINAL_FROM=5_2_route` builds the slice's final database from the detailed route without the ECO and Vt stages (how runs 16 and 18 were built). `make signoff` builds every level from a clean checkout and runs
+doc/integration.rst). The slice's final database is built from the detailed route, without the ECO and Vt stages (how runs 16 and 18 were built); `SLICE_FINAL_FROM=5_4_vt` builds it through them. `make signoff` builds every level from a clean checkout and runs
 `signoff run` on the bank, then on the slice. `build/` may be a link to a folder elsewhere.
 
 Own checks beside sign-off: `tests/scan_shift/check.sh` and `check_slice.sh` (a pattern through
