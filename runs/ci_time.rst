@@ -142,3 +142,9 @@ see the survivors were added before this run (the review table, DP-3).
 stage's round limit), empty HOME, ``CI_JOBS=8``, beside sign-off's drc deck (three KLayout jobs)
 and two Icarus scan-shift runs: **848 s, every part passed**; ci-signoff-slice ended at 511 s
 (mutants 509 s), ci-signoff-bank at 590 s, ci-flow at 815 s, test-ci at 848 s.
+
+``.ci/run`` on a clean clone of 7a408a5 (the same RTL; the ECO stage in two sessions, the
+trunk's rule, records), empty HOME, ``CI_JOBS=8``, beside sign-off's drc deck on the ECO's GDS
+(eight KLayout jobs) and the power estimate of run 18's final databases: **1,008 s, every part
+passed**; ci-signoff-slice ended at 550 s (mutants 548 s, 26 of 30 and 14 of 20), ci-signoff-bank
+at 649 s, ci-flow at 985 s, test-ci at 1,008 s.
