@@ -39,15 +39,16 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   markers, none on the trunk, but its hold repair, timed without wire on its new nets, left
   setup at -383.8 ps, so that database is not taken. The tree stage now gives the trunk the
   default width with double spacing (flow/common/cts.tcl); no run has used it yet.
-- The worst paths start at the memory fill ports, whose bits each load eight registers along the
-  spine: the far ones miss setup (-121.8 ps at SS) and the near ones hold (-41.4 ps at SS,
-  -32.3 ps at FF). `rst_n` to `mem_fill_ready` is met after the global-route repair; `test_mode`
+- The worst paths start at the memory fill ports, whose bits each load eight registers behind
+  eight clock gates: the registers lie by the south edge, but their clocks spread from 728.6 to
+  816.7 ps at SS (`scripts/fill_clocks.tcl` on run 18), so the early-clocked ones miss setup
+  (-121.8 ps at SS) and the late ones hold (-41.4 ps at SS, -32.3 ps at FF). `rst_n` to `mem_fill_ready` is met after the global-route repair; `test_mode`
   into the clock gates' test enable is met (+25.1 ps at global route).
 - The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from run 18's
   final database and carry the `rst_n` arcs to `req_ready` and `mem_fill_ready`; sign-off's
   rebuilt check holds them. A clean `make signoff` builds the slice in the same way, without the
   ECO stage.
-- Open on the slice: timing (the fill ports' fan-out), the port registers' clock window and
+- Open on the slice: timing (the fill registers' clock spread), the port registers' clock window and
   clock slew, slew on 160 pins (the ECO stage's repair, whose one routed result was not taken),
   the clock trunk's double-width wires (routing and drc), flat timing (-150.9 ps at SS), the banks' clock arrival against the
   top's (up to +24.9 ps at SS by the views), the hit latency while rekeying (21 cycles against
