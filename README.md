@@ -42,7 +42,8 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
 - The worst paths start at the memory fill ports, whose bits each load eight registers behind
   eight clock gates: the registers lie by the south edge, but their clocks spread from 728.6 to
   816.7 ps at SS (`scripts/fill_clocks.tcl` on run 18), so the early-clocked ones miss setup
-  (-121.8 ps at SS) and the late ones hold (-41.4 ps at SS, -32.3 ps at FF). `rst_n` to `mem_fill_ready` is met after the global-route repair; `test_mode`
+  (-121.8 ps at SS), and the worst hold misses are on the same registers (-41.4 ps at SS,
+  -32.3 ps at FF). `rst_n` to `mem_fill_ready` is met after the global-route repair; `test_mode`
   into the clock gates' test enable is met (+25.1 ps at global route).
 - The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from run 18's
   final database and carry the `rst_n` arcs to `req_ready` and `mem_fill_ready`; sign-off's
