@@ -148,3 +148,8 @@ trunk's rule, records), empty HOME, ``CI_JOBS=8``, beside sign-off's drc deck on
 (eight KLayout jobs) and the power estimate of run 18's final databases: **1,008 s, every part
 passed**; ci-signoff-slice ended at 550 s (mutants 548 s, 26 of 30 and 14 of 20), ci-signoff-bank
 at 649 s, ci-flow at 985 s, test-ci at 1,008 s.
+
+``.ci/run`` on a clean clone of 65c258d (the slice's final stage from the detailed route by
+default, scripts/fill_clocks.tcl, records), empty HOME, ``CI_JOBS=8``, beside sign-off's drc
+deck on the ECO's GDS (eight KLayout jobs): **1,139 s, every part passed**; ci-signoff-slice
+ended at 617 s, ci-signoff-bank at 745 s, ci-flow at 1,104 s, test-ci at 1,139 s.
