@@ -464,8 +464,8 @@ cells resized, 28 buffers in 69 nets), then setup repair at SS: 2,636 endpoints,
 ps (TNS -52.5 to -7.7 ns), 947 cells resized, 868 of them to a faster Vt, 15 cloned; hold repair
 then began at -110.6 ps (shift paths included) and ended at SS -82.1 ps (TNS -37.5 ns) and FF
 -49.2 ps (TNS -30.6 ns) after 952 hold buffers, against -57.0 ps (TNS -5.2 ns) and -42.2 ps (TNS
--8.4 ns) before the stage: the Vt swaps on the fill ports' shared fan-out sped up the near
-registers' hold paths with the far ones' setup paths. 707 s, 6.9 GB. Its trunk rule (default
+-8.4 ns) before the stage: the Vt swaps on the fill ports' shared fan-out sped up their
+hold paths with their setup paths. 707 s, 6.9 GB. Its trunk rule (default
 width on M5 and M6, double on M7) was also set aside once sign-off's drc of run 18's GDS showed
 M7.W.3 at the ends of the trunk's double-width M7 wires (runs/llc_slice_signoff.rst).
 
