@@ -459,17 +459,18 @@ now runs in two sessions: flow/llc_slice/eco.tcl repairs and closes the incremen
 guides, and routes the whole top again to round 4, as the route stage does, since the incremental
 route of global route run 15 had restarted its whole route after each DRT-1231.
 
-First try (commit b020127, stopped by hand before its route): slew repair (94 violations, 37
-cells resized, 28 buffers in 69 nets), then setup repair at SS: 2,636 endpoints, -103.2 to -98.7
-ps (TNS -52.5 to -7.7 ns), 947 cells resized, 868 of them to a faster Vt, 15 cloned; hold repair
-then began at -110.6 ps (shift paths included) and ended at SS -82.1 ps (TNS -37.5 ns) and FF
--49.2 ps (TNS -30.6 ns) after 952 hold buffers, against -57.0 ps (TNS -5.2 ns) and -42.2 ps (TNS
--8.4 ns) before the stage: the Vt swaps on the fill ports' shared fan-out sped up their
-hold paths with their setup paths. 707 s, 6.9 GB. Its trunk rule (default
-width on M5 and M6, double on M7) was also set aside once sign-off's drc of run 18's GDS showed
-M7.W.3 at the ends of the trunk's double-width M7 wires (runs/llc_slice_signoff.rst).
+First try (commit b020127, stopped by hand some five minutes into its route): slew repair (94
+violations, 37 cells resized, 28 buffers in 69 nets), then setup repair at SS: 2,636 endpoints,
+-103.2 to -98.7 ps (TNS -52.5 to -7.7 ns), 947 cells resized, 868 of them to a faster Vt, 15
+cloned; hold repair then began at -110.6 ps (shift paths included) and ended at SS -82.1 ps (TNS
+-37.5 ns) and FF -49.2 ps (TNS -30.6 ns) after 952 hold buffers, against -57.0 ps (TNS -5.2 ns)
+and -42.2 ps (TNS -8.4 ns) before the stage. Which of the setup repair's changes sped up the hold
+paths was not traced. 707 s, 6.9 GB. Its trunk rule was the default width on M5 and M6 and
+double on M7. A second start without setup repair (cf07c1b) was stopped in its repair once
+sign-off's drc of run 18's GDS showed M7.W.3 at the ends of the trunk's double-width M7 wires
+(runs/llc_slice_signoff.rst).
 
-Second try (commit 8c59a21): no setup repair; the trunk's nine nets under a rule of the default
+Third start, the one that ran to its end (commit 8c59a21): no setup repair; the trunk's nine nets under a rule of the default
 width and double spacing on M5 to M7 (``clk_trunk_1w2s``), their wires routed again.
 
 - Repair, 349 s, 6.9 GB: slew as above; hold 2,028 endpoints, -84.3 ps (shift included) to

@@ -41,8 +41,7 @@ set state [eco_incremental_begin $block]
 
 # Slew first, then hold at SS and FF with scan_en free, so that shift paths are repaired too (as
 # after the tree and the global route). No setup repair: on run 18's route it took setup SS from
-# -103.2 to -98.7 ps (947 cells resized, 868 of them to a faster Vt, on the fill ports' shared
-# fan-out among others) and hold SS from -57.0 to -110.6 ps before hold repair (-82.1 ps, TNS
+# -103.2 to -98.7 ps (947 cells resized, 868 of them to a faster Vt) and hold SS from -57.0 to -110.6 ps before hold repair (-82.1 ps, TNS
 # -37.5 ns, after 952 hold buffers; FF -42.2 to -49.2 ps). The worst misses either way are at the
 # fill ports' registers, where one fan-out feeds registers that miss setup and others that miss
 # hold, and port registers' clocks lie up to 66.2 ps from the mean at SS (sign-off's clocks check
