@@ -41,11 +41,11 @@ set state [eco_incremental_begin $block]
 
 # Slew first, then hold at SS and FF with scan_en free, so that shift paths are repaired too (as
 # after the tree and the global route). No setup repair: on run 18's route it took setup SS from
-# -103.2 to -98.7 ps (947 cells resized, 868 of them to a faster Vt) and hold SS from -57.0 to -110.6 ps before hold repair (-82.1 ps, TNS
-# -37.5 ns, after 952 hold buffers; FF -42.2 to -49.2 ps). The worst misses either way are at the
-# fill ports' registers, where one fan-out feeds registers that miss setup and others that miss
-# hold, and port registers' clocks lie up to 66.2 ps from the mean at SS (sign-off's clocks check
-# on run 18): that is the clock tree's and the placement's to mend, not the ECO's.
+# -103.2 to -98.7 ps (947 cells resized, 868 of them to a faster Vt), and the hold repair after it
+# began at -110.6 ps (shift paths included) and left SS at -82.1 ps (TNS -37.5 ns) and FF at
+# -49.2 ps, against -57.0 ps (TNS -5.2 ns) and -42.2 ps before the stage. The worst misses either
+# way are at the fill ports' registers, whose clocks spread from 728.6 to 816.7 ps at SS
+# (scripts/fill_clocks.tcl): that is the clock tree's to mend, not the ECO's.
 repair_design
 unset_case_analysis [get_ports scan_en]
 slice_repair_hold $eco_hold_margin
