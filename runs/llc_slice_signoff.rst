@@ -481,3 +481,20 @@ spacing on M5 to M7) draws the only double-width wires of the top and their via 
 where the router left its 81 'rect only' markers. Run 16's GDS, whose route left 82 such
 markers, passed drc on its 682 windows, which did not hold these spots. drc
 stands in ``signoff/pending`` (llc_slice:drc), with the trunk's rule as its cause.
+
+drc of the ECO's GDS (not taken)
+--------------------------------
+
+``signoff run signoff/llc_slice.toml --only drc -j 8`` in a checkout of 8c59a21 whose build holds
+the final database and GDS of the ECO of run 18's route (runs/llc_slice_route.rst, ECO of run
+18's route; the trunk's nets at the default width with double spacing), 03:39 to 04:49 UTC, beside
+two CI runs and the power estimate::
+
+    FAIL  drc          3 of 4 items passed, 4206 s
+        fail pending/*: nothing fails under the pending row llc_slice:drc: remove the row
+        note: the deck ran on 682 of the die's 3410 windows; --seed draws others
+        note: 1056576 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The same 682 windows as on run 18's GDS: none of the five rules that failed there has a marker,
+and nothing else fails; the run fails only on the pending row, which stands for run 18's GDS,
+the hand-off. The trunk at the default width with double spacing passes the deck.
