@@ -36,7 +36,7 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   check passes, levels and lvs among them.
 - The ECO stage was run on run 18's route (scripts of 8c59a21, runs/llc_slice_route.rst, ECO of
   run 18's route): with the trunk's nets at the default width the whole top routed again to 4
-  markers, none on the trunk, but its hold repair, timed without wire on its new nets, left
+  markers, none on the trunk, and its GDS passes drc on the same windows; but its hold repair, timed without wire on its new nets, left
   setup at -383.8 ps, so that database is not taken. The tree stage now gives the trunk the
   default width with double spacing (flow/common/cts.tcl); no run has used it yet.
 - The worst paths start at the memory fill ports, whose bits each load eight registers behind
