@@ -367,8 +367,10 @@ the decision (B5) of each install, so an operation issued in that cycle or
 before reads the value before it. The victim is the first invalid candidate
 k at or after r, cyclically, else candidate r. The bank that holds candidate r
 reads that way's line in B3 (``cmd_lk_rdcand``), so a dirty victim is already on
-its way when the decision is made. WRITEBACK, FILL and MOVE_IN lookups never
-read a hit line, so at most one bank drives the return network in any slot.
+its way when the decision is made. WRITEBACK, FILL and MOVE_IN lookups make no
+hit read, so at most one bank drives the return network in any slot. Their
+candidate read is made even when candidate r is the hit line, and a data error
+in its beats is counted.
 For MOVE_IN, the victim is the first invalid way of the line's own bank at or
 after way r[0], cyclically, else way r[0]; the bank reads way r[0]'s line. (A
 way of that bank that already holds the line under the new key is taken
