@@ -45,11 +45,14 @@ global_route -allow_congestion -congestion_iterations 3 -verbose
 estimate_parasitics -global_routing
 
 # Slew and capacitance; each change is placed legally and its nets routed again incrementally.
+# With margins of 25% on slew and 20% on capacitance: run 18 repaired here to the limit itself,
+# and routed and extracted it broke the slew limit on 160 pins at SS (worst 505.5 ps against 320,
+# place34758/A; runs/llc_slice_signoff.rst); the hand-off is built without an ECO.
 # Setup and hold repair on these parasitics follow in a session of their own (groute_repair.tcl):
 # in this one the resizer stops outside an incremental route (EST-0104), and inside one hold
 # repair had not finished its first of 746 endpoints after 20 minutes.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 
@@ -171,7 +174,8 @@ proc slice_clock_loads {net seen_name} {
       # a bank's clock pin: nothing above it moves
       return {}
     }
-    if {[$master isSequential]} {
+    # a clock gate is a sequential cell in the database: its registers lie below its output
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
       lappend registers [string map {\\[ [ \\] ]} [$inst getName]]/[[$iterm getMTerm] getName]
       continue
     }
@@ -233,7 +237,7 @@ proc slice_trim_late_leaves {block corner step tolerance patterns} {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
       if {[string match clkload* [$load getName]]} continue
-      if {[[$load getMaster] isSequential]} {
+      if {[[$load getMaster] isSequential] && ![string match ICG* [[$load getMaster] getName]]} {
         set below [list [string map {\\[ [ \\] ]} [$load getName]]/[[$iterm getMTerm] getName]]
       } else {
         set seen [dict create]
