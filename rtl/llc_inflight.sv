@@ -28,6 +28,8 @@ module llc_inflight #(
   input  logic [11:0]  al_id,
   output logic         free_any,
   output logic [4:0]   free_idx,
+  // no request in the table, the one being written now included
+  output logic         empty,
 
   // cipher entry
   input  logic         ent_p1,
@@ -224,6 +226,7 @@ module llc_inflight #(
   assign taken = v | (al_valid ? N'(1) << al_idx : '0);
   assign free_oh = lowest(~taken);
   assign free_any = |(~taken);
+  assign empty = ~|taken;
   assign free_idx = encode(free_oh);
 
   // Replay token: lowest entry, first probe first. The lowest entry is registered, so the even

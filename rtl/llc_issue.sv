@@ -40,6 +40,8 @@ module llc_issue #(
   output logic          rq_go_dual,
   output logic          rq_leaves,
   output logic          first_ok,
+  // no request in the in-flight table: a first beat now meets no other request
+  input  logic          tab_empty,
 
   // first beat taken at the end of this (even) cycle, and one with a lookup
   input  logic          accept,
@@ -348,6 +350,8 @@ module llc_issue #(
   logic          fill_wait;
   logic          res_t;
   logic          res_t2;
+  logic          eng_mod;
+  logic [1:0]    mv_near;
 
   logic [2:0]    sv;
   logic [3:0]    work [8];
@@ -871,7 +875,25 @@ module llc_issue #(
   assign turn_p = ci_fill ? 1'b0 : (ci_req && fill_rdy) ? 1'b1 : fill_turn;
   assign fill_wait = ci_fill ? fill_wait2 : fill_rdy;
   assign first_ok = odd && cfg_en && init_done && !res_t && !(rekeying && res_t2)
-                    && !rep_want && !(fill_wait && turn_p);
+                    && !rep_want && !(fill_wait && turn_p) && !(tab_empty && (mv_near != 2'd0 || (ci_eng && eng_mod)));
+
+  // A MOVE_OUT or MOVE_IN writes its row in B8, so a probe that reads that row in the move's
+  // bank waits at the issue stage while it is one of the three operations after the move (rule
+  // 2). Its set index is known only at the cipher output, after the move has issued. A first
+  // beat that would meet no other request is therefore not taken into the three slots after a
+  // move: the slot in which the move enters (ci_eng) and the two after it (mv_near, counted in
+  // slots that the cipher moves). With a request in the table the slots are taken, so that
+  // saturating traffic keeps its rate; a probe so accepted may wait behind the move.
+  assign eng_mod = eng_kind == K_MOUT || eng_kind == K_MIN;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mv_near <= 2'd0;
+    else if (eng_go && eng_mod)
+      mv_near <= 2'd2;
+    else if (can && mv_near != 2'd0)
+      mv_near <= mv_near - 2'd1;
+  end
   assign rq_leaves = ci_p2 || (ci_req && !ci_dual);
 
   // ---------------------------------------------------------------- checks

@@ -172,6 +172,7 @@ module llc_slice (
   logic          odd;
   logic          first_ok;
   logic          tab_free;
+  logic          tab_empty;
   logic [4:0]    tab_free_idx;
   logic          accept;
   logic          accept_valid;
@@ -558,6 +559,7 @@ module llc_slice (
     .al_dom         (al_dom),
     .al_id          (al_id),
     .free_any       (tab_free),
+    .empty          (tab_empty),
     .free_idx       (tab_free_idx),
     .ent_p1         (rq_go && !rq_p2),
     .ent_idx        (rq_idx),
@@ -657,6 +659,7 @@ module llc_slice (
     .rq_go_dual    (rq_go_dual),
     .rq_leaves     (rq_leaves),
     .first_ok      (first_ok),
+    .tab_empty     (tab_empty),
     .accept        (accept),
     .accept_valid  (accept_valid),
     .acc_kind      (acc_kind),
