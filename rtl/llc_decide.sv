@@ -42,6 +42,7 @@ module llc_decide (
   input  logic [3:0]    p2_r,
   input  logic [1:0]    p2_img,
   input  logic          p2_inplace,
+  input  logic          p2_lbuf,
 
   // facts from other units
   input  logic          t_p1d,
@@ -55,6 +56,8 @@ module llc_decide (
   input  logic          epoch,
   input  logic          mv_dirty,
   input  logic          mv_poison,
+  input  logic          lb_line,
+  input  logic          lb_full,
   input  logic [1:0]    wbq_tail,
 
   // register block
@@ -200,6 +203,7 @@ module llc_decide (
   localparam logic [2:0] EG_FILL = 3'd2;
   localparam logic [2:0] EG_ZERO1 = 3'd3;
   localparam logic [2:0] EG_ZERO2 = 3'd4;
+  localparam logic [2:0] EG_LBUF = 3'd5;
 
   // destination of the returning line
   localparam logic [1:0] RT_DROP = 2'd0;
@@ -678,6 +682,12 @@ module llc_decide (
           end else if (ue_flag) begin
             e_eg = EG_ZERO2;
             e_eg_err = 1'b1;
+            e_retire = 1'b1;
+          end else if (p2_lbuf && lb_line) begin
+            // the line is between its MOVE_OUT and its MOVE_IN: the answer comes from the rekey
+            // line buffer, with the line's data UE
+            e_eg = EG_LBUF;
+            e_eg_err = mv_poison;
             e_retire = 1'b1;
           end else begin
             e_miss = 1'b1;
@@ -1166,6 +1176,8 @@ module llc_decide (
   a_phase_copy: assert property (@(posedge clk) disable iff (!rst_n) odd == odd_in);
   a_repair_once: assert property (@(posedge clk) disable iff (!rst_n) !(p2_dec && |(q_left & rp_out)));
   a_repair_due: assert property (@(posedge clk) disable iff (!rst_n) !(p2_dec && is_repair) || (rp_out[p2_bank] && rp_sent[p2_bank]));
+  // a READ answered from the rekey line buffer finds both of its beats there
+  a_lbuf_full: assert property (@(posedge clk) disable iff (!rst_n) !(p2_dec && q_eg == EG_LBUF) || lb_full);
   a_phase_copies: assert property (@(posedge clk) disable iff (!rst_n) {odd_q, odd_wd, odd_db, odd_rk, odd_fb} == {5{odd}});
 
 endmodule

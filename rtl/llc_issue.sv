@@ -156,6 +156,8 @@ module llc_issue #(
   output logic [3:0]    p2_r,
   output logic [1:0]    p2_img,
   output logic          p2_inplace,
+  // a READ's second probe issued while its line was between MOVE_OUT and MOVE_IN
+  output logic          p2_lbuf,
 
   // line, domain and entry of the operation in the last stage after the next odd edge (odd cycles)
   output logic [33:0]   nx_la,
@@ -225,6 +227,9 @@ module llc_issue #(
   logic          p2_v;
   logic          p2_ext;
   logic          p2_load;
+  logic          p0_lb;
+  logic          p1_lb;
+  logic          p2_lb;
   logic [DW-1:0] p0;
   logic [DW-1:0] p1;
   logic [DW-1:0] p2;
@@ -572,6 +577,20 @@ module llc_issue #(
       p2 <= p1;
   end
 
+  // A READ's second probe that issues while its line is moving: the probe issues before the
+  // MOVE_IN (rule 2 holds it in the three slots after), so if both probes miss, the line is in
+  // the rekey line buffer (llc_decide answers from it)
+  always_ff @(posedge clk) begin
+    if (odd)
+      p0_lb <= issue && o_read && o_p2 && mv_valid && o_la == mv_la && o_dom == eng_dom;
+    if (odd && p0_v)
+      p1_lb <= p0_lb;
+    if (odd && p2_load)
+      p2_lb <= p1_lb;
+  end
+
+  assign p2_lbuf = p2_lb;
+
   // The stages change only at odd edges, so the next last stage is registered in the even
   // cycle before and read from registers in the odd cycle.
   always_ff @(posedge clk) begin
@@ -828,7 +847,9 @@ module llc_issue #(
   // controller is not reset with clk. The engine's reservation counts on from reset all the same.
   assign can = odd && !hold_now;
   assign enter = can && init_done;
-  assign mv_rq = mv_valid && mv_eq;
+  // WRITEBACK and FLUSH requests for the moving line wait here until the MOVE_IN is decided; a READ
+  // goes on: it hits where the line is, or is answered from the rekey line buffer
+  assign mv_rq = mv_valid && mv_eq && rq_kind != 2'd0;
   assign pre_block = pre_tab_hit || pre_wbq_hit || mv_rq;
 
   assign eng_go = enter && ci_eng;

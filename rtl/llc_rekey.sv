@@ -28,6 +28,10 @@ module llc_rekey (
   output logic         mv_valid,
   output logic         mv_dirty,
   output logic         mv_poison,
+  // the line buffer holds the line that eng_la names (from its MOVE_OUT's decision until the
+  // next SCAN finds another line), and both its beats are in
+  output logic         lb_line,
+  output logic         lb_full,
 
   // decisions of its operations
   input  logic         ee_replay,
@@ -209,6 +213,17 @@ module llc_rekey (
     else if (rk_we && rk_wbeat)
       line_full <= 1'b1;
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lb_line <= 1'b0;
+    else if (ee_mout_move)
+      lb_line <= 1'b1;
+    else if (ee_scan_found)
+      lb_line <= 1'b0;
+  end
+
+  assign lb_full = line_full;
 
   // The MOVE_IN's decision reads the line and its poison flag: the return network's cycles must
   // have brought both beats by then

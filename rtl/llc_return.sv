@@ -35,6 +35,8 @@ module llc_return (
   input  logic [1:0]   r2_rt,
   input  logic [1:0]   r2_wbq,
   input  logic [255:0] fb_rd_data,
+  // the rekey line buffer, read at the same beat timing as the fill buffer
+  input  logic [255:0] rk_rd_data,
 
   // egress queue
   output logic         sw_valid,
@@ -74,6 +76,7 @@ module llc_return (
   localparam logic [2:0] EG_READ = 3'd1;
   localparam logic [2:0] EG_FILL = 3'd2;
   localparam logic [2:0] EG_ZERO1 = 3'd3;
+  localparam logic [2:0] EG_LBUF = 3'd5;
 
   localparam logic [1:0] RT_WBQ = 2'd1;
   localparam logic [1:0] RT_REKEY = 2'd2;
@@ -211,13 +214,13 @@ module llc_return (
 
   icg u_fill_rsp_gate (
     .clk     (clk),
-    .en      (r2_eg == EG_FILL),
+    .en      (r2_eg == EG_FILL || r2_eg == EG_LBUF),
     .test_en (test_en),
     .gclk    (f3_gclk)
   );
 
   always_ff @(posedge f3_gclk) begin
-    f3_data <= fb_rd_data;
+    f3_data <= (r2_eg == EG_LBUF) ? rk_rd_data : fb_rd_data;
   end
 
   // A READ's rsp_err covers both beats: beat 1's UE is in the row stage while beat 0 is at the
@@ -238,7 +241,7 @@ module llc_return (
   assign sw_last = beat || r3_eg == EG_ZERO1;
   assign sw_id = r3_id;
   assign sw_err = (r3_eg == EG_READ) ? (!odd ? (s1_ue || ue_beat1) : read_err) : r3_err;
-  assign sw_data = (r3_eg == EG_READ) ? s1_data : (r3_eg == EG_FILL) ? f3_data : 256'd0;
+  assign sw_data = (r3_eg == EG_READ) ? s1_data : (r3_eg == EG_FILL || r3_eg == EG_LBUF) ? f3_data : 256'd0;
 
   assign wbq_we = r3_rt == RT_WBQ && s1_valid;
   assign wbq_widx = r3_wbq;

@@ -341,6 +341,9 @@ module llc_slice (
   logic          mv_valid;
   logic          mv_dirty;
   logic          mv_poison;
+  logic          lb_line;
+  logic          lb_full;
+  logic          p2_lbuf;
   logic          ee_replay;
   logic          ee_scan_found;
   logic          ee_scan_none;
@@ -750,6 +753,7 @@ module llc_slice (
     .p2_r          (p2_r),
     .p2_img        (p2_img),
     .p2_inplace    (p2_inplace),
+    .p2_lbuf       (p2_lbuf),
     .nx_la         (nx_la),
     .nx_dom        (nx_dom),
     .nx_idx        (nx_idx)
@@ -798,6 +802,7 @@ module llc_slice (
     .p2_r            (p2_r),
     .p2_img          (p2_img),
     .p2_inplace      (p2_inplace),
+    .p2_lbuf         (p2_lbuf),
     .t_p1d           (t_p1d),
     .t_p1h           (t_p1h),
     .t_rep2          (t_rep2),
@@ -808,6 +813,8 @@ module llc_slice (
     .epoch           (epoch),
     .mv_dirty        (mv_dirty),
     .mv_poison       (mv_poison),
+    .lb_line         (lb_line),
+    .lb_full         (lb_full),
     .wbq_tail        (wbq_tail),
     .inj_bits        (inj_bits),
     .inj_data        (inj_data),
@@ -915,6 +922,7 @@ module llc_slice (
     .r2_rt      (r2_rt),
     .r2_wbq     (r2_wbq),
     .fb_rd_data (fb_rd_data),
+    .rk_rd_data (rk_rd_data),
     .sw_valid   (sw_valid),
     .sw_data    (sw_data),
     .sw_id      (sw_id),
@@ -1047,6 +1055,8 @@ module llc_slice (
     .mv_valid      (mv_valid),
     .mv_dirty      (mv_dirty),
     .mv_poison     (mv_poison),
+    .lb_line       (lb_line),
+    .lb_full       (lb_full),
     .ee_replay     (ee_replay),
     .ee_scan_found (ee_scan_found),
     .ee_scan_none  (ee_scan_none),
