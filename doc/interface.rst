@@ -202,9 +202,11 @@ Fill with ``mem_fill_err``        Answers with ``rsp_err`` on both beats;
 Two lines of one set and bank     Ordered by rule 2: a lookup never issues
                                   within three slots of a modifying operation
                                   on the same set.
-Request against a rekey move      The request waits while its line is between
-                                  MOVE_OUT and MOVE_IN; otherwise it hits the
-                                  old or the new index.
+Request against a rekey move      A WRITEBACK or FLUSH waits while its line is
+                                  between MOVE_OUT and MOVE_IN; a READ then is
+                                  answered from the rekey line buffer.
+                                  Otherwise the request hits the old or the
+                                  new index.
 Same ``req_id`` outstanding       Not allowed by the requester contract.
 KEY_CUR write while lines are     Refused with ERROR once EN has been set since
 cached                            ``rst_n``.

@@ -163,8 +163,9 @@ buffer, request capture). A READ offered right after a WRITEBACK's beat 1 waits
 one slot when the buffer's next entry is still held, since readiness then
 counts buffer room before the next operation is known. While rekeying, a request probes
 the old index in one slot and the new index in the next, so a hit through the
-second probe returns after 17 cycles against a limit of 17, unless the
-engine's moves delay it (Rekeying).
+second probe returns after 17 cycles against a limit of 17. A request that
+meets no other request is then not accepted into the three slots after one of
+the engine's moves, so that the move does not delay it (Rekeying).
 
 Write-back data buffer
 ----------------------
@@ -390,7 +391,10 @@ never stalls: the top reserves egress space for every response and
 write-back-queue space for every possible victim before it issues. The head
 sends response beats to the egress queue, victim beats to the write-back queue
 at the spine foot and move-out beats to the rekey line buffer. Beats of a
-candidate that was not chosen are dropped.
+candidate that was not chosen are dropped. A fill's answer and a READ answered
+from the rekey line buffer (Rekeying) have no beats on the network: their beats
+are read from their buffer into a response register at the head, in the
+operation's own return slot.
 
 Hazards
 =======
@@ -402,7 +406,8 @@ Each hazard below is decided here and tested by the bench (``doc/review.rst``).
   processed, victims and flushed dirty lines until ``mem_wb`` accepts their
   second beat, and moving lines from MOVE_OUT until MOVE_IN. Later operations
   on the line wait before the cipher: a new request in the request register,
-  a replay or a second probe at the cipher input.
+  a replay or a second probe at the cipher input. A READ of a moving line does
+  not wait (Rekeying).
 * A miss goes to ``mem_req`` at the decision. Its line stays in the in-flight
   table, so no WRITEBACK or FLUSH of the line can overtake the fill, and the
   fill installs the data that memory held when the miss was served.
@@ -446,22 +451,43 @@ ingress holds ``req_ready`` low rather than accept a request that would take
 that slot, so the reserved slot itself delays no accepted request. Saturating
 hits then run at four requests per nine slots (4.5 cycles a request, limit 4.6).
 
-The engine's moves do delay accepted requests, in two cases, and a hit so
-delayed can take longer than the requirements' 17 cycles while rekeying:
+The engine's moves are kept from delaying a request that meets no other
+request:
 
-* Rule 2. A probe waits at the issue stage for one to three slots when a
-  MOVE_OUT or MOVE_IN issued in the three slots before writes the row that the
-  probe reads in the move's bank; the hit returns after 17 to 23 cycles. A
-  request's set indices leave the cipher only after the move has issued, so
-  the engine cannot avoid the clash.
-* Same line. A request for a line between its MOVE_OUT and its MOVE_IN waits
-  in the request register until the MOVE_IN, in the engine's next reserved
-  slot, is decided; the hit returns after up to 45 cycles.
+* Rule 2. A MOVE_OUT or MOVE_IN writes its row in its bank in B8, so a probe
+  that reads that row in that bank waits at the issue stage while it is one of
+  the three operations after the move (one to three slots; the hit would return
+  after 17 to 23 cycles). A request's set indices leave the cipher only after
+  the move has issued, so while the in-flight table holds no request the
+  ingress takes no first beat into the three slots after a move: the slot in
+  which the move enters the cipher and the two after it. With a request in the
+  table those slots are taken, so saturating traffic keeps its rate, and a probe
+  so accepted may wait behind the move.
+* Same line. A WRITEBACK or FLUSH of a line between its MOVE_OUT and its
+  MOVE_IN waits in the request register until the MOVE_IN is decided. A READ
+  goes on. Rule 2 puts its first probe after the MOVE_OUT's write, and its
+  second probe before the MOVE_IN or after the MOVE_IN's write, so the READ
+  hits where the line is, or misses both probes while the line is in the rekey
+  line buffer alone. The issue stage marks a READ's second probe that issues
+  while its line and domain are the moving line's. A marked READ that missed
+  both probes is answered from the line buffer when the buffer holds that line
+  (from the MOVE_OUT's decision to the next SCAN that finds a line), with the
+  line's data UE as ``rsp_err``, on the egress beats that the READ reserved.
+  An RTL assertion checks that both beats are in the buffer by then.
 
-In the bench's rekey run (400 lone READ hits, half on lines installed under the
-new key, half on resident lines), one to four hits of the 400 took longer than
-17 cycles at each of eight seeds: worst 21 cycles in sign-off's bench run, 23
-in the project's bench, 45 at Verilator seed 5.
+The bench's rekey run (400 lone READ hits, half on lines installed under the
+new key, half on resident lines; bench of 5e43cf0, Verilator,
+``+period_ns=0.941``): the worst hit takes 17 cycles at each of the Verilator
+seeds 1 to 16 and in the project's bench (before: 21 in sign-off's bench run,
+23 in the project's bench, up to 45 at seed 5). The line-buffer answer served
+one to three READs of each run traced (seeds 1, 3, 6, 12 and the project's
+run), their data checked against the model. The first-beat hold moves a wait to
+before acceptance: over seeds 1 to 8 the lone READ hits took 4.5 cycles on average
+from the bench's send to acceptance (3.1 before; at most 13, before 7), and
+21.0 cycles from the send to the first beat (19.7 before; at most 30, before
+51), measured with a throwaway copy of the bench that prints both cycles (not
+committed). Saturating hits while rekeying run at 4.49 to 4.52 cycles a request
+at seeds 1 to 16 (limit 4.6).
 
 Duration. The engine issues in its reserved slot and in no other, with traffic
 or without: each of its operations takes nine slots in which the issue stage

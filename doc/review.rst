@@ -126,9 +126,12 @@ First review
      - high
      - Four stages; a hit returns after 15 cycles; while rekeying the second
        probe adds two (17 of 17); accepted requests never wait for a rekey
-       slot, but the engine's moves delay some (the plan, Rekeying).
+       slot; a request that meets no other request is not accepted into the
+       three slots after a move, and a READ of a moving line is answered from
+       the rekey line buffer (the plan, Rekeying).
      - bench ``hit_latency``, ``hit_latency_rekey``; placed cipher timing
-     - open: ``hit_latency_rekey`` 21 cycles (goal missed, pending)
+     - pass (bench of 5e43cf0): ``hit_latency_rekey`` 17 at Verilator seeds
+       1 to 16 and in the project's bench; placed cipher timing not rerun
    * - DR-13
      - Checked, not a fault: output budgets against the clock latency down the
        spine.
@@ -314,8 +317,9 @@ stalled. The findings:
      - Latency counts from acceptance, as the requirements' figure does; the
        plan says so under the hit's cycle table.
      - bench ``test=latency`` (15 cycles), ``test=rekey`` (17)
-     - open: ``test=latency`` 15; ``test=rekey`` 21, delays by the
-       engine's moves (pending)
+     - open: ``test=latency`` 15; ``test=rekey`` 17 with no margin, and
+       while rekeying a lone request waits up to three slots more before
+       acceptance after one of the engine's moves (the plan, Rekeying)
 
 Model checking
 ==============

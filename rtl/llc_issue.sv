@@ -853,9 +853,9 @@ module llc_issue #(
   assign pre_block = pre_tab_hit || pre_wbq_hit || mv_rq;
 
   assign eng_go = enter && ci_eng;
-  // A replay or a second probe obeys the same-line rule against the moving line (the rekey
-  // line buffer); pending write-backs hold them at the issue stage, which drains on its own.
-  // Replays are rare, so any moving line holds them.
+  // A replay, or the second probe of a WRITEBACK or FLUSH, obeys the same-line rule against the
+  // moving line (the rekey line buffer); pending write-backs hold them at the issue stage, which
+  // drains on its own. Replays are rare, so any moving line holds them.
   assign rep_go = enter && ci_rep && !mv_valid;
   assign g_p2 = enter && ci_p2 && !mv_rq;
   assign g_new = enter && ci_req && !pre_block;

@@ -137,7 +137,7 @@ module llc_rekey (
         S_READY: begin
           if (eng_went) begin
             state <= S_WAIT;
-            // from its MOVE_OUT on, a moving line holds off requests for it
+            // from its MOVE_OUT on, a moving line holds off WRITEBACK and FLUSH requests for it
             if (eng_kind == K_MOUT)
               mv_valid <= 1'b1;
           end

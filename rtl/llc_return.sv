@@ -196,6 +196,7 @@ module llc_return (
   // stage adds a cycle to the beats. A fill's response beats, read from the fill buffer at the
   // r2 timing, wait in a register of their own: the slot's victim candidate may use the merge
   // register in the same cycles, and the fill read port's cycles are fixed by the line writes.
+  // A READ answered from the rekey line buffer passes the same register, read at the same timing.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r3_eg <= EG_NONE;
