@@ -481,7 +481,10 @@ new key, half on resident lines; bench of 5e43cf0, Verilator,
 seeds 1 to 16 and in the project's bench (before: 21 in sign-off's bench run,
 23 in the project's bench, up to 45 at seed 5). The line-buffer answer served
 one to three READs of each run traced (seeds 1, 3, 6, 12 and the project's
-run), their data checked against the model. The first-beat hold moves a wait to
+run), their data checked against the model; no other run of the bench reaches
+it. A throwaway copy of the errors run (not committed) that reads the poisoned
+line while it moves got its first beat with ``rsp_err`` from the line buffer 17
+cycles after acceptance. The first-beat hold moves a wait to
 before acceptance: over seeds 1 to 8 the lone READ hits took 4.5 cycles on average
 from the bench's send to acceptance (3.1 before; at most 13, before 7), and
 21.0 cycles from the send to the first beat (19.7 before; at most 30, before
