@@ -40,6 +40,8 @@ module llc_issue #(
   output logic          rq_go_dual,
   output logic          rq_leaves,
   output logic          first_ok,
+  // no request in the in-flight table: a first beat now meets no other request
+  input  logic          tab_empty,
 
   // first beat taken at the end of this (even) cycle, and one with a lookup
   input  logic          accept,
@@ -154,6 +156,8 @@ module llc_issue #(
   output logic [3:0]    p2_r,
   output logic [1:0]    p2_img,
   output logic          p2_inplace,
+  // a READ's second probe issued while its line was between MOVE_OUT and MOVE_IN
+  output logic          p2_lbuf,
 
   // line, domain and entry of the operation in the last stage after the next odd edge (odd cycles)
   output logic [33:0]   nx_la,
@@ -223,6 +227,9 @@ module llc_issue #(
   logic          p2_v;
   logic          p2_ext;
   logic          p2_load;
+  logic          p0_lb;
+  logic          p1_lb;
+  logic          p2_lb;
   logic [DW-1:0] p0;
   logic [DW-1:0] p1;
   logic [DW-1:0] p2;
@@ -348,6 +355,8 @@ module llc_issue #(
   logic          fill_wait;
   logic          res_t;
   logic          res_t2;
+  logic          eng_mod;
+  logic [1:0]    mv_near;
 
   logic [2:0]    sv;
   logic [3:0]    work [8];
@@ -567,6 +576,20 @@ module llc_issue #(
     if (odd && p2_load)
       p2 <= p1;
   end
+
+  // A READ's second probe that issues while its line is moving: the probe issues before the
+  // MOVE_IN (rule 2 holds it in the three slots after), so if both probes miss, the line is in
+  // the rekey line buffer (llc_decide answers from it)
+  always_ff @(posedge clk) begin
+    if (odd)
+      p0_lb <= issue && o_read && o_p2 && mv_valid && o_la == mv_la && o_dom == eng_dom;
+    if (odd && p0_v)
+      p1_lb <= p0_lb;
+    if (odd && p2_load)
+      p2_lb <= p1_lb;
+  end
+
+  assign p2_lbuf = p2_lb;
 
   // The stages change only at odd edges, so the next last stage is registered in the even
   // cycle before and read from registers in the odd cycle.
@@ -824,13 +847,15 @@ module llc_issue #(
   // controller is not reset with clk. The engine's reservation counts on from reset all the same.
   assign can = odd && !hold_now;
   assign enter = can && init_done;
-  assign mv_rq = mv_valid && mv_eq;
+  // WRITEBACK and FLUSH requests for the moving line wait here until the MOVE_IN is decided; a READ
+  // goes on: it hits where the line is, or is answered from the rekey line buffer
+  assign mv_rq = mv_valid && mv_eq && rq_kind != 2'd0;
   assign pre_block = pre_tab_hit || pre_wbq_hit || mv_rq;
 
   assign eng_go = enter && ci_eng;
-  // A replay or a second probe obeys the same-line rule against the moving line (the rekey
-  // line buffer); pending write-backs hold them at the issue stage, which drains on its own.
-  // Replays are rare, so any moving line holds them.
+  // A replay, or the second probe of a WRITEBACK or FLUSH, obeys the same-line rule against the
+  // moving line (the rekey line buffer); pending write-backs hold them at the issue stage, which
+  // drains on its own. Replays are rare, so any moving line holds them.
   assign rep_go = enter && ci_rep && !mv_valid;
   assign g_p2 = enter && ci_p2 && !mv_rq;
   assign g_new = enter && ci_req && !pre_block;
@@ -871,7 +896,25 @@ module llc_issue #(
   assign turn_p = ci_fill ? 1'b0 : (ci_req && fill_rdy) ? 1'b1 : fill_turn;
   assign fill_wait = ci_fill ? fill_wait2 : fill_rdy;
   assign first_ok = odd && cfg_en && init_done && !res_t && !(rekeying && res_t2)
-                    && !rep_want && !(fill_wait && turn_p);
+                    && !rep_want && !(fill_wait && turn_p) && !(tab_empty && (mv_near != 2'd0 || (ci_eng && eng_mod)));
+
+  // A MOVE_OUT or MOVE_IN writes its row in B8, so a probe that reads that row in the move's
+  // bank waits at the issue stage while it is one of the three operations after the move (rule
+  // 2). Its set index is known only at the cipher output, after the move has issued. A first
+  // beat that would meet no other request is therefore not taken into the three slots after a
+  // move: the slot in which the move enters (ci_eng) and the two after it (mv_near, counted in
+  // slots that the cipher moves). With a request in the table the slots are taken, so that
+  // saturating traffic keeps its rate; a probe so accepted may wait behind the move.
+  assign eng_mod = eng_kind == K_MOUT || eng_kind == K_MIN;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mv_near <= 2'd0;
+    else if (eng_go && eng_mod)
+      mv_near <= 2'd2;
+    else if (can && mv_near != 2'd0)
+      mv_near <= mv_near - 2'd1;
+  end
   assign rq_leaves = ci_p2 || (ci_req && !ci_dual);
 
   // ---------------------------------------------------------------- checks

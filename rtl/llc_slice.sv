@@ -172,6 +172,7 @@ module llc_slice (
   logic          odd;
   logic          first_ok;
   logic          tab_free;
+  logic          tab_empty;
   logic [4:0]    tab_free_idx;
   logic          accept;
   logic          accept_valid;
@@ -340,6 +341,9 @@ module llc_slice (
   logic          mv_valid;
   logic          mv_dirty;
   logic          mv_poison;
+  logic          lb_line;
+  logic          lb_full;
+  logic          p2_lbuf;
   logic          ee_replay;
   logic          ee_scan_found;
   logic          ee_scan_none;
@@ -558,6 +562,7 @@ module llc_slice (
     .al_dom         (al_dom),
     .al_id          (al_id),
     .free_any       (tab_free),
+    .empty          (tab_empty),
     .free_idx       (tab_free_idx),
     .ent_p1         (rq_go && !rq_p2),
     .ent_idx        (rq_idx),
@@ -657,6 +662,7 @@ module llc_slice (
     .rq_go_dual    (rq_go_dual),
     .rq_leaves     (rq_leaves),
     .first_ok      (first_ok),
+    .tab_empty     (tab_empty),
     .accept        (accept),
     .accept_valid  (accept_valid),
     .acc_kind      (acc_kind),
@@ -747,6 +753,7 @@ module llc_slice (
     .p2_r          (p2_r),
     .p2_img        (p2_img),
     .p2_inplace    (p2_inplace),
+    .p2_lbuf       (p2_lbuf),
     .nx_la         (nx_la),
     .nx_dom        (nx_dom),
     .nx_idx        (nx_idx)
@@ -795,6 +802,7 @@ module llc_slice (
     .p2_r            (p2_r),
     .p2_img          (p2_img),
     .p2_inplace      (p2_inplace),
+    .p2_lbuf         (p2_lbuf),
     .t_p1d           (t_p1d),
     .t_p1h           (t_p1h),
     .t_rep2          (t_rep2),
@@ -805,6 +813,8 @@ module llc_slice (
     .epoch           (epoch),
     .mv_dirty        (mv_dirty),
     .mv_poison       (mv_poison),
+    .lb_line         (lb_line),
+    .lb_full         (lb_full),
     .wbq_tail        (wbq_tail),
     .inj_bits        (inj_bits),
     .inj_data        (inj_data),
@@ -912,6 +922,7 @@ module llc_slice (
     .r2_rt      (r2_rt),
     .r2_wbq     (r2_wbq),
     .fb_rd_data (fb_rd_data),
+    .rk_rd_data (rk_rd_data),
     .sw_valid   (sw_valid),
     .sw_data    (sw_data),
     .sw_id      (sw_id),
@@ -1044,6 +1055,8 @@ module llc_slice (
     .mv_valid      (mv_valid),
     .mv_dirty      (mv_dirty),
     .mv_poison     (mv_poison),
+    .lb_line       (lb_line),
+    .lb_full       (lb_full),
     .ee_replay     (ee_replay),
     .ee_scan_found (ee_scan_found),
     .ee_scan_none  (ee_scan_none),
