@@ -430,10 +430,12 @@ Rekeying:
    write, and no rekeying in progress; REKEY reads 0.
 3. Poll STATUS bit 0 (rekey busy) until 0. Meanwhile every request probes twice; saturating
    hits run at 4.49 to 4.52 cycles a request (limit 4.6). A lone hit returns in 15 cycles
-   through the first probe and 17 through the second (limit 17), except when the engine's
-   moves delay it: 17 to 23 cycles behind a move of a row it reads (rule 2 of the slot scheduling
-   rules), up to 45 cycles for a line between its MOVE_OUT and MOVE_IN (the plan, Rekeying).
-   Worst of 400 lone READ hits in sign-off's bench run: 21 cycles (limit not met).
+   through the first probe and 17 through the second (limit 17). A request that meets no other
+   request is not accepted in the three slots after one of the engine's moves, so ``req_ready``
+   stays low up to three slots longer; a READ of a line between its MOVE_OUT and MOVE_IN is
+   answered from the rekey line buffer (the plan, Rekeying). Worst of 400 lone READ hits in
+   sign-off's bench run: 17 cycles (RTL of 50b1a6a; the layout of run 19 is of the RTL of
+   4d49aaf, which gives 21).
    STATUS bit 1 is the current epoch.
 4. Rekeying takes 18 cycles for each of the 256 rows and 54 for each resident line that moves
    (36 for one whose row stays), since the engine issues one operation in nine slots, with
@@ -511,8 +513,8 @@ misses: 4.25 cycles):
      - 15 cycles
    * - Hit latency while rekeying, worst of 400 lone READ hits
      - 17 cycles
-     - 21 cycles, not met (bench of f426bb4; 23 in the project's bench, 45 at another seed:
-       the engine's moves delay a hit, the plan, Rekeying)
+     - 17 cycles (RTL of 50b1a6a, sign-off's bench run and Verilator seeds 1 to 16; the
+       layout of run 19 is of the RTL of 4d49aaf, which gives 21)
    * - Saturating hits, cycles a request
      - 2.0
      - 2.0
