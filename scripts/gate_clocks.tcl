@@ -1,9 +1,10 @@
-# Clock arrival at SS of each clock gate's registers in an llc_slice database, one line a gate, into
-# GATE_OUT (tab-separated): the registers' count (fill: u_memport.f_data among them), the gate's
-# clock pin arrival, the registers' mean, least and latest arrival, each less the mean of every
-# register, and where the gate and its registers lie. Arrivals at SS midway between early and
-# late, as sign-off measures the registers' mean, in ps. Parasitics: GATE_SPEF if given (a routed database), else the database's global routes
-# with GATE_GROUTE=1, else placement estimates. Run from the repository:
+# Clock arrival at SS of each clock gate's registers in an llc_slice database, one line a gate,
+# into GATE_OUT (tab-separated): the registers' count (those of a gate further down included;
+# fill: u_memport.f_data among them), the gate's clock pin arrival, the registers' mean, least
+# and latest arrival, each less the mean of every register, and where the gate and its
+# registers lie. Arrivals at SS midway between early and late, as sign-off measures the
+# registers' mean, in ps. Parasitics: GATE_SPEF if given (a routed database), else the
+# database's global routes with GATE_GROUTE=1, else placement estimates. Run from the repository:
 #   env SLICE_BUILD=build/llc_slice SLICE_FLOW=flow/llc_slice SLICE_BANK_LEF=... SLICE_BANK_LIB=...
 #     SLICE_VT="RVT LVT" PLATFORM_DIR=$FLOW_HOME/platforms/asap7 GATE_ODB=... [GATE_SPEF=...]
 #     [GATE_GROUTE=1] GATE_OUT=... openroad -no_init -exit scripts/gate_clocks.tcl
@@ -27,32 +28,6 @@ if {[info exists ::env(GATE_SPEF)]} {
 }
 set block [ord::get_db_block]
 
-# The registers' clock pins behind a gate's output: through clock buffers, inverters and hold
-# cells, to the first pin of any other cell (a gate further down keeps its own)
-proc gate_registers {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach each $nets {
-      foreach iterm [$each getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-          set out [[$inst findITerm Y] getNet]
-          if {$out ne "NULL"} {
-            lappend next $out
-          }
-        } elseif {![string match ICG* $master]} {
-          lappend pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $pins
-}
 
 # Each register's arrival midway between early and late, and their mean, as sign-off measures them
 lassign [::clock_arrival::measure clk] name registers means
@@ -78,7 +53,7 @@ foreach inst [$block getInsts] {
   set times {}
   set ys {}
   set fill 0
-  foreach label [gate_registers $gated] {
+  foreach label [cts_registers_below $gated] {
     if {![dict exists $arrival $label]} continue
     lappend times [expr {[dict get $arrival $label] - $mean}]
     set register [$block findInst [string map {[ \\[ ] \\]} [file dirname $label]]]
