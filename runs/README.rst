@@ -410,6 +410,18 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
      - 32,450 after round 0, 4 after round 4 (none on the clock trunk)
      - not read
      - llc_slice_route.rst, ECO of run 18's route
+   * - llc_slice, run 18's placement and tree again with the trunk at the default width and
+       double spacing, the global route's slew repair with margins (ddc6ee7 tree, 73520fe
+       global route and route; run 19)
+     - tree, global route and its repair, detailed route (rounds 0 to 4), final without ECO,
+       GDS; sign-off's timing and routing checks and drc
+     - -89.4 after the tree, -122.3 at global route, -82.3 after its repair, -102.6 final
+     - -69,843 after the tree, -87,346 at global route, -36,615 after repair, -42,666 final
+     - -43.3 after repair (SS -54.4); -45.7 final (SS -61.4)
+     - 0
+     - 31,595 after round 0, 6 after round 4 (none on the clock trunk)
+     - not read
+     - llc_slice_cts.rst, run 19; llc_slice_route.rst, run 19; llc_slice_signoff.rst
 
 Power at placement is in ``power_placement.rst``, synthesis counts of the bank in
 ``llc_bank_synth.rst``.

@@ -501,3 +501,37 @@ width and double spacing on M5 to M7 (``clk_trunk_1w2s``), their wires routed ag
   must time its new nets with wire (global-route estimates, as the global-route repair does)
   before it can stand on a route; this database is not taken. The hand-off stays run 18's final
   database without ECO, rebuilt from its route (the same figures as before, to the ps).
+
+Route of run 19 (the trunk at the default width), and its final database without ECO
+=====================================================================================
+
+Global route run 19 (runs/llc_slice_cts.rst, Run 19: run 18's tree with the trunk's nets under
+``clk_trunk_1w2s``, the global route's slew repair with margins) routed at commit 73520fe
+(``-droute_end_iter 4``), 8 threads, alone on the machine: 5,350 s, 47.3 GB peak (up to 8 GB in
+swap during round 1). Violations after each round: 31,595; 4,389; 2,793; 79; 6 (run 18: 32,085;
+4,676; 2,997; 139; 81). 1,606,995 um of wire, 1,066,226 vias.
+
+- The trunk routes clean: none of the 6 markers is on its nets. Left: three end-of-line
+  keep-outs on M2 at one pin (``u_memport.rd[0]_reg``, net33176, x 299.3 um) and three M3
+  spacings to VSS (``_050682_`` at x 324.8 um; ``scan_en_leaf_637_net`` twice at x 303.1 um)
+  (reports/route_drc.rpt). They are the ECO's to mend; this database is finished without it.
+
+Final database (``SLICE_FINAL_FROM=5_2_route``: fillers, DEF, netlist, extraction; 193 s; GDS
+merged with the bank's):
+
+==========  ==============  ================  ===============  ================
+Corner      Setup WNS (ps)  Setup TNS (ns)    Hold WNS (ps)    Hold TNS (ns)
+==========  ==============  ================  ===============  ================
+SS          -102.6          -42.7             -61.4            -8.3
+FF          +26.4           0                 -45.7            -8.5
+==========  ==============  ================  ===============  ================
+
+Run 18 finished at -103.2 ps (TNS -52.5 ns), FF +61.2 ps, hold SS -57.0 and FF -42.2 ps.
+
+- Worst setup: ``mem_fill_data[155]`` into ``u_memport.f_data[1179]`` -102.6 ps and into
+  ``f_data[155]`` -102.0 ps; ``mem_fill_data[78]`` into ``f_data[590]`` -99.5 ps;
+  ``mem_fill_id[10]`` into ``u_memport.f_id[10]`` -92.4 ps. Worst hold: ``mem_fill_data[245]``
+  into ``u_memport.f_data[2037]`` -61.4 ps. The fill ports' window, as in run 18.
+- Clock arrivals (reports/final_clock.rpt): the top's registers at SS 664.6 to 827.9 ps, mean
+  714.3 ps (run 18: 663.7 to 814.8, mean 715.4); at FF mean 445.7 ps. Bank clock pins 276.5 to
+  300.7 ps at SS.
