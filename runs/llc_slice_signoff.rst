@@ -498,3 +498,36 @@ two CI runs and the power estimate::
 The same 682 windows as on run 18's GDS: none of the five rules that failed there has a marker,
 and nothing else fails; the run fails only on the pending row, which stands for run 18's GDS,
 the hand-off. The trunk at the default width with double spacing passes the deck.
+
+Final database of run 19 (RTL 4d49aaf), without the ECO stage
+--------------------------------------------------------------
+
+Run 19's final database and GDS (runs/llc_slice_route.rst, run 19) in a checkout of 73520fe,
+two runs side by side from 10:57 UTC: ``signoff run signoff/llc_slice.toml --only
+routing,antenna,parasitics,corners,slack,clocks,electrical -j 4`` and ``--only drc -j 10``. The
+hand-off views were not built again from this database, so the rebuilt check was not run, nor
+the function, logic, power, ir, lvs, levels and goals checks. Excerpt of the first::
+
+    N/A   antenna      the kit has no antenna rules
+    OPEN  electrical   6 of 13 items passed, 479 s
+        fail slew/func/SS: 101 pins over; worst u_memport.f_id[46]_reg/D 0.6282 ns (at most 0.32)
+        fail slew/func/TT: 71 pins over; worst u_memport.f_id[46]_reg/D 0.6241 ns (at most 0.32)
+        fail slew/func/FF: 73 pins over; worst u_memport.f_id[46]_reg/D 0.6252 ns (at most 0.32)
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[55]
+    PASS  parasitics   3 of 3 items passed, 482 s
+    PASS  corners      11 of 11 items passed, 483 s
+    OPEN  slack        28 of 36 items passed, 484 s
+        fail setup/func/SS: -0.12764 ns, mem_fill_data[155] to u_memport.f_data[1179]_reg/D; 3247 of 43132 endpoints miss, by 95.09 ns in all
+        fail hold/func/SS: -0.042253 ns, mem_fill_data[245] to u_memport.f_data[2037]_reg/D; 218 of 42997 endpoints miss, by 3.216 ns in all
+        fail setup/func/TT: -0.043173 ns, mem_fill_id[10] to u_memport.f_id[10]_reg/D; 4 of 43132 endpoints miss, by 0.1675 ns in all
+        fail hold/func/TT: -0.037223 ns, mem_fill_data[245] to u_memport.f_data[2037]_reg/D; 246 of 42997 endpoints miss
+        fail hold/func/FF: -0.033549 ns, mem_fill_data[245] to u_memport.f_data[2037]_reg/D; 342 of 42997 endpoints miss
+        (shift: the same hold figures)
+
+(the shift mode's slew items equal func's). Against run 18's final database: setup SS -127.6
+ps against -121.8 ps (3,247 endpoints against 3,269), hold SS -42.3 ps against -41.4 ps, FF
+-33.5 against -32.3 ps, setup TT -43.2 ps against -6.8 ps (now ``mem_fill_id[10]`` into the
+four entries' ``f_id``); slew over the limit on 101 pins at SS against 160, the worst now
+628.2 ps at ``u_memport.f_id[46]_reg/D`` (505.5 ps at ``place34758/A`` before). The memory fill
+ports' window stands as it was; the global route's slew margins took 59 pins off, and the
+fill ID's port nets, each loading one register in four entries, are the worst left.

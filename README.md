@@ -9,7 +9,7 @@ Tcl stages.
 
 <img src="runs/llc_slice_layout.png" width="420" alt="llc_slice routed: eight llc_bank copies as four mirrored pairs either side of the 100 um spine that holds the top's logic">
 
-The slice as last finished (runs/llc_slice_layout.png: the final database of run 18, RTL 4d49aaf, without the ECO stage); the bank: runs/llc_bank_layout.png.
+The slice as last finished (runs/llc_slice_layout.png: the final database of run 19, RTL 4d49aaf, without the ECO stage); the bank: runs/llc_bank_layout.png.
 
 ## Status
 
@@ -27,33 +27,39 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   repaired and counted once (REPAIR operations); `test_mode` opens every clock gate of the top;
   a replay gives its rule 3 reservation back, so replaying requests no longer deadlock the
   issue stage.
-- Run 18 takes that RTL through the whole layout: placed, clocked, globally routed with its
-  repair, routed to round 4 (81 markers left, all on the clock trunk's via stacks), extracted and
-  finished without the ECO stage (`SLICE_FINAL_FROM=5_2_route`, scripts of 54f4b45), then
-  signed off (runs/llc_slice_route.rst, "Route of global route run 18, second try"; runs/llc_slice_signoff.rst, "Final database of run 18"). The layout
-  rows below are of run 18 but where a row names run 16 (scan enable and test mode slew at placement). Sign-off: slack, clocks, electrical, routing, goals and record open;
-  drc fails on 102 markers, all on the clock trunk's double-width wires (pending); every other
-  check passes, levels and lvs among them.
+- Run 18 took that RTL through the whole layout and sign-off (runs/llc_slice_route.rst, "Route
+  of global route run 18, second try"; runs/llc_slice_signoff.rst, "Final database of run 18"):
+  slack, clocks, electrical, routing, goals and record open; drc failed on 102 markers, all on
+  the clock trunk's double-width wires; every other check passed, levels and lvs among them. Its
+  views are the committed hand-off views (views/llc_slice.lef, views/llc_slice_*.lib), which
+  carry the `rst_n` arcs to `req_ready` and `mem_fill_ready`.
+- Run 19 is run 18's placement and tree again with the trunk's nets at the default width and
+  double spacing (flow/common/cts.tcl, cts_spaced_rule), the global route's slew repair with
+  margins, routed to round 4 and finished without the ECO stage (runs/llc_slice_cts.rst and
+  runs/llc_slice_route.rst, run 19). The router left 6 markers, none on the trunk (run 18: 81,
+  all on it). Sign-off's timing checks on its final database (`--only`, runs/llc_slice_signoff.rst,
+  run 19): setup SS -127.6 ps and hold SS -42.3 ps, FF -33.5 ps at the memory fill ports; slew
+  over the limit on 101 pins at SS (run 18: 160); corners and parasitics pass. Its drc, routing
+  and clocks checks had not finished when the session's runs ended, so run 18 stays the
+  signed-off reference and run 19's layout the one most recently finished.
 - The ECO stage was run on run 18's route (scripts of 8c59a21, runs/llc_slice_route.rst, ECO of
-  run 18's route): with the trunk's nets at the default width the whole top routed again to 4
-  markers, none on the trunk, and its GDS passes drc on the same windows; but its hold repair, timed without wire on its new nets, left
-  setup at -383.8 ps, so that database is not taken. The tree stage now gives the trunk the
-  default width with double spacing (flow/common/cts.tcl); no run has used it yet.
+  run 18's route): its hold repair, timed without wire on its new nets, left setup at -383.8 ps,
+  so that database is not taken. No ECO has run on run 19.
 - The worst paths start at the memory fill ports, whose bits each load eight registers behind
-  eight clock gates: the registers lie by the south edge, but their clocks spread from 728.6 to
-  816.7 ps at SS (`scripts/fill_clocks.tcl` on run 18), so the early-clocked ones miss setup
-  (-121.8 ps at SS), and the worst hold misses are on the same registers (-41.4 ps at SS,
-  -32.3 ps at FF). `rst_n` to `mem_fill_ready` is met after the global-route repair; `test_mode`
-  into the clock gates' test enable is met (+25.1 ps at global route).
-- The slice's hand-off views (views/llc_slice.lef, views/llc_slice_*.lib) are from run 18's
-  final database and carry the `rst_n` arcs to `req_ready` and `mem_fill_ready`; sign-off's
-  rebuilt check holds them. A clean `make signoff` builds the slice in the same way, without the
-  ECO stage.
+  eight clock gates (two beats, four entries). On run 18 the 32 gates' groups stood -45.3 to
+  +27.3 ps from the registers' mean routed: those on tap 3 came 32 to 76 ps later at global
+  route than the tree stage had them, those on tap 2 did not (`scripts/gate_clocks.tcl`;
+  runs/llc_slice_cts.rst, Gate groups of run 18), so a bit's registers leave the port no setup
+  and hold window at SS. `rst_n` to `mem_fill_ready` is met after the global-route repair.
+- The RTL at head (50b1a6a and after) mends the hit latency while rekeying (17 cycles in
+  sign-off's bench run, against 21 on 4d49aaf; sign-off's lock, design, bench, coverage and
+  mutants checks pass on it). It is not laid out yet: a clean `make signoff` builds and judges a
+  layout of it, without the ECO stage.
 - Open on the slice: timing (the fill registers' clock spread), the port registers' clock window and
-  clock slew, slew on 160 pins (the ECO stage's repair, whose one routed result was not taken),
-  the clock trunk's double-width wires (routing and drc), flat timing (-150.9 ps at SS), the banks' clock arrival against the
-  top's (up to +24.9 ps at SS by the views), the hit latency while rekeying on the laid-out RTL
-  (21 cycles against 17; the RTL at head gives 17 and is not laid out yet).
+  clock slew, slew on 101 pins (run 19; the ECO stage's repair), run 19's 6 router markers and its
+  drc, flat timing (-150.9 ps at SS, run 18), the banks' clock arrival against the top's (up to
+  +24.9 ps at SS by the views, run 18), the hit latency while rekeying on the laid-out RTL (21
+  cycles against 17; the RTL at head gives 17 and is not laid out yet).
 
 What is open stands in `signoff/pending`, one row an item with its best figure and cause. The
 history of every run is in runs/ (runs/README.rst, the run table); the targets table with each
@@ -85,9 +91,9 @@ run 8; the slice's layout from the run named.
 | Scan enable and test mode slew, placed, SS | 320 ps | 141.1 and 172.8 ps | placement run 16 |
 | Top's register mean clock arrival, SS | 700 ps | 715.4 ps routed (658.4 ps at global route) | run 18 final, no ECO (54f4b45), runs/llc_slice_route.rst |
 | Banks' registers against the top's mean | 15 ps at SS and FF | by the bank's view: SS -1.9 to +24.9 ps, FF +8.4 to +21.8 ps (banks 2 to 5 over at SS); flat: SS +22.8 to +49.3 ps, FF +19.2 to +32.0 ps; pending | run 18 final; runs/llc_slice_flat.rst |
-| llc_slice global route and repair | 0 gcells over, 0 ps | 0 over; setup SS -74.6 ps (TNS -21.1 ns); hold SS -33.6 ps, FF -23.6 ps | global route run 18 (43a2eeb), runs/llc_slice_cts.rst |
-| llc_slice detailed route | 0 markers | 81 markers after round 4, all 'rect only' on the clock trunk's via stacks (M5, M6); round 5 was killed for memory at 48.6 GB in a first try; the ECO's route of the same top with the trunk at the default width: 4 markers, none on the trunk (database not taken) | route of global route run 18 (54f4b45); ECO (8c59a21); runs/llc_slice_route.rst |
-| llc_slice routed, extracted | 0 ps | sign-off: setup SS -121.8 ps (TNS -94.5 ns), TT -6.8 ps; hold SS -41.4 ps, TT -35.4 ps, FF -32.3 ps; no ECO | run 18 final (54f4b45), runs/llc_slice_signoff.rst |
+| llc_slice global route and repair | 0 gcells over, 0 ps | 0 over; setup SS -74.6 ps (TNS -21.1 ns); hold SS -33.6 ps, FF -23.6 ps (run 19, slew repair with margins: -82.3 ps, TNS -36.6 ns; hold SS -54.4 ps, FF -43.3 ps) | global route run 18 (43a2eeb); run 19 (73520fe); runs/llc_slice_cts.rst |
+| llc_slice detailed route | 0 markers | run 19: 6 markers after round 4, none on the clock trunk (3 M2 end-of-line keep-outs at one pin, 3 M3 spacings to VSS); run 18: 81 markers after round 4, all 'rect only' on the clock trunk's via stacks (M5, M6); round 5 was killed for memory at 48.6 GB in a first try; the ECO's route of the same top with the trunk at the default width: 4 markers, none on the trunk (database not taken) | route of run 19 (73520fe); of global route run 18 (54f4b45); ECO (8c59a21); runs/llc_slice_route.rst |
+| llc_slice routed, extracted | 0 ps | sign-off: setup SS -121.8 ps (TNS -94.5 ns), TT -6.8 ps; hold SS -41.4 ps, TT -35.4 ps, FF -32.3 ps; no ECO (run 19, sign-off's slack check alone: setup SS -127.6 ps, TNS -95.1 ns, TT -43.2 ps; hold SS -42.3 ps, TT -37.2 ps, FF -33.5 ps) | run 18 final (54f4b45); run 19 final (73520fe); runs/llc_slice_signoff.rst |
 | llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 18's final database: slack, clocks, electrical, routing, goals and record open, drc fails (102 markers on the clock trunk's double-width wires, 682 of 3,410 windows), every other check passes | `signoff/pending`; runs/llc_slice_signoff.rst |
 | Flat timing, both levels | 0 ps at SS and FF | SS setup -150.9 ps, hold -31.4 ps; FF setup +36.4 ps, hold -18.9 ps | run 18 final, runs/llc_slice_flat.rst |
 | Idle over sustained standard-cell power, SS | 15% | 14.7% (final databases of run 18, no ECO, and the bank's rebuild; run 16: 14.2%) | `scripts/power_estimate.sh`, runs/power_final.rst |
