@@ -504,7 +504,8 @@ Final database of run 19 (RTL 4d49aaf), without the ECO stage
 
 Run 19's final database and GDS (runs/llc_slice_route.rst, run 19) in a checkout of 73520fe,
 two runs side by side from 10:57 UTC: ``signoff run signoff/llc_slice.toml --only
-routing,antenna,parasitics,corners,slack,clocks,electrical -j 4`` and ``--only drc -j 10``. The
+routing,antenna,parasitics,corners,slack,clocks,electrical -j 4`` (2,398 s, SIGNOFF PARTIAL)
+and ``--only drc -j 10``. The
 hand-off views were not built again from this database, so the rebuilt check was not run, nor
 the function, logic, power, ir, lvs, levels and goals checks. Excerpt of the first::
 
@@ -523,6 +524,14 @@ the function, logic, power, ir, lvs, levels and goals checks. Excerpt of the fir
         fail hold/func/TT: -0.037223 ns, mem_fill_data[245] to u_memport.f_data[2037]_reg/D; 246 of 42997 endpoints miss
         fail hold/func/FF: -0.033549 ns, mem_fill_data[245] to u_memport.f_data[2037]_reg/D; 342 of 42997 endpoints miss
         (shift: the same hold figures)
+    OPEN  clocks       13 of 16 items passed, 2008 s
+        fail port_skew/func/SS/clk: 0.049715 ns (at most 0.04705), u_memport.f_data[2001]_reg/CLK at 0.6646, mean 0.7143; 85 of 6909 port registers over
+        fail slew/func/TT: 115.63 ps (at most 60), u_memport.wq_data[2][37]_reg/CLK; 9 of 19759 pins over
+        fail slew/shift/TT: 115.63 ps (at most 60), u_memport.wq_data[2][37]_reg/CLK; 9 of 19759 pins over
+    OPEN  routing      5 of 7 items passed, 2398 s
+        fail rules/Lef58EolKeepOut/M2: 3 ...: inst:u_memport.rd[0]_reg and net33176 at 299.269 248.004 um, ...
+        fail rules/Metal_Spacing/M3: 3 ...: VSS and _050682_ at 324.784 379.063 um, VSS and scan_en_leaf_637_net at 303.129 302.916 um, ...
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
 (the shift mode's slew items equal func's). Against run 18's final database: setup SS -127.6
 ps against -121.8 ps (3,247 endpoints against 3,269), hold SS -42.3 ps against -41.4 ps, FF
@@ -530,4 +539,9 @@ ps against -121.8 ps (3,247 endpoints against 3,269), hold SS -42.3 ps against -
 four entries' ``f_id``); slew over the limit on 101 pins at SS against 160, the worst now
 628.2 ps at ``u_memport.f_id[46]_reg/D`` (505.5 ps at ``place34758/A`` before). The memory fill
 ports' window stands as it was; the global route's slew margins took 59 pins off, and the
-fill ID's port nets, each loading one register in four entries, are the worst left.
+fill ID's port nets, each loading one register in four entries, are the worst left. The port
+registers' clocks: 49.7 ps off the mean at SS against 47.05 ps, 85 of 6,909 registers over (run
+18: 66.2 ps, 427; TT passes now, 10 over before), the earliest a fill register
+(``u_memport.f_data[2001]`` at 664.6 ps against the mean of 714.3 ps). Clock slew at TT
+115.6 ps on 9 pins (run 18: 133.7 ps). Routing: the router's 6 markers, and nothing else; none
+on the trunk (run 18: 81 on it).
