@@ -39,9 +39,11 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   runs/llc_slice_route.rst, run 19). The router left 6 markers, none on the trunk (run 18: 81,
   all on it). Sign-off's timing checks on its final database (`--only`, runs/llc_slice_signoff.rst,
   run 19): setup SS -127.6 ps and hold SS -42.3 ps, FF -33.5 ps at the memory fill ports; slew
-  over the limit on 101 pins at SS (run 18: 160); corners and parasitics pass. Its drc, routing
-  and clocks checks had not finished when the session's runs ended, so run 18 stays the
-  signed-off reference and run 19's layout the one most recently finished.
+  over the limit on 101 pins at SS (run 18: 160); port registers' clocks 49.7 ps off the mean at
+  SS against 47.05 ps, 85 over (run 18: 66.2 ps, 427); routing open on the router's 6 markers
+  alone; corners and parasitics pass. Its drc had not finished when the session's runs ended,
+  and the other checks were not run on it, so run 18 stays the signed-off reference and run 19's
+  layout the one most recently finished.
 - The ECO stage was run on run 18's route (scripts of 8c59a21, runs/llc_slice_route.rst, ECO of
   run 18's route): its hold repair, timed without wire on its new nets, left setup at -383.8 ps,
   so that database is not taken. No ECO has run on run 19.
