@@ -414,7 +414,7 @@ Area is standard-cell area (taps included after the floorplan), macros apart.
        double spacing, the global route's slew repair with margins (ddc6ee7 tree, 73520fe
        global route and route; run 19)
      - tree, global route and its repair, detailed route (rounds 0 to 4), final without ECO,
-       GDS; sign-off's timing and routing checks and drc
+       GDS; sign-off's timing and routing checks and drc (drc passes)
      - -89.4 after the tree, -122.3 at global route, -82.3 after its repair, -102.6 final
      - -69,843 after the tree, -87,346 at global route, -36,615 after repair, -42,666 final
      - -43.3 after repair (SS -54.4); -45.7 final (SS -61.4)

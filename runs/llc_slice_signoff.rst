@@ -545,3 +545,14 @@ registers' clocks: 49.7 ps off the mean at SS against 47.05 ps, 85 of 6,909 regi
 (``u_memport.f_data[2001]`` at 664.6 ps against the mean of 714.3 ps). Clock slew at TT
 115.6 ps on 9 pins (run 18: 133.7 ps). Routing: the router's 6 markers, and nothing else; none
 on the trunk (run 18: 81 on it).
+
+The drc run (2,968 s)::
+
+    FAIL  drc          3 of 4 items passed, 2968 s
+        fail pending/*: nothing fails under the pending row llc_slice:drc: remove the row
+        note: the deck ran on 682 of the die's 3410 windows; --seed draws others
+        note: 1055956 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Run 19's GDS passes the deck on the same 682 windows: none of the five rules that failed on run
+18's trunk has a marker, and nothing else fails. The run fails only on the pending row, which
+named run 18's GDS; the row is removed.

@@ -41,9 +41,10 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   run 19): setup SS -127.6 ps and hold SS -42.3 ps, FF -33.5 ps at the memory fill ports; slew
   over the limit on 101 pins at SS (run 18: 160); port registers' clocks 49.7 ps off the mean at
   SS against 47.05 ps, 85 over (run 18: 66.2 ps, 427); routing open on the router's 6 markers
-  alone; corners and parasitics pass. Its drc had not finished when the session's runs ended,
-  and the other checks were not run on it, so run 18 stays the signed-off reference and run 19's
-  layout the one most recently finished.
+  alone; corners and parasitics pass; drc passes on its GDS (the same 682 windows on which run
+  18's trunk failed with 102 markers). The function, logic, power, ir, lvs, rebuilt, levels and
+  goals checks were not run on it, and its views were not built again, so run 18 stays the
+  reference of a whole sign-off run and of the committed views.
 - The ECO stage was run on run 18's route (scripts of 8c59a21, runs/llc_slice_route.rst, ECO of
   run 18's route): its hold repair, timed without wire on its new nets, left setup at -383.8 ps,
   so that database is not taken. No ECO has run on run 19.
@@ -58,8 +59,8 @@ The slice as last finished (runs/llc_slice_layout.png: the final database of run
   mutants checks pass on it). It is not laid out yet: a clean `make signoff` builds and judges a
   layout of it, without the ECO stage.
 - Open on the slice: timing (the fill registers' clock spread), the port registers' clock window and
-  clock slew, slew on 101 pins (run 19; the ECO stage's repair), run 19's 6 router markers and its
-  drc, flat timing (-150.9 ps at SS, run 18), the banks' clock arrival against the top's (up to
+  clock slew, slew on 101 pins (run 19; the ECO stage's repair), run 19's 6 router markers, flat
+  timing (-150.9 ps at SS, run 18), the banks' clock arrival against the top's (up to
   +24.9 ps at SS by the views, run 18), the hit latency while rekeying on the laid-out RTL (21
   cycles against 17; the RTL at head gives 17 and is not laid out yet).
 
@@ -96,7 +97,7 @@ run 8; the slice's layout from the run named.
 | llc_slice global route and repair | 0 gcells over, 0 ps | 0 over; setup SS -74.6 ps (TNS -21.1 ns); hold SS -33.6 ps, FF -23.6 ps (run 19, slew repair with margins: -82.3 ps, TNS -36.6 ns; hold SS -54.4 ps, FF -43.3 ps) | global route run 18 (43a2eeb); run 19 (73520fe); runs/llc_slice_cts.rst |
 | llc_slice detailed route | 0 markers | run 19: 6 markers after round 4, none on the clock trunk (3 M2 end-of-line keep-outs at one pin, 3 M3 spacings to VSS); run 18: 81 markers after round 4, all 'rect only' on the clock trunk's via stacks (M5, M6); round 5 was killed for memory at 48.6 GB in a first try; the ECO's route of the same top with the trunk at the default width: 4 markers, none on the trunk (database not taken) | route of run 19 (73520fe); of global route run 18 (54f4b45); ECO (8c59a21); runs/llc_slice_route.rst |
 | llc_slice routed, extracted | 0 ps | sign-off: setup SS -121.8 ps (TNS -94.5 ns), TT -6.8 ps; hold SS -41.4 ps, TT -35.4 ps, FF -32.3 ps; no ECO (run 19, sign-off's slack check alone: setup SS -127.6 ps, TNS -95.1 ns, TT -43.2 ps; hold SS -42.3 ps, TT -37.2 ps, FF -33.5 ps) | run 18 final (54f4b45); run 19 final (73520fe); runs/llc_slice_signoff.rst |
-| llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 18's final database: slack, clocks, electrical, routing, goals and record open, drc fails (102 markers on the clock trunk's double-width wires, 682 of 3,410 windows), every other check passes | `signoff/pending`; runs/llc_slice_signoff.rst |
+| llc_slice sign-off, every check, both modes | SIGNOFF PASS | not signed off; on run 18's final database: slack, clocks, electrical, routing, goals and record open, drc fails (102 markers on the clock trunk's double-width wires, 682 of 3,410 windows), every other check passes; run 19 (timing, routing and drc checks only): drc passes on the same windows, routing open on 6 markers | `signoff/pending`; runs/llc_slice_signoff.rst |
 | Flat timing, both levels | 0 ps at SS and FF | SS setup -150.9 ps, hold -31.4 ps; FF setup +36.4 ps, hold -18.9 ps | run 18 final, runs/llc_slice_flat.rst |
 | Idle over sustained standard-cell power, SS | 15% | 14.7% (final databases of run 18, no ECO, and the bank's rebuild; run 16: 14.2%) | `scripts/power_estimate.sh`, runs/power_final.rst |
 | Static IR drop, slice at the bank pins plus the bank's own | 3% | VDD 2.81%, VSS 2.71% (sign-off ir with each bank at its own run's 46.92 mW: 2.00% and 2.08% across the slice) | `scripts/ir_combined.py` on both sign-off runs, runs/llc_slice_signoff.rst |
